@@ -1,0 +1,374 @@
+Specification of newbridge-harq
+===============================
+
+newbridge-harq is the uplink HARQ soft combiner of a 5G distributed-unit
+baseband SoC. It sits between the demapper and four LDPC decoders. For every
+codeblock it adds the soft bits of a retransmission to those already held for
+its HARQ process, and streams the combined buffer to the codeblock's decoder.
+The ports, registers and visible behaviour are given in the interface
+document. This document describes how the block does it, and is what the RTL
+follows.
+
+The block is a top level ``harq`` that holds the spine and four placements of
+one hardened partition, ``harq_lane``. The spine takes the two input streams,
+works out where each codeblock's LLRs land, and hands each codeblock to its
+lane. A lane keeps eight SRAM banks of 256 words of 128 bits (2,048 words of
+sixteen 8-bit LLRs, 32,768 positions), adds new LLRs into them and reads the
+buffer out to its decoder. Everything runs on ``clk`` at 941 ps except the APB
+register interface on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels
+     - ``harq`` (top), ``harq_lane`` (partition)
+   * - Lane instances
+     - ``u_lane0`` north-west, ``u_lane1`` south-west, ``u_lane2`` north-east, ``u_lane3`` south-east
+   * - Clocks
+     - ``clk`` (941 ps), ``pclk`` (4 ns, asynchronous to ``clk``)
+   * - Resets
+     - ``rst_n`` (core), ``presetn`` (APB), both active low
+   * - Modes
+     - ``func``, ``shift`` (scan shift, 10 ns on both clocks)
+   * - SRAM
+     - ``fakeram_256x128`` behind ``harq_sram``, eight a lane
+   * - Wrappers
+     - ``harq_sram``, ``harq_clock_gate`` (ICGx1_ASAP7_75t_R), ``harq_sync`` (two-flop synchronizer), ``harq_reset_sync``
+
+The parameter ``LANES`` of ``harq`` is 4. It is the only value that gives the
+32 SRAMs and 1 Mbit of the requirements.
+
+Spine
+-----
+
+Input skid registers
+~~~~~~~~~~~~~~~~~~~~
+
+``llr_data`` and ``desc_data`` enter two-entry skid registers next to the north
+pins, so that ``llr_ready`` and ``desc_ready`` come from registers and a full
+stream runs at one transfer a cycle.
+
+Descriptor queue and setup unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors wait in a four-entry queue. The setup unit takes one descriptor at a
+time, checks the rules of the interface document, and for a valid combine or new
+data computes:
+
+1. k0 from the table of TS 38.212 Table 5.4.2.1-2, with one multiplication of
+   Ncb by the rv's numerator and a restoring division by 66 Zc or 50 Zc,
+   one quotient bit a cycle, followed by a multiplication by Zc;
+2. k0', the count of non-filler positions below k0: k0 below filler_start
+   gives k0, k0 inside the filler range gives filler_start, and k0 above it
+   gives k0 - F;
+3. the row length R = E / Qm (a shift, or a division by 6 for Qm = 6);
+4. R mod N', by a restoring division;
+5. the row starts in the filler-free index space, s_0 = k0' and
+   s_(i+1) = (s_i + R mod N') mod N' for rows 1 to Qm - 1;
+6. each row start as a buffer position, s below filler_start giving s and
+   other values s + F.
+
+A restore gets Qm = 1, R = E and a single row starting at position 0 (position
+0 is never a filler, by the rules). A clear needs none of these. A new data with
+E above N' is marked ``clear_first``. The setup unit takes at most 64 cycles a
+descriptor, and works on the next descriptor while the beats of earlier ones
+flow.
+
+The result goes to the lane as a lane command (below) as soon as the lane has a
+free command slot, and the lane number and beat count go into a four-entry beat
+order queue for the dispatcher. A rejected descriptor goes to the beat order
+queue with its beat count and an error mark, and sends no command.
+
+Beat dispatcher
+~~~~~~~~~~~~~~~
+
+The dispatcher sends each beat from the LLR skid register to the lane at the head
+of the beat order queue, and pops the entry after its last beat. The beats of a
+rejected descriptor are dropped, and its error status word is put into the
+status merger after the last of them (at once for a clear or for E = 0). A beat
+goes to a lane only while that lane has a beat credit.
+
+Status merger
+~~~~~~~~~~~~~
+
+A round-robin arbiter takes status words from the four lanes and the error
+source into a four-entry status queue that drives ``stat_valid`` and
+``stat_data`` from registers. The merger fills in the lane field of the lanes'
+words. The counters of the register file count the words as they leave on the
+``stat`` port.
+
+Register file and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers live in the ``clk`` domain. The APB side on ``pclk`` decodes the
+address, so an unmapped access ends at once with ``pslverr``. A mapped access
+holds ``paddr``, ``pwdata`` and ``pwrite`` in ``pclk`` registers and toggles a
+request flag. The core side sees the toggle through a two-flop synchronizer,
+does the read or write in one cycle, holds the read data in a register and
+toggles an acknowledge flag. The APB side sees that toggle through its own
+synchronizer, takes the read data, which has been stable since before the
+toggle, and raises ``pready``. The address, write data and read data are
+qualified by the toggles. Each crossing path is bounded by one ``clk`` period.
+
+Either reset clears both ends of the handshake. The core side takes
+``presetn`` through a two-flop ``clk`` synchronizer, and the APB side takes the
+core's reset through a two-flop ``pclk`` synchronizer, so a reset of one domain
+alone can't leave the toggle pair out of step. While the APB side sees the core
+in reset, every access ends at once with ``pslverr``.
+
+Resets
+~~~~~~
+
+Each reset passes through its own synchronizer, ``harq_reset_sync``, of two
+flip-flops that take the raw reset on their data input. Assertion and release
+are both synchronous, so every ready and valid output changes only at a clock
+edge, and the neighbours on the same clock root see a clean handshake when
+the core alone is reset. All other registers take this synchronous reset. The
+synchronizer's output is registered once more before it fans out to the spine
+and once more inside each lane. ``test_mode`` selects the raw reset pin
+instead, so that scan tests control the reset. Datapath registers have no
+reset.
+
+From ``rst_n`` falling, the spine's registers are in reset after three edges and
+a lane's after five. The minimum length of 16 ``clk`` cycles covers that, and
+is longer than three ``pclk`` periods, so the APB side's synchronizer always
+sees the core's reset. The minimum of four ``pclk`` cycles for ``presetn`` is
+longer than the core side's two-flop synchronizer and one register needs.
+
+Lane interface
+--------------
+
+A lane talks to the spine over three channels. Each is registered at both ends,
+so it crosses between partitions with a full cycle. A sender counts credits,
+starts with the receiver's buffer depth, spends one a transfer, and gets one back
+for each ``credit`` pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Lane port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the spine, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Opens every clock gate.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - The lane's scan chains.
+   * - ``cmd_valid``, ``cmd_data``
+     - in
+     - 1, 217
+     - Lane command (``lane_cmd_t``). Two-entry buffer in the lane.
+   * - ``cmd_credit``
+     - out
+     - 1
+     - A command slot was freed.
+   * - ``beat_valid``, ``beat_data``
+     - in
+     - 1, 56
+     - LLR beat. Eight-entry buffer in the lane.
+   * - ``beat_credit``
+     - out
+     - 1
+     - A beat was taken from the buffer.
+   * - ``stat_valid``, ``stat_data``
+     - out
+     - 1, 32
+     - Status word with zero lane and error fields. Two-entry buffer in the spine.
+   * - ``stat_credit``
+     - in
+     - 1
+     - A status slot was freed.
+   * - ``busy``
+     - out
+     - 1
+     - The lane holds a command, a write in flight or a readout.
+   * - ``dec_valid``, ``dec_last``, ``dec_data``, ``dec_ready``
+     - out, out, out, in
+     - 1, 1, 128, 1
+     - Readout to the lane's decoder port.
+
+.. list-table:: Lane command
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Field
+     - Width
+     - Meaning
+   * - kind
+     - 2
+     - {restore, new_data} of the descriptor.
+   * - clear_first
+     - 1
+     - New data with E above N': clear the region, then add.
+   * - qm
+     - 4
+     - Qm, 1 for a restore.
+   * - ncb, filler_start, filler_count, base
+     - 15, 15, 15, 11
+     - As in the descriptor.
+   * - row_start
+     - 8 x 15
+     - Buffer position of the first LLR of rows 0 to Qm - 1. Others are zero.
+   * - row_len
+     - 17
+     - R, the LLRs in each row.
+   * - e
+     - 17
+     - E, the LLRs (or restore values) of the codeblock.
+
+Lane
+----
+
+Bank mapping
+~~~~~~~~~~~~
+
+Word w of the lane (0 to 2,047) lives in bank w mod 8, row w div 8.
+Consecutive words fall in consecutive banks. Every bank is single ported, so in
+one cycle it does one read or one write.
+
+Deinterleaver and scatter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LLR k of beat b has transmission index n = 8b + k (7b + k for a restore) and
+goes to row n mod Qm. A row takes its LLRs in order, each at the next position
+of its walk. A row's walk starts at its row_start, moves to the next position,
+jumps from filler_start to filler_start + F, and wraps from Ncb to 0. A jump or a
+wrap is a discontinuity.
+
+Each row has a gather word: a word address and 16 slots, each holding an 8-bit
+value, an erasure flag and a valid flag. Position p goes to slot p mod 16 of word
+base + p div 16. When a row places an LLR in a word other than its gather word's,
+the gather word is flushed to the row's staged word and a new gather word starts.
+
+A beat is placed in steps of one cycle. In one step every row places the next
+LLRs of its part of the beat, as many as it can under two limits: the LLRs placed
+in one step lie on consecutive positions (no discontinuity between them), and a
+row flushes at most one word in a step. A step in which any row flushes happens
+only when every flushing row's staged word is free or being issued in that
+cycle, so all rows move together. Most beats take one step. A beat where a row
+meets a discontinuity takes two, and rarely three. After the last beat of a
+codeblock, one more step flushes every row's partly filled gather word. Qm = 6
+needs a phase counter of 8b mod 6 to find each row's LLRs.
+
+This makes 8 rows of 16 slots of 8 bits, the 1,024 gather flops, each written
+from one of the eight LLRs of the beat.
+
+Issue order
+~~~~~~~~~~~
+
+An arbiter issues one staged word a cycle to the combine pipeline, the oldest
+first, and among words flushed in the same step the lowest row first. It skips a
+word whose bank is written by the pipeline in the cycle in which this word
+would be read. Two staged words for one word are in one bank, so this never
+reverses them. The order of the adds into a repeated position is therefore the
+order of the flushes by step, then by row.
+
+Example: Qm = 2, N' = 1,024, E = 2,048. Both rows start at the same position,
+and the words for one address flush in the same step, row 0 first. With +120
+stored and copies of +31 (row 0) and -31 (row 1), the word gets 127 and then
+96.
+
+Combine pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - C0
+     - Registers the request: word, 16 slots of value, valid and erasure flags, and the codeblock's kind.
+   * - C1
+     - Presents the read address to the bank.
+   * - C2
+     - Registers the read data through the 8:1 bank mux.
+   * - C3
+     - Takes the newest of the C4 and C5 results for the same word in place of the read data, then for each valid slot adds (combine, and new data after a clear), writes the sign-extended LLR (new data) or writes the value (restore). Erased slots keep the old value. Counts erased and saturated slots.
+   * - C4
+     - Drives the write to the bank. The result also stays one more cycle as C5, for forwarding.
+
+A word read in C1 misses the writes of the two requests issued in the two
+cycles before it, which C3 covers by forwarding. The request issued three cycles
+before it writes its bank in the cycle of this read, so the arbiter keeps such a
+request off that bank. Read request to write-back is five cycles.
+
+Clear engine
+~~~~~~~~~~~~
+
+A clear, or the first part of a new data with ``clear_first``, writes zero words
+to its region. It keeps a pointer per bank and writes one word to each bank that
+the combine pipeline and the readout leave free in that cycle, so it takes
+ceil(words/8) cycles when nothing else runs and never stops them. It starts as soon
+as its command is at the head of the lane's command buffer, its region overlaps
+no readout that is running or waiting, and every earlier codeblock of the lane
+that overlaps its region has retired its writes.
+
+Order between codeblocks in a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane holds a two-entry command buffer and a four-entry completion list in
+descriptor order. Commands start in order, each when:
+
+- its region overlaps no entry of the completion list whose readout has not
+  ended,
+- no clear of an earlier command is still running, and
+- the completion list has a free entry.
+
+A started command enters the completion list. A clear, or the clear part of a
+``clear_first`` command, runs in the clear engine as soon as the command has
+started and every earlier codeblock that overlaps its region has retired its
+writes. It may therefore run while the previous codeblock's beats still flow.
+A combine, new data or restore takes beats once it has started, its clear (if
+any) has finished and the previous codeblock has placed its last beat.
+
+A codeblock's writes are in pipeline order with the writes of earlier
+codeblocks, so a codeblock after a restore or a clear on the same region needs
+no wait. When a combine or new data has retired its last write, its readout
+starts once every earlier entry of the list has ended. A restore or clear ends
+when its last write has retired and every earlier entry has ended. An entry
+leaves the list when it ends, and its status word goes to the spine then, so
+status words leave in order.
+
+Readout
+~~~~~~~
+
+The readout reads the ceil(Ncb/16) words of the region in order. It may fetch
+any of its next 24 words whose bank the combine pipeline and other fetches leave
+free in that cycle, one a cycle, and a 24-entry reorder queue sends them in
+order on ``dec_data``. A window of 24 words covers a bank that is busy for 16
+cycles, which happens with Qm = 8 when all rows walk one bank, plus the read
+latency. A fetch reads its bank in one cycle and registers the data after the
+8:1 mux in the next. The last word's positions at and above Ncb are set to zero.
+
+Bank cycles
+~~~~~~~~~~~
+
+In each cycle a bank serves at most one of, in order of priority: the combine
+pipeline's write (C4), the combine pipeline's read (C1), a readout fetch, a
+clear write.
+
+Clock gating and test
+---------------------
+
+Clock gates (``harq_clock_gate``, an ICGx1_ASAP7_75t_R with SE on ``scan_en``)
+sit on the gather words, staged words, pipeline registers, reorder queue and
+register file. Full scan stitches every flip-flop except the reset synchronizers
+and the first stages of the crossing synchronizers into chains of about 1,000
+flip-flops, each chain in one clock domain. A lane's chains come out on its own
+scan ports.
