@@ -90,9 +90,10 @@ starts on a new beat. The bits of a partial last beat are ignored.
 A restore beat carries seven 8-bit combined values instead, value k (k = 0 to 6)
 in ``llr_data[8k+7:8k]``. A restore of E positions takes ceil(E/7) beats.
 
-Beats belong to descriptors in order. The block accepts the beats of a codeblock
-only after it has accepted the codeblock's descriptor, so a source must present
-descriptors ahead of their beats. A clear has no beats.
+Beats belong to descriptors in order. Beats are passed on only after their
+codeblock's descriptor has been set up, and at most two are taken ahead of
+their descriptor, so a source must present each descriptor no later than its
+beats. A clear has no beats.
 
 Descriptor
 ----------
@@ -347,6 +348,8 @@ follows.
      - Returns the value before the increment.
    * - A counter cleared in the cycle of an increment
      - Reads zero afterwards. The increment is lost.
+   * - A ``CTRL`` write while descriptors are queued
+     - A descriptor is checked against ``CTRL`` when the setup unit takes it, so ``CTRL`` should change only while ``STATUS`` bit 4 is 0.
    * - Descriptors to one lane, back to back
      - The lane accepts the next descriptor while the previous codeblock's beats flow, and may start the next clear at once.
 
@@ -363,7 +366,8 @@ Registers
 ---------
 
 Registers are 32 bits wide, on word addresses. An access to an address that is
-not listed completes at once with ``pslverr`` and reads zero. So does every
+not listed, or whose bits 1:0 are not zero, completes at once with ``pslverr``
+and reads zero. So does every
 access while the core is in reset. Other accesses cross to ``clk`` and complete
 a few ``pclk`` cycles later.
 
@@ -390,7 +394,7 @@ a few ``pclk`` cycles later.
      - ``STATUS``
      - RO
      - 0
-     - Bits 3:0 are 1 while lane 0 to 3 holds a codeblock. Bit 4 is 1 while the descriptor queue holds a descriptor.
+     - Bits 3:0 are 1 while lane 0 to 3 holds a codeblock or a command on its way to the lane. Bit 4 is 1 while the spine holds a descriptor that has not yet reached its lane, or a rejected descriptor whose status word has not been queued.
    * - 0x00C
      - ``COUNT_CLEAR``
      - WO
@@ -437,10 +441,10 @@ Resets
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and it stays 0 until at least 3 cycles after the rising edge. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. The APB side ends any access to a core register with ``pslverr``.
+     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and it stays 0 until at least 3 cycles after the rising edge. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. Accesses that the APB side starts from about two ``pclk`` cycles after the falling edge until about two ``pclk`` cycles after the rising edge complete at once with ``pslverr``. A mapped access just after that waits a few ``pclk`` cycles for the crossing.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. Core registers, counters and traffic are untouched.
+     - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. An access in the first cycles after ``presetn`` rises waits until the crossing is back, up to eight wait states. Core registers, counters and traffic are untouched.
 
 Transfers accepted before a reset takes effect count as transferred. The first
 transfer after a reset may happen in the first cycle in which a ready or valid

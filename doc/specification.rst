@@ -72,9 +72,10 @@ data computes:
 
 A restore gets Qm = 1, R = E and a single row starting at position 0 (position
 0 is never a filler, by the rules). A clear needs none of these. A new data with
-E above N' is marked ``clear_first``. The setup unit takes at most 64 cycles a
-descriptor, and works on the next descriptor while the beats of earlier ones
-flow.
+E above N' is marked ``clear_first``. A clear or a descriptor rejected by the
+field rules takes 3 cycles, a restore 19, and a combine or new data at most 58
+(Qm = 6 with rv above 0). The setup unit works on the next descriptor while the
+beats of earlier ones flow.
 
 The result goes to the lane as a lane command (below) as soon as the lane has a
 free command slot, and the lane number and beat count go into a four-entry beat
@@ -94,8 +95,8 @@ Status merger
 ~~~~~~~~~~~~~
 
 A round-robin arbiter takes status words from the four lanes and the error
-source into a four-entry status queue that drives ``stat_valid`` and
-``stat_data`` from registers. The merger fills in the lane field of the lanes'
+source into a merge register, then a four-entry status queue whose last entry
+drives ``stat_valid`` and ``stat_data``. The merger fills in the lane field of the lanes'
 words. The counters of the register file count the words as they leave on the
 ``stat`` port.
 
@@ -112,11 +113,12 @@ synchronizer, takes the read data, which has been stable since before the
 toggle, and raises ``pready``. The address, write data and read data are
 qualified by the toggles. Each crossing path is bounded by one ``clk`` period.
 
-Either reset clears both ends of the handshake. The core side takes
-``presetn`` through a two-flop ``clk`` synchronizer, and the APB side takes the
-core's reset through a two-flop ``pclk`` synchronizer, so a reset of one domain
-alone can't leave the toggle pair out of step. While the APB side sees the core
-in reset, every access ends at once with ``pslverr``.
+Either reset holds both ends of the handshake in reset. Each end leaves reset
+only after it has seen the other end in reset, through a synchronizer of that
+end's state, so a toggle sent just before a reset is never taken as a new
+access. The APB side also watches the core reset through its own synchronizer
+and ends any pending access with ``pslverr`` on it, before it looks at the
+acknowledge flag. A mapped access takes three or four wait states at 4 ns.
 
 Resets
 ~~~~~~
@@ -223,7 +225,7 @@ for each ``credit`` pulse.
      - As in the descriptor.
    * - row_start
      - 8 x 15
-     - Buffer position of the first LLR of rows 0 to Qm - 1. Others are zero.
+     - Buffer position of the first LLR of rows 0 to Qm - 1. Others are zero. For a clear, qm is 1 and e, row_len and row_start are 0.
    * - row_len
      - 17
      - R, the LLRs in each row.

@@ -1,0 +1,74 @@
+{
+  "top": "harq_lane",
+  "files": [
+    "rtl/harq_pkg.sv",
+    "rtl/harq_clock_gate.sv",
+    "rtl/harq_sram.sv",
+    "rtl/harq_fifo.sv",
+    "rtl/harq_row_walk.sv",
+    "rtl/harq_issue_arbiter.sv",
+    "rtl/harq_lane_front.sv",
+    "rtl/harq_lane_control.sv",
+    "rtl/harq_combine.sv",
+    "rtl/harq_clear_engine.sv",
+    "rtl/harq_readout.sv",
+    "rtl/harq_banks.sv",
+    "rtl/harq_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "harq_tb",
+    "files": [
+      "rtl/harq_sync.sv",
+      "rtl/harq_reset_sync.sv",
+      "rtl/harq_skid.sv",
+      "rtl/harq_setup.sv",
+      "rtl/harq_dispatch.sv",
+      "rtl/harq_status_merge.sv",
+      "rtl/harq_regs.sv",
+      "rtl/harq_apb_bridge.sv",
+      "rtl/harq.sv",
+      "tb/harq_model.sv",
+      "tb/harq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/harq_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/harq_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
