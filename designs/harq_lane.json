@@ -47,9 +47,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=errors",
+      "+test=apb",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=5",
+      "+test=reset_both +seed=7",
+      "+test=stalls +seed=2",
+      "+test=readout_bank",
+      "+test=clear_overlap",
+      "+test=restore"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/harq_model.sv",

@@ -306,7 +306,7 @@ Status word
      - The descriptor broke a rule.
    * - 17:6
      - saturated
-     - Positions whose sum saturated, held at 4,095.
+     - Adds whose sum saturated, held at 4,095. A repeated position counts once for each such add.
    * - 31:18
      - erased
      - Erased LLRs of the codeblock, held at 16,383.
@@ -358,8 +358,11 @@ Throughput
 
 With every decoder ready and no waits for overlapping regions, the block accepts
 one LLR beat a cycle, except for one extra cycle in a beat where a row meets a
-filler range or the buffer's end, and one cycle at the end of each codeblock.
-Codeblocks of E below about 512 can make the setup unit the limit. A readout
+filler range or the buffer's end, and three cycles between codeblocks of one
+lane.
+Codeblocks of E below about 512 can make the setup unit the limit, and after an
+idle time the first codeblock's beats can wait up to 64 cycles while the setup
+unit works. A readout
 sends one word a cycle while its decoder is ready.
 
 Registers
@@ -394,7 +397,7 @@ a few ``pclk`` cycles later.
      - ``STATUS``
      - RO
      - 0
-     - Bits 3:0 are 1 while lane 0 to 3 holds a codeblock or a command on its way to the lane. Bit 4 is 1 while the spine holds a descriptor that has not yet reached its lane, or a rejected descriptor whose status word has not been queued.
+     - Bits 3:0 are 1 while lane 0 to 3 holds a codeblock or a command on its way to the lane. Bit 4 is 1 while the spine holds a descriptor that has not yet reached its lane (in the skid register, the queue or the setup unit), or a rejected descriptor whose status word has not been queued.
    * - 0x00C
      - ``COUNT_CLEAR``
      - WO
@@ -441,10 +444,10 @@ Resets
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and it stays 0 until at least 3 cycles after the rising edge. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. Accesses that the APB side starts from about two ``pclk`` cycles after the falling edge until about two ``pclk`` cycles after the rising edge complete at once with ``pslverr``. A mapped access just after that waits a few ``pclk`` cycles for the crossing.
+     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and the outputs sampled at the first three ``clk`` edges after ``rst_n`` rises are 0. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. Accesses that the APB side starts from about two ``pclk`` cycles after the falling edge until about two ``pclk`` cycles after the rising edge complete at once with ``pslverr``. A mapped access just after that waits a few ``pclk`` cycles for the crossing.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. An access in the first cycles after ``presetn`` rises waits until the crossing is back, up to eight wait states. Core registers, counters and traffic are untouched.
+     - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. Within 4 ``pclk`` cycles of ``presetn`` falling, ``pready`` and ``pslverr`` are 0, and they stay 0 until the first access after release. That access waits until the crossing is back, up to eight wait states. Core registers, counters and traffic are untouched.
 
 Transfers accepted before a reset takes effect count as transferred. The first
 transfer after a reset may happen in the first cycle in which a ready or valid

@@ -255,16 +255,20 @@ wrap is a discontinuity.
 Each row has a gather word: a word address and 16 slots, each holding an 8-bit
 value, an erasure flag and a valid flag. Position p goes to slot p mod 16 of word
 base + p div 16. When a row places an LLR in a word other than its gather word's,
-the gather word is flushed to the row's staged word and a new gather word starts.
+or wraps from Ncb to 0, the gather word is flushed to the row's staged word and a
+new gather word starts. The wrap matters on its own only for Ncb = 16, where
+position 0 lies in the same word as position 15.
 
 A beat is placed in steps of one cycle. In one step every row places the next
 LLRs of its part of the beat, as many as it can under two limits: the LLRs placed
 in one step lie on consecutive positions (no discontinuity between them), and a
 row flushes at most one word in a step. A step in which any row flushes happens
-only when every flushing row's staged word is free or being issued in that
-cycle, so all rows move together. Most beats take one step. A beat where a row
+only when every flushing row's staged word is empty at the start of the cycle,
+so all rows move together. Most beats take one step. A beat where a row
 meets a discontinuity takes two, and rarely three. After the last beat of a
-codeblock, one more step flushes every row's partly filled gather word. Qm = 6
+codeblock, one more step flushes every row's partly filled gather word. The
+next codeblock's first step follows three cycles after that step (end flush,
+walk set-up and first plan). Qm = 6
 needs a phase counter of 8b mod 6 to find each row's LLRs.
 
 This makes 8 rows of 16 slots of 8 bits, the 1,024 gather flops, each written
@@ -374,3 +378,67 @@ register file. Full scan stitches every flip-flop except the reset synchronizers
 and the first stages of the crossing synchronizers into chains of about 1,000
 flip-flops, each chain in one clock domain. A lane's chains come out on its own
 scan ports.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Contents
+   * - ``harq_lane``
+     - 265.920 x 131.016
+     - Eight banks in one row of four facing pairs along the die-edge side, a logic strip along the other long side
+   * - ``harq``
+     - 573.936 x 280.260
+     - West lanes (``u_lane0`` R0, ``u_lane1`` MX), a 30 um spine, east lanes (``u_lane2`` MY, ``u_lane3`` R180)
+
+The plan's 235 x 118 um lane assumed 23,000 cells. The first synthesis gave
+about 42,000 cells and 6,000 um2 of cell area a lane, most of it flip-flops
+(gather, staged words, the 24-word reorder queue and the pipeline) and the
+inverters that ASAP7's QN-only flip-flops need. The lane outline follows from
+(8 x 1,404 um2 + cell area after scan, clock tree and repair) / 0.54, and the
+top from two lanes on each side of the spine with channels of about 6 um.
+
+Every lane faces the spine with its command, beat, status and scan pins, and
+faces the die edge with its decoder pins and its banks. The channels to the die
+edge are 6.0 to 6.2 um, and the channel between the north and south lanes is
+6.0 um. The LLR, descriptor, status, APB, clock, reset, test and scan ports enter
+on M5 at the north edge over the spine. Each lane's decoder ports leave on M4 at
+the lane's outer edge, level with the lane's own pins, and their port buffers
+stand in the edge channel.
+
+Lane signal pins are on M4 only. M4 tracks repeat every 0.048 um, so an upright
+copy is placed with Y a multiple of 0.048 um and a mirrored copy with
+Y + H = 0.024 um modulo 0.048 um. With H = 131.016 um = 2,729 x 0.048 + 0.024 um,
+``u_lane1`` at Y = 6.000 um puts a pin that sits 0.012 + 0.048k um above the lane's
+base at 137.016 - 0.012 - 0.048k = 0.012 + 0.048 (2,854 - k) um, which is on a
+track.
+
+The grid continues the lanes' M6 supply pins with M7 straps every 10.8 um and an
+M8 and M9 mesh of 1.6 um straps. Under each SoC bump (one VDD and one VSS in every
+40 x 40 um cell) run two straps of its net in each direction. The static drop
+limit of 2% of 0.7 V is shared as 1.5% at the top and 0.5% in a lane, because
+the drops of the two levels add.
+
+Clocking
+--------
+
+``clk`` (941 ps) drives the spine and the four lanes, and ``pclk`` (4 ns) drives
+only the APB bridge. In ``shift`` both run at 10 ns with ``test_mode`` and
+``scan_en`` at 1. The two clocks are asynchronous in both modes. Every path
+between them ends in a two-flop synchronizer, or carries index, write data or
+read data held stable while its toggle crosses. Such paths are bounded by one
+``clk`` period with clock latency ignored, and have no hold check. ``rst_n`` and
+``presetn`` are asynchronous inputs with the same bound.
+
+The lanes' clock pins sit at the same point of each spine edge, near the die's
+horizontal centre line, so the top's trunk runs from the north ``clk`` pin down
+the spine and reaches all four lanes alike. Insertion is at most 350 ps from a
+lane's clock pin to its registers and SRAM clock pins, and at most 600 ps from
+``clk`` at the block edge to any register. Skew across the hierarchy is at most
+100 ps, so the spine's registers are balanced to the lanes' register latency.
+Port budgets count from the mean clock arrival at our registers, because the
+demapper and the decoders sit on the same clock root with matched insertion.
