@@ -442,3 +442,77 @@ lane's clock pin to its registers and SRAM clock pins, and at most 600 ps from
 100 ps, so the spine's registers are balanced to the lanes' register latency.
 Port budgets count from the mean clock arrival at our registers, because the
 demapper and the decoders sit on the same clock root with matched insertion.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane is hardened once and placed four times (R0, MX, MY and R180), so one
+set of port budgets must hold in every placement. Like the top's, each budget
+counts from the mean clock arrival at the lane's registers, and the spread
+between the spine's and the lane's clock arrivals has to fit inside it.
+
+Every spine channel is registered at both ends. On the way in, a signal leaves
+a spine flop, crosses the 30 um spine and a channel of at most 12 um through
+one or two buffers, and reaches the lane pin. Inside the lane it passes the
+port buffer into one register. At the slow corner with the 5% derate, a
+DFFHQNx2 takes 59 ps (LVT) to 83 ps (RVT) from clock to output, and a BUFx4
+driving 10 fF takes about 65 ps, so the spine side needs about 220 ps on the
+way in and about 160 ps plus the flop's setup on the way out. We give the spine
+300 ps in both directions. That leaves about 80 ps for the clock spread, and
+the lane keeps 611 ps of the 941 ps period after the 30 ps uncertainty, which
+is far more than a pin-to-register path needs.
+
+The decoder port leaves the top on the lane's outer edge. The top's budget at
+its own port is 375 ps, and between that port and the lane pin are the top's
+port buffer (a BUFx4 at 10 fF, about 60 ps) and an edge channel of at most
+12 um. The lane's decoder budget is therefore 440 ps.
+
+Scan ports get 60% of the period. The top gives 40% at its own ports, and at
+941 ps its scan routing from the north edge to a lane pin needs up to 20% more.
+In scan shift the period is 10 ns, and the data ports get 45%, which covers the
+top's 40% and its port buffer.
+
+Every minimum delay is 0, so each side keeps its own hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - func, max
+     - shift, max
+     - min
+   * - ``rst_n``, ``cmd_valid``, ``cmd_data``, ``beat_valid``, ``beat_data``, ``stat_credit``
+     - in
+     - 300 ps
+     - 45%
+     - 0
+   * - ``cmd_credit``, ``beat_credit``, ``stat_valid``, ``stat_data``, ``busy``
+     - out
+     - 300 ps
+     - 45%
+     - 0
+   * - ``dec_ready``
+     - in
+     - 440 ps
+     - 45%
+     - 0
+   * - ``dec_valid``, ``dec_last``, ``dec_data``
+     - out
+     - 440 ps
+     - 45%
+     - 0
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 60%
+     - 60%
+     - 0
+   * - ``scan_out``
+     - out
+     - 60%
+     - 60%
+     - 0
+
+Inputs are driven by BUFx4_ASAP7_75t_R and ``clk`` by BUFx8_ASAP7_75t_R, and
+every output drives 10 fF. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift``.

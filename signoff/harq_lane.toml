@@ -16,3 +16,37 @@ sdc = ["constraints/harq_lane_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Partition port budgets, one set for all four placements (derived in the
+# specification, section Lane port budgets)
+[[timing.port]]
+name = ["rst_n", "cmd_*", "beat_*", "stat_*", "busy"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

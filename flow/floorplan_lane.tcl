@@ -1,0 +1,188 @@
+# Lane floorplan
+source flow/kit.tcl
+
+set lane_dir $::env(LANE_DIR)
+read_verilog $lane_dir/synth/harq_lane.v
+link_design harq_lane
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source flow/scan_replace.tcl
+
+# Outline
+# The height is 0.024 um above a multiple of 0.048 um, so that an MX or R180 copy placed at a
+# multiple of 0.048 um keeps its M4 pins on track.
+set width $::env(LANE_WIDTH)
+set height $::env(LANE_HEIGHT)
+set core_left 1.08
+set core_bottom 0.54
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_left $core_bottom [expr {$width - $core_left}] [expr {$height - $core_bottom}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_xl [expr {[$core xMin] / double($dbu)}]
+set core_yl [expr {[$core yMin] / double($dbu)}]
+set core_xh [expr {[$core xMax] / double($dbu)}]
+set core_yh [expr {[$core yMax] / double($dbu)}]
+set core_area [expr {($core_xh - $core_xl) * ($core_yh - $core_yl)}]
+
+# Size against the plan
+# The outline is sized for 54% with the cells after scan, the clock tree and repair. We allow
+# 12% for the tree and repair, within the 8% to 24% that ASAP7 blocks of this size grow from
+# the scan netlist to routing.
+set bank_names {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    lappend bank_names [$inst getName]
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set planned_core [expr {($macro_area + 1.12 * $cell_area) / $::env(LANE_UTILIZATION)}]
+puts [format "outline: core %.0f um2, cells %.0f um2, banks %.0f um2" $core_area $cell_area $macro_area]
+puts [format "outline: %.0f um2 needed at %.0f%% with 12%% growth, utilization now %.1f%%" \
+  $planned_core [expr {100 * $::env(LANE_UTILIZATION)}] \
+  [expr {100 * ($macro_area + $cell_area) / $core_area}]]
+
+# Banks
+# Eight banks stand in one row along the top edge, which faces the die edge at the top. Each
+# pair faces one pin channel. The west bank of a pair is mirrored (MY) so that its pins face
+# east, and the east bank keeps its pins on its west side. Pairs stand back to back. The row
+# is centred, so that the scatter has the east column and the readout the west one.
+if {[llength $bank_names] != 8} {
+  error "floorplan: expected 8 banks, found [llength $bank_names]"
+}
+set banks {}
+foreach name [lsort -dictionary $bank_names] {
+  lappend banks [$block findInst $name]
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set halo $::env(LANE_HALO)
+set channel $::env(LANE_CHANNEL)
+set back_gap 0.864
+set pair_width [expr {2 * $bank_width + $channel}]
+set row_width [expr {4 * $pair_width + 3 * $back_gap}]
+
+# Bank x on a 0.432 um grid (sites, M1 and M5 pitches); y on the 0.048 um M4 grid, so that
+# the bank pins sit on the lane's M4 tracks.
+set x_grid 0.432
+set y_grid 0.048
+set row_left [expr {$x_grid * round(($width - $row_width) / 2.0 / $x_grid)}]
+set bank_y [expr {$y_grid * floor(($core_yh - $halo - $bank_height) / $y_grid)}]
+
+for {set pair 0} {$pair < 4} {incr pair} {
+  set pair_x [expr {$row_left + (3 - $pair) * ($pair_width + $back_gap)}]
+  set west_x [expr {$x_grid * round($pair_x / $x_grid)}]
+  set east_x [expr {$x_grid * round(($pair_x + $bank_width + $channel) / $x_grid)}]
+  set east_bank [lindex $banks [expr {2 * $pair}]]
+  set west_bank [lindex $banks [expr {2 * $pair + 1}]]
+  place_macro -macro_name [$east_bank getName] -location [list $east_x $bank_y] -orientation R0 -exact
+  place_macro -macro_name [$west_bank getName] -location [list $west_x $bank_y] -orientation MY -exact
+}
+foreach bank $banks {
+  $bank setPlacementStatus FIRM
+  set box [$bank getBBox]
+  puts [format "bank %-28s %-3s at (%.3f, %.3f)" [$bank getName] [$bank getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Rows and taps
+# Rows inside the halo are cut, so no cell lands in a sliver between a bank and the core edge.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_$::env(PRIMARY_VT) \
+  -endcap_master TAPCELL_ASAP7_75t_$::env(PRIMARY_VT) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+# Signal pins are on M4 alone, centred on its tracks (0.012 um plus a multiple of 0.048 um).
+# The spine's pins are on the east edge, with clk lowest, so that the clock pins of a
+# mirrored pair meet at the die's centre line. Decoder pins are on the west edge.
+set pin_length 0.240
+set pin_width 0.024
+set track_offset 0.012
+set track_pitch 0.048
+
+proc port_bits {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp "^${pattern}(\\\[\[0-9\]+\\\])?\$" $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc place_edge_pins {block edge first_track spacing patterns} {
+  global width pin_length pin_width track_offset track_pitch
+  set x [expr {$edge eq "east" ? $width - $pin_length / 2.0 : $pin_length / 2.0}]
+  set track $first_track
+  foreach pattern $patterns {
+    set names [port_bits $block $pattern]
+    if {![llength $names]} {
+      error "floorplan: no port matches $pattern"
+    }
+    foreach name $names {
+      set y [expr {$track_offset + $track * $track_pitch}]
+      place_pin -pin_name $name -layer M4 -location [list $x $y] \
+        -pin_size [list $pin_length $pin_width] -placed_status
+      incr track $spacing
+    }
+  }
+}
+
+# Clock on its own, with ten free tracks each side
+place_edge_pins $block east 41 1 {clk}
+place_edge_pins $block east 62 5 {
+  scan_en scan_in scan_out rst_n beat_valid beat_data beat_credit
+  cmd_valid cmd_data cmd_credit stat_valid stat_data stat_credit busy
+}
+place_edge_pins $block west 160 5 {dec_ready dec_valid dec_last dec_data}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set status [[lindex [$bterm getBPins] 0] getPlacementStatus]
+  if {$status eq "NONE" || $status eq "UNPLACED"} {
+    error "floorplan: port [$bterm getName] has no place"
+  }
+}
+
+# Power grid
+source flow/pdn_lane.tcl
+
+# Legal banks
+# Each bank must lie inside the core, on the manufacturing grid, and apart from the others.
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach bank $banks {
+  set box [$bank getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$bank getName] is outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "floorplan: [$bank getName] is off the manufacturing grid"
+  }
+  foreach other $banks {
+    if {$other eq $bank} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$bank getName] overlaps [$other getName]"
+    }
+  }
+}
+
+write_db $lane_dir/floorplan/harq_lane.odb

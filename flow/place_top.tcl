@@ -1,0 +1,105 @@
+# Top placement of the spine's logic and placed timing at the slow corner
+source flow/kit.tcl
+read_lef $::env(LANE_LEF)
+read_liberty $::env(LANE_LIB_SLOW)
+
+set top_dir $::env(TOP_DIR)
+set out_dir $top_dir/place
+read_db $top_dir/pdn/harq.odb
+set block [ord::get_db_block]
+
+read_constraints constraints/harq_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Cells for repair
+# SLVT is left for timing repair after the clock tree, where its share is watched.
+kit_dont_use
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# Routing layers M1 to M7, with M2 the lowest for signals
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Port buffers
+# Each switching port gets a buffer beside its pin. The decoder ports' buffers then stand in the
+# edge channels and the others at the north end of the spine.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT)
+
+# Global placement
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Scan chains of the spine
+source flow/scan_stitch_top.tcl
+
+# Electrical and setup repair on estimated parasitics, then legal placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+write_db $out_dir/harq.odb
+
+# Placed timing
+estimate_parasitics -placement
+set timing_file $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $timing_file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $timing_file
+foreach group {clk pclk} {
+  report_checks -path_delay max -path_group $group -format end -group_path_count 10 >> $timing_file
+}
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "placed timing: WNS %.1f ps, TNS %.1f ps" $wns $tns]
+report_design_area
+
+# Worst paths by start, end and depth in cells, the launching register not counted
+set summary [open $out_dir/worst_paths.rpt w]
+puts $summary [format "%8s %6s  %-50s %s" slack stages startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+  set points [get_property $path_end points]
+  set stages [expr {[get_property [get_property [lindex $points 0] pin] is_register_clock] ? -1 : 0}]
+  foreach point $points {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      incr stages
+    }
+  }
+  puts $summary [format "%8.1f %6d  %-50s %s" \
+    [get_property $path_end slack] $stages \
+    [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+close $summary
+
+# Clean constraints
+# Every clocked input and output is delayed, every register clocked and every endpoint
+# constrained, with no loop. rst_n and presetn have no clock, and set_max_delay bounds the first
+# stages of their synchronizers, so those two ports and those endpoints are accepted.
+set asynchronous {rst_n presetn}
+set problems {}
+foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set objects {}
+  foreach name [lrange $problem 1 end] {
+    if {$name in $asynchronous} {
+      continue
+    }
+    if {[string match "*unconstrained endpoint*" [lindex $problem 0]]} {
+      set path [lindex [find_timing_paths -to [get_pins -quiet $name] -path_delay max] 0]
+      if {$path ne "" && [get_full_name [get_property $path startpoint]] in $asynchronous} {
+        continue
+      }
+    }
+    lappend objects $name
+  }
+  if {[llength $objects]} {
+    puts [lindex $problem 0]
+    foreach name [lrange $objects 0 19] {
+      puts "  $name"
+    }
+    lappend problems $problem
+  }
+}
+if {[llength $problems]} {
+  error "placed top: check_setup is not clean"
+}

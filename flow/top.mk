@@ -1,0 +1,103 @@
+# Top level harq: spine and four placements of the lane
+
+.PHONY: synth-top lane-views floorplan-top pdn-top place-top check-top ci-top clean-top
+
+TOP := harq
+TOP_DIR := build/$(TOP)
+export TOP_DIR
+export TOP_PERIOD_PS := 941
+
+# RTL from the design file, the bench left out
+TOP_JSON := designs/$(TOP).json
+TOP_RTL ?= $(filter-out tb/%,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
+export TOP_RTL
+
+TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+
+# Lane views: the abstract at the planned outline, and Liberty written from the placed lane
+export LANE_LEF ?= $(LANE_DIR)/abstract/$(LANE).lef
+export LANE_LIB_SLOW ?= $(TOP_DIR)/lane_views/$(LANE)_SS.lib
+
+# Floorplan settings: channels beside the lanes and the spine's width, all in um
+export TOP_EDGE_CHANNEL ?= 6.0
+export TOP_MIDDLE_CHANNEL ?= 6.0
+export TOP_NORTH_CHANNEL ?= 6.0
+export TOP_SOUTH_CHANNEL ?= 6.0
+export TOP_SPINE ?= 30.0
+export TOP_HALO ?= 1.0
+
+# Synthesis
+$(TOP_DIR)/stamp/synth: $(TOP_RTL) flow/synth_top.tcl FORCE
+	$(call stamp,$(TOP_RTL) flow/synth_top.tcl,$(SYNTH_VTS) $(DONT_USE) $(TOP_PERIOD_PS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamp/synth $(SYNTH_LIBS) $(SYNTH_FLOP_LIB) $(SRAM_LIB)
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) $(call run_yosys,flow/synth_top.tcl,$(@D)/synth.log)
+
+synth-top: $(TOP_DIR)/synth/$(TOP).v
+
+# Lane views for timing, written from the placed lane, one corner per session
+LANE_VIEW_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/lane_views.tcl constraints/$(LANE)_func.sdc
+$(TOP_DIR)/stamp/lane_views: $(LANE_VIEW_INPUTS) FORCE
+	$(call stamp,$(LANE_VIEW_INPUTS),$(VTS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/lane_views/$(LANE)_%.lib: $(TOP_DIR)/stamp/lane_views
+	@mkdir -p $(@D)
+	LANE_DIR=$(LANE_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*,$(VTS))" \
+	  $(call run_openroad,flow/lane_views.tcl,$(@D)/lane_views_$*.log)
+
+lane-views: $(foreach corner,SS TT FF,$(TOP_DIR)/lane_views/$(LANE)_$(corner).lib)
+
+# Floorplan: scan flops, outline, lanes, rows, taps and pins
+TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/$(TOP).v $(LANE_LEF) flow/floorplan_top.tcl flow/scan_replace.tcl $(KIT_TCL)
+$(TOP_DIR)/stamp/floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_EDGE_CHANNEL) $(TOP_MIDDLE_CHANNEL) $(TOP_NORTH_CHANNEL) $(TOP_SOUTH_CHANNEL) $(TOP_SPINE) $(TOP_HALO) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/floorplan/$(TOP).odb: $(TOP_DIR)/stamp/floorplan
+	@mkdir -p $(@D)
+	$(call run_openroad,flow/floorplan_top.tcl,$(@D)/floorplan.log)
+
+floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
+
+# Power grid and bump feed points
+TOP_PDN_INPUTS := $(TOP_DIR)/floorplan/$(TOP).odb $(LANE_LEF) flow/pdn_top.tcl $(KIT_TCL)
+$(TOP_DIR)/stamp/pdn: $(TOP_PDN_INPUTS) FORCE
+	$(call stamp,$(TOP_PDN_INPUTS),$(TOP_HALO) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/pdn/$(TOP).odb: $(TOP_DIR)/stamp/pdn
+	@mkdir -p $(@D)
+	$(call run_openroad,flow/pdn_top.tcl,$(@D)/pdn.log)
+
+pdn-top: $(TOP_DIR)/pdn/$(TOP).odb
+
+# Global placement, scan stitching, port buffers and placed timing
+TOP_PLACE_INPUTS := $(TOP_DIR)/pdn/$(TOP).odb $(LANE_LEF) $(LANE_LIB_SLOW) flow/place_top.tcl flow/scan_stitch_top.tcl \
+  $(KIT_TCL) $(TOP_SDC)
+$(TOP_DIR)/stamp/place: $(TOP_PLACE_INPUTS) FORCE
+	$(call stamp,$(TOP_PLACE_INPUTS),$(THREADS) $(DONT_USE) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/stamp/place scripts/cell_report.tcl
+	@mkdir -p $(@D)
+	$(call run_openroad,flow/place_top.tcl,$(@D)/place.log)
+	REPORT_ODB=$@ REPORT_FILE=$(@D)/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(@D)/cell_report.log)
+
+place-top: $(TOP_DIR)/place/$(TOP).odb
+
+# Floorplan and scan targets on the placed top
+TOP_CHECK_INPUTS := $(TOP_DIR)/place/$(TOP).odb scripts/check_floorplan_top.tcl
+$(TOP_DIR)/stamp/check: $(TOP_CHECK_INPUTS) FORCE
+	$(call stamp,$(TOP_CHECK_INPUTS),$(TOOL_VERSIONS))
+
+$(TOP_DIR)/place/check_floorplan.rpt: $(TOP_DIR)/stamp/check
+	CHECK_ODB=$(TOP_DIR)/place/$(TOP).odb CHECK_REPORT=$@.tmp \
+	  $(call run_openroad,scripts/check_floorplan_top.tcl,$(TOP_DIR)/place/check_floorplan.log)
+	mv $@.tmp $@
+
+check-top: $(TOP_DIR)/place/check_floorplan.rpt
+
+# CI: the top through global placement on the lane's early views, with its floorplan checks
+ci-top: place-top check-top
+
+clean-top:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,309 @@
+# Floorplan and scan targets of the placed top
+# Reads CHECK_ODB and writes CHECK_REPORT; stops with an error on any miss.
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set lines {}
+set failures 0
+proc result {ok text} {
+  global lines failures
+  lappend lines "[expr {$ok ? {pass} : {FAIL}}]  $text"
+  if {!$ok} {
+    incr failures
+  }
+}
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+lappend lines [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+
+# Lanes: four copies, mirrored about the spine and the middle channel
+set expected {u_lane0 {R0 north west} u_lane1 {MX south west} u_lane2 {MY north east} u_lane3 {R180 south east}}
+set grid [expr {round([$tech getManufacturingGrid])}]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend lanes $inst
+  }
+}
+result [expr {[llength $lanes] == 4}] "[llength $lanes] hardened blocks"
+set boxes [dict create]
+dict for {name placement} $expected {
+  lassign $placement orientation vertical side
+  set lane [$block findInst $name]
+  if {$lane eq "NULL" || [[$lane getMaster] getName] ne "harq_lane"} {
+    result 0 "$name is a harq_lane"
+    continue
+  }
+  set box [$lane getBBox]
+  dict set boxes $name $box
+  result [expr {[$lane getOrient] eq $orientation}] "$name orientation [$lane getOrient], expected $orientation"
+  set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set west [expr {$middle_x < [$die xMax] / 2}]
+  set north [expr {$middle_y > [$die yMax] / 2}]
+  result [expr {$west == ($side eq "west") && $north == ($vertical eq "north")}] "$name in the $vertical-$side quarter"
+  result [expr {[$lane getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$lane getPlacementStatus])"
+  result [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+                [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] "$name inside the core"
+  result [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] "$name on the manufacturing grid"
+}
+
+set names [dict keys $boxes]
+for {set first 0} {$first < [llength $names]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $names]} {incr second} {
+    set a [dict get $boxes [lindex $names $first]]
+    set b [dict get $boxes [lindex $names $second]]
+    result [expr {[$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin] || [$a yMax] <= [$b yMin] || [$b yMax] <= [$a yMin]}] \
+      "[lindex $names $first] clear of [lindex $names $second]"
+  }
+}
+
+# Mirrored pins on track (design review R8)
+# A lane pin at y lands at Y + y in the R0 and MY copies and at Y + H - y in the MX and R180
+# copies, so with pins on M4 tracks in the lane, Y must be 0 (upright) or Y + H must be 0.024
+# (mirrored) modulo 0.048 um. Each pin is checked where it lands.
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set mirrored [expr {[$lane getOrient] in {MX R180}}]
+  set phase [expr {($mirrored ? [$box yMax] : [$box yMin]) % 48}]
+  result [expr {$phase == ($mirrored ? 24 : 0)}] \
+    [format "%s %s: %s = %.3f um, %.3f modulo 0.048" [$lane getName] [$lane getOrient] \
+      [expr {$mirrored ? "Y + H" : "Y"}] [um [expr {$mirrored ? [$box yMax] : [$box yMin]}]] [um $phase]]
+  set off_track 0
+  set off_layer 0
+  set signal_pins 0
+  foreach iterm [$lane getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_pins
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} {
+          incr off_layer
+        }
+      }
+    }
+    set pin_box [$iterm getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - 12) % 48 != 0} {
+      incr off_track
+    }
+  }
+  result [expr {$off_layer == 0}] "[$lane getName]: $signal_pins signal pins, $off_layer shapes off M4"
+  result [expr {$off_track == 0}] "[$lane getName]: $off_track signal pins off the top's M4 tracks"
+}
+
+# Channels of at most 12 um; the spine is the top's own region
+if {[dict size $boxes] == 4} {
+  set limit [expr {12 * $dbu}]
+  set channels [dict create \
+    "west edge" [expr {min([[dict get $boxes u_lane0] xMin], [[dict get $boxes u_lane1] xMin]) - [$die xMin]}] \
+    "east edge" [expr {[$die xMax] - max([[dict get $boxes u_lane2] xMax], [[dict get $boxes u_lane3] xMax])}] \
+    "south edge" [expr {min([[dict get $boxes u_lane1] yMin], [[dict get $boxes u_lane3] yMin]) - [$die yMin]}] \
+    "north edge" [expr {[$die yMax] - max([[dict get $boxes u_lane0] yMax], [[dict get $boxes u_lane2] yMax])}] \
+    "west middle" [expr {[[dict get $boxes u_lane0] yMin] - [[dict get $boxes u_lane1] yMax]}] \
+    "east middle" [expr {[[dict get $boxes u_lane2] yMin] - [[dict get $boxes u_lane3] yMax]}]]
+  dict for {name width} $channels {
+    result [expr {$width > 0 && $width <= $limit}] [format "%s channel %.3f um, at most 12" $name [um $width]]
+  }
+  set spine_left [expr {max([[dict get $boxes u_lane0] xMax], [[dict get $boxes u_lane1] xMax])}]
+  set spine_right [expr {min([[dict get $boxes u_lane2] xMin], [[dict get $boxes u_lane3] xMin])}]
+  lappend lines [format "spine %.3f um wide, from %.3f to %.3f um" \
+    [um [expr {$spine_right - $spine_left}]] [um $spine_left] [um $spine_right]]
+}
+
+# Pin sides: decoder ports on their lane's outer edge beside the lane, all others north over
+# the spine, none south
+set counts [dict create north 0 south 0 east 0 west 0]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [$bpin getBBox]
+  set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  if {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } elseif {[$box xMin] == [$die xMin]} {
+    set edge west
+  } else {
+    set edge none
+  }
+  if {$edge ne "none"} {
+    dict incr counts $edge
+  }
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[regexp {^dec([0-3])_} $name -> index]} {
+    set lane_box [dict get $boxes u_lane$index]
+    set outer [expr {$index < 2 ? "west" : "east"}]
+    set ok [expr {$edge eq $outer && $layer eq "M4" &&
+                  $center_y >= [$lane_box yMin] && $center_y <= [$lane_box yMax]}]
+  } else {
+    set ok [expr {$edge eq "north" && $layer eq "M5" &&
+                  $center_x >= $spine_left && $center_x <= $spine_right}]
+  }
+  if {!$ok} {
+    lappend misplaced "$name ($edge, $layer)"
+  }
+}
+result [expr {![llength $misplaced]}] "pin sides and layers, misplaced: [lrange $misplaced 0 9]"
+lappend lines "pins by edge: $counts"
+
+# Decoder port buffers stand in the edge channels
+set far {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^dec([0-3])_} [$bterm getName] -> index]} {
+    continue
+  }
+  set lane_box [dict get $boxes u_lane$index]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    set inside [expr {$index < 2 ? $x < [$lane_box xMin] : $x >= [$lane_box xMax]}]
+    if {!$inside} {
+      lappend far [$inst getName]
+    }
+  }
+}
+result [expr {![llength $far]}] "decoder port buffers in the edge channels, elsewhere: [lrange $far 0 9]"
+
+# Taps: every row holds one
+set tapless 0
+set rows [$block getRows]
+set row_taps [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "TAPCELL*" [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict incr row_taps $y
+  }
+}
+foreach row $rows {
+  lassign [$row getOrigin] x y
+  if {![dict exists $row_taps $y]} {
+    incr tapless
+  }
+}
+result [expr {$tapless == 0}] "[llength $rows] rows, $tapless without a tap cell"
+
+# Spine scan chains: 32 to 38 on clk and 39 on pclk, each walked from scan_in to scan_out
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set next [$inst findITerm $input]
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# The next stage of a chain from a net: the scan input it reaches, or the chain's scan_out port,
+# through the buffers and inverters that repair put on the way
+proc next_stage {net port} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return [list port $bterm]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return {}
+}
+
+set chained 0
+for {set chain 32} {$chain <= 39} {incr chain} {
+  set expected_clock [expr {$chain == 39 ? "pclk" : "clk"}]
+  set port "scan_out\[$chain\]"
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set mixed 0
+  set ended 0
+  while {$net ne "NULL" && $length <= 5000} {
+    lassign [next_stage $net $port] kind object
+    if {$kind eq "port"} {
+      set ended 1
+      break
+    }
+    if {$kind ne "flop"} {
+      break
+    }
+    incr length
+    if {[clock_root [$object findITerm CLK]] ne $expected_clock} {
+      incr mixed
+    }
+    set net [[$object findITerm QN] getNet]
+  }
+  incr chained $length
+  result [expr {$length > 0 && $ended && $mixed == 0}] \
+    "chain $chain: $length flops on $expected_clock, [expr {$ended ? {reaches} : {does not reach}}] scan_out, $mixed on another clock"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+result [expr {$chained == $scan_flops}] "$chained of $scan_flops spine scan flops on the chains"
+
+# Report
+set report [open $::env(CHECK_REPORT) w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+if {$failures} {
+  error "check_floorplan_top: $failures checks failed"
+}
