@@ -110,3 +110,9 @@ clean-lane:
 
 # Top level, written beside the lane
 -include flow/top.mk
+
+# Continuous integration, the test command of the README
+.PHONY: ci
+ci:
+	scripts/ci.sh
+

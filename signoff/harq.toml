@@ -16,3 +16,10 @@ sdc = ["constraints/harq_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# The lane partition as the top sees it: its abstract and the Liberty views
+# written from the placed lane, one corner per session
+[[macro]]
+name = "harq_lane"
+lef = "build/harq_lane/abstract/harq_lane.lef"
+lib = { slow = "build/harq/lane_views/harq_lane_SS.lib", typical = "build/harq/lane_views/harq_lane_TT.lib", fast = "build/harq/lane_views/harq_lane_FF.lib" }

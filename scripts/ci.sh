@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# CI: function checks of both levels, the flow through placement, early sign-off and our own checks.
+# Every step is counted, and the last line gives the totals.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+# Result of one step from its exit status file
+record() {
+  local name=$1
+  local status
+  status=$(cat "$LOGS/$name.status" 2>/dev/null || echo missing)
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name (status $status, log $LOGS/$name.log)"
+    tail -n 30 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Run a step in the background; its status lands beside its log
+start() {
+  local name=$1
+  shift
+  ( "$@" > "$LOGS/$name.log" 2>&1; echo $? > "$LOGS/$name.status" ) &
+}
+
+# Function checks on the sources, beside the flow
+start signoff_harq_function \
+  signoff run signoff/harq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_harq
+start signoff_harq_lane_function \
+  signoff run signoff/harq_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_harq_lane
+start reset_xcheck scripts/reset_xcheck.sh
+
+# Lane through global placement with its floorplan and constraint checks, top synthesis beside it
+start ci_lane make ci-lane THREADS="$THREADS"
+start synth_top make synth-top THREADS="$THREADS"
+while [ ! -f "$LOGS/ci_lane.status" ] || [ ! -f "$LOGS/synth_top.status" ]; do
+  sleep 5
+done
+
+# Early sign-off of the placed lane, then the top's placement on the lane's views
+if [ "$(cat "$LOGS/ci_lane.status")" = 0 ]; then
+  start signoff_harq_lane_early \
+    signoff run signoff/harq_lane.toml --early build/harq_lane/place/harq_lane.odb --out build/signoff/ci_harq_lane_early
+  if [ "$(cat "$LOGS/synth_top.status")" = 0 ]; then
+    make ci-top THREADS="$THREADS" > "$LOGS/ci_top.log" 2>&1
+    echo $? > "$LOGS/ci_top.status"
+    if [ "$(cat "$LOGS/ci_top.status")" = 0 ]; then
+      signoff run signoff/harq.toml --early build/harq/place/harq.odb --out build/signoff/ci_harq_early \
+        > "$LOGS/signoff_harq_early.log" 2>&1
+      echo $? > "$LOGS/signoff_harq_early.status"
+    fi
+  fi
+fi
+wait
+
+for name in signoff_harq_function signoff_harq_lane_function reset_xcheck ci_lane synth_top \
+            signoff_harq_lane_early ci_top signoff_harq_early; do
+  record "$name"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
