@@ -2,7 +2,8 @@
 
 include flow/common.mk
 
-.PHONY: all synth-lane floorplan-lane abstract-lane place-lane check-lane ci-lane clean-lane
+.PHONY: all synth-lane floorplan-lane abstract-lane place-lane cts-lane route-lane gds-lane views-lane \
+  check-lane ci-lane clean-lane
 all: place-lane
 
 # Lane partition
@@ -101,6 +102,60 @@ $(LANE_DIR)/place/check_floorplan.rpt: $(LANE_DIR)/stamp/check
 
 check-lane: $(LANE_DIR)/place/check_floorplan.rpt
 
+# Clock tree, detailed placement and timing repair against the built tree
+CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/corners.tcl \
+  constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+$(LANE_DIR)/stamp/cts: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(LANE_DIR)/cts/$(LANE).odb: $(LANE_DIR)/stamp/cts
+	@mkdir -p $(@D)
+	LANE_DIR=$(LANE_DIR) $(call run_openroad,flow/cts_lane.tcl,$(@D)/cts.log)
+	REPORT_ODB=$@ REPORT_FILE=$(@D)/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(@D)/cell_report.log)
+
+cts-lane: $(LANE_DIR)/cts/$(LANE).odb
+
+# Global route, repair, fill, detailed route: the final database and DEF
+ROUTE_INPUTS := $(LANE_DIR)/cts/$(LANE).odb flow/route_lane.tcl flow/corners.tcl \
+  constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+$(LANE_DIR)/stamp/route: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/route
+	@mkdir -p $(@D) $(LANE_DIR)/route
+	LANE_DIR=$(LANE_DIR) $(call run_openroad,flow/route_lane.tcl,$(LANE_DIR)/route/route.log)
+	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/route/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/route/cell_report.log)
+
+route-lane: $(LANE_DIR)/final/$(LANE).odb
+
+# GDS from the final DEF, with the kit's cell layouts; the SRAM stays a black box
+GDS_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/gds_lane.py
+$(LANE_DIR)/stamp/gds: $(GDS_INPUTS) FORCE
+	$(call stamp,$(GDS_INPUTS),$(TOOL_VERSIONS))
+
+$(LANE_DIR)/final/$(LANE).gds: $(LANE_DIR)/stamp/gds
+	$(PYTHON) flow/gds_lane.py $(LANE_DIR)/final/$(LANE).def $@.tmp.gds 2>&1 | tee $(@D)/gds.log
+	mv $@.tmp.gds $@
+
+gds-lane: $(LANE_DIR)/final/$(LANE).gds
+
+# Views of the routed lane for the top: Liberty one corner a session, and the abstract LEF
+VIEW_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/views_lane.tcl constraints/$(LANE)_func.sdc
+$(LANE_DIR)/stamp/views: $(VIEW_INPUTS) FORCE
+	$(call stamp,$(VIEW_INPUTS),$(VTS) $(TOOL_VERSIONS))
+
+$(LANE_DIR)/views/$(LANE)_%.lib: $(LANE_DIR)/stamp/views
+	@mkdir -p $(@D)
+	LANE_DIR=$(LANE_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*,$(VTS))" \
+	  $(call run_openroad,flow/views_lane.tcl,$(@D)/views_$*.log)
+
+$(LANE_DIR)/views/$(LANE).lef: $(LANE_DIR)/views/$(LANE)_SS.lib
+	test -f $@
+
+views-lane: $(foreach corner,SS TT FF,$(LANE_DIR)/views/$(LANE)_$(corner).lib) $(LANE_DIR)/views/$(LANE).lef
+
 # CI: the lane through global placement. Each stage stops on an illegal macro, an unconnected
 # supply pin, a constraint that matches nothing or an unconstrained endpoint.
 ci-lane: place-lane check-lane
@@ -110,6 +165,12 @@ clean-lane:
 
 # Top level, written beside the lane
 -include flow/top.mk
+
+# Layout picture of the README, drawn from the placed top and lane
+.PHONY: picture
+picture: build/harq/place/harq.odb build/harq_lane/place/harq_lane.odb scripts/layout_picture.py
+	$(OPENROAD) -python -no_splash -exit scripts/layout_picture.py build/harq/place/harq.odb \
+	  build/harq_lane/place/harq_lane.odb doc/harq_placed.png > build/picture.log 2>&1
 
 # Continuous integration, the test command of the README
 .PHONY: ci

@@ -282,7 +282,10 @@ first, and among words flushed in the same step the lowest row first. It skips a
 word whose bank is written by the pipeline in the cycle in which this word
 would be read. Two staged words for one word are in one bank, so this never
 reverses them. The order of the adds into a repeated position is therefore the
-order of the flushes by step, then by row.
+order of the flushes by step, then by row. A staged word of a codeblock is issued
+only while no staged word of the previous codeblock waits, so the requests of two
+codeblocks never interleave and the request that ends a codeblock closes its
+counts.
 
 Example: Qm = 2, N' = 1,024, E = 2,048. Both rows start at the same position,
 and the words for one address flush in the same step, row 0 first. With +120
@@ -309,10 +312,17 @@ Combine pipeline
    * - C4
      - Drives the write to the bank. The result also stays one more cycle as C5, for forwarding.
 
-A word read in C1 misses the writes of the two requests issued in the two
-cycles before it, which C3 covers by forwarding. The request issued three cycles
-before it writes its bank in the cycle of this read, so the arbiter keeps such a
-request off that bank. Read request to write-back is five cycles.
+A request issued in cycle t is registered in C0 in t+1, reads its bank in t+2
+(C1), has its read data registered in t+3 (C2), is combined in t+4 (C3), writes
+in t+5 (C4) and is held in t+6 (C5). A word read in C1 misses the writes of the
+two requests issued in the two cycles before it, which C3 covers by forwarding;
+the forward selects are compared in C2 and registered, so the C3 loop starts
+from registers. The request issued three cycles before writes its bank in the
+cycle of this read, so ``bank_free[b]``, a register, is 0 in cycle t exactly when
+the request issued in cycle t-3 went to bank b. Read request to write-back is
+five cycles. Erased slots are counted in C3 and saturated slots in C4, both are
+added to the codeblock's counts in C5, and the codeblock retires one cycle after
+its last write.
 
 Clear engine
 ~~~~~~~~~~~~
@@ -329,7 +339,9 @@ Order between codeblocks in a lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane holds a two-entry command buffer and a four-entry completion list in
-descriptor order. Commands start in order, each when:
+descriptor order. Only the command at the head of the buffer can start, and it
+keeps its slot until the front takes it (a clear frees its slot when it starts).
+Commands start in order, each when:
 
 - its region overlaps no entry of the completion list whose readout has not
   ended,
@@ -359,8 +371,11 @@ any of its next 24 words whose bank the combine pipeline and other fetches leave
 free in that cycle, one a cycle, and a 24-entry reorder queue sends them in
 order on ``dec_data``. A window of 24 words covers a bank that is busy for 16
 cycles, which happens with Qm = 8 when all rows walk one bank, plus the read
-latency. A fetch reads its bank in one cycle and registers the data after the
-8:1 mux in the next. The last word's positions at and above Ncb are set to zero.
+latency. The fetch of a cycle is chosen in the cycle before, from the banks that C1
+and C4 leave free in it, oldest word first. Word i of a readout always uses
+queue entry i mod 24, so each entry serves one bank, and each bank's words are
+fetched in region order. A fetch reads its bank in one cycle and registers the
+data after the 8:1 mux in the next. The last word's positions at and above Ncb are set to zero.
 
 Bank cycles
 ~~~~~~~~~~~

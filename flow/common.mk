@@ -35,6 +35,7 @@ corner_libs = $(foreach vt,$(2),\
 VTS := LVT RVT SLVT
 export CELL_LEFS := $(foreach vt,$(VTS),$(call cell_lef,$(vt)))
 export SLOW_LIBS := $(call corner_libs,SS,$(VTS))
+export TYPICAL_LIBS := $(call corner_libs,TT,$(VTS))
 export FAST_LIBS := $(call corner_libs,FF,$(VTS))
 export PRIMARY_VT := $(call vt_tag,$(firstword $(VTS)))
 

@@ -69,6 +69,9 @@ module harq_combine
   logic [4:0]       c4_erased_count;
   logic [15:0][7:0] c5_data;
 
+  logic [7:0]       c0_bank;
+  logic [7:0]       c3_bank;
+
   logic             c0_clk;
   logic             c1_clk;
   logic             c2_clk;
@@ -169,15 +172,18 @@ module harq_combine
   assign read_mux_bank  = c2_request.word[2:0];
 
   // Banks taken by C1 and C4 in the next cycle
-  always_comb begin
-    bank_busy_next = '0;
-    if (c0_valid) begin
-      bank_busy_next[c0_request.word[2:0]] = 1'b1;
-    end
-    if (c3_valid) begin
-      bank_busy_next[c3_request.word[2:0]] = 1'b1;
+  // Both halves are kept decoded in registers because the readout's fetch choice starts from them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c0_bank <= '0;
+      c3_bank <= '0;
+    end else begin
+      c0_bank <= issue_valid ? (8'b1 << issue_word[2:0]) : 8'd0;
+      c3_bank <= c2_valid ? (8'b1 << c2_request.word[2:0]) : 8'd0;
     end
   end
+
+  assign bank_busy_next = c0_bank | c3_bank;
 
   // C3 request and forward selects
   // The word compares are made in C2 against the requests that will be in C4 and C5 one cycle

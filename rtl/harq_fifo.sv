@@ -33,7 +33,7 @@ module harq_fifo #(
       if (pop) begin
         read_pointer <= (read_pointer == PW'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + $bits(count)'(push) - $bits(count)'(pop);
     end
   end
 

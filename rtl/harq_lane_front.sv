@@ -373,10 +373,20 @@ module harq_lane_front
     assign staged_bank[r] = staged_word[r][2:0];
   end
 
+  // Codeblocks in order
+  // While a word of the previous codeblock waits for its bank, the next
+  // codeblock's words hold back, so that the request with issue_last closes
+  // its codeblock and the back's counts stay per codeblock.
+  logic [7:0] staged_older;
+  logic [7:0] staged_eligible;
+
+  assign staged_older    = staged_valid & (staged_tag ^ {8{current_tag}});
+  assign staged_eligible = (staged_older != '0) ? staged_older : staged_valid;
+
   harq_issue_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
-    .staged_valid (staged_valid),
+    .staged_valid (staged_eligible),
     .staged_bank  (staged_bank),
     .flushed      (go ? step_flush : 8'd0),
     .bank_free    (bank_free),

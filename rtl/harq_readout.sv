@@ -1,10 +1,10 @@
 // Readout of a region to the lane's decoder
 //
-// The words of the region go out in order, but they are fetched out of order: in each cycle we fetch
-// the oldest of the next 24 words whose bank the combine pipeline leaves free in the next cycle, and a
-// 24-entry reorder queue puts them back in order. Word i of the region always uses entry i mod 24, so
-// an entry keeps its bank for the whole readout and every bank fetches its own words in order.
-// The decoder port has a two-entry output stage, so dec_ready only drives that stage.
+// The words of the region go out in order but are fetched out of order. In each cycle we choose the
+// fetch of the next cycle, the oldest of the next 24 words whose bank the combine pipeline leaves
+// free then, and a 24-entry reorder queue puts the words back in order. Word i of the region always
+// uses entry i mod 24, so an entry keeps its bank for the whole readout. A two-entry output stage
+// keeps dec_ready away from the queue.
 module harq_readout
   import harq_pkg::*;
 (
@@ -54,13 +54,16 @@ module harq_readout
   logic [ENTRIES-1:0]        from_head;
   logic [ENTRIES-1:0]        candidate_from_head;
   logic                      pick_valid;
-  logic [ENTRIES-1:0]        pick_request;
-  logic [ENTRIES-1:0]        pick_below;
+  logic [2*ENTRIES-1:0]      pick_request;
+  logic [2*ENTRIES-1:0]      pick_below;
+  logic [2*ENTRIES-1:0]      pick_lowest;
   logic [ENTRIES-1:0]        pick_onehot;
-  logic [4:0]                pick;
+  logic [4:0]                pick_entry;
+  logic [2:0]                pick_offset;
 
   logic                      fetch_pending;
   logic [4:0]                fetch_entry;
+  logic [2:0]                fetch_offset;
   logic [4:0]                mux_entry;
   logic                      fill_valid;
   logic [4:0]                fill_entry;
@@ -94,24 +97,27 @@ module harq_readout
   end
 
   // Oldest candidate first. This is needed for correctness as well as for rate, because next_row
-  // assumes that every bank fetches its own words in region order.
+  // assumes that every bank fetches its own words in region order. The entries from head upwards
+  // come first, then the ones below it, so we take the lowest set bit of both copies side by side.
   assign candidate_from_head = candidate & from_head;
   assign pick_valid          = (candidate != '0);
-  assign pick_request        = (candidate_from_head != '0) ? candidate_from_head : candidate;
+  assign pick_request        = {candidate, candidate_from_head};
 
-  // Lowest requesting entry through a prefix OR, to keep the choice to a few gate levels
   always_comb begin
     pick_below = pick_request;
-    for (int span = 1; span < ENTRIES; span = span * 2) begin
-      pick_below = pick_below | (pick_below << span);
+    for (int level = 0; level < $clog2(2 * ENTRIES); level++) begin
+      pick_below = pick_below | (pick_below << (1 << level));
     end
-    pick_onehot = pick_request & ~(pick_below << 1);
+    pick_lowest = pick_request & ~(pick_below << 1);
+    pick_onehot = pick_lowest[ENTRIES-1:0] | pick_lowest[2*ENTRIES-1:ENTRIES];
   end
 
   always_comb begin
-    pick = '0;
+    pick_entry  = '0;
+    pick_offset = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pick = pick | (pick_onehot[entry] ? 5'(entry) : 5'd0);
+      pick_entry  = pick_entry | (pick_onehot[entry] ? 5'(entry) : 5'd0);
+      pick_offset = pick_offset | (pick_onehot[entry] ? 3'(entry % BANKS) : 3'd0);
     end
   end
 
@@ -129,14 +135,15 @@ module harq_readout
   end
 
   always_ff @(posedge clk) begin
-    fetch_entry <= pick;
-    fetch_bank  <= base_bank + pick[2:0];
-    mux_entry   <= fetch_entry;
-    mux_bank    <= fetch_bank;
-    fill_entry  <= mux_entry;
+    fetch_entry  <= pick_entry;
+    fetch_offset <= pick_offset;
+    mux_entry    <= fetch_entry;
+    mux_bank     <= fetch_bank;
+    fill_entry   <= mux_entry;
   end
 
   assign fetch_valid = fetch_pending;
+  assign fetch_bank  = base_bank + fetch_offset;
   assign fetch_row   = next_row[fetch_bank];
 
   // Bank row pointers
