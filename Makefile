@@ -33,6 +33,10 @@ export SYNTH_LIBS := $(call kit_plain,$(call corner_libs,SS,$(SYNTH_VTS)))
 export SYNTH_CELL_LIBS := $(call kit_plain,$(SLOW_LIBS))
 export SYNTH_FLOP_LIB := $(call kit_plain,$(filter %SEQ_$(firstword $(VTS))_SS_nldm_220123.lib,$(SLOW_LIBS)))
 
+# Plain Liberty for Yosys, unpacked once before stages that run side by side
+.PHONY: kit
+kit: $(SYNTH_CELL_LIBS) $(SYNTH_LIBS) $(SYNTH_FLOP_LIB)
+
 LANE_SDC := constraints/$(LANE)_func.sdc constraints/$(LANE)_shift.sdc
 KIT_TCL := flow/kit.tcl
 

@@ -36,6 +36,10 @@ start() {
   ( "$@" > "$LOGS/$name.log" 2>&1; echo $? > "$LOGS/$name.status" ) &
 }
 
+# Plain kit views first, since the stages below unpack them side by side
+make kit > "$LOGS/kit.log" 2>&1
+echo $? > "$LOGS/kit.status"
+
 # Function checks on the sources, beside the flow
 start signoff_harq_function \
   signoff run signoff/harq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_harq
@@ -66,7 +70,7 @@ if [ "$(cat "$LOGS/ci_lane.status")" = 0 ]; then
 fi
 wait
 
-for name in signoff_harq_function signoff_harq_lane_function reset_xcheck ci_lane synth_top \
+for name in kit signoff_harq_function signoff_harq_lane_function reset_xcheck ci_lane synth_top \
             signoff_harq_lane_early ci_top signoff_harq_early; do
   record "$name"
 done
