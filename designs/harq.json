@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/harq_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "harq_lane"
   ],
   "platform": "asap7",
   "flow": {
