@@ -4,7 +4,7 @@ yosys -import
 set out_dir $::env(SYNTH_DIR)
 
 # Kit cells and the SRAM as black boxes; the lane's RTL must still elaborate
-foreach lib [concat $::env(SYNTH_LIBS) $::env(SRAM_LIB)] {
+foreach lib [concat $::env(SYNTH_CELL_LIBS) $::env(SRAM_LIB)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
@@ -54,6 +54,10 @@ insbuf -buf BUFx2_ASAP7_75t_$::env(PRIMARY_VT) A Y
 check -assert -mapped
 
 # Reports and netlist
-tee -o $out_dir/synth_stat.txt stat {*}$liberty_args
+set stat_args {}
+foreach lib [concat $::env(SYNTH_CELL_LIBS) $::env(SRAM_LIB)] {
+  lappend stat_args -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/harq.v.tmp
 file rename -force $out_dir/harq.v.tmp $out_dir/harq.v

@@ -30,7 +30,7 @@ export TOP_HALO ?= 1.0
 $(TOP_DIR)/stamp/synth: $(TOP_RTL) flow/synth_top.tcl FORCE
 	$(call stamp,$(TOP_RTL) flow/synth_top.tcl,$(SYNTH_VTS) $(DONT_USE) $(TOP_PERIOD_PS) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamp/synth $(SYNTH_LIBS) $(SYNTH_FLOP_LIB) $(SRAM_LIB)
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamp/synth $(SYNTH_CELL_LIBS) $(SYNTH_FLOP_LIB) $(SRAM_LIB)
 	@mkdir -p $(@D)
 	SYNTH_DIR=$(@D) $(call run_yosys,flow/synth_top.tcl,$(@D)/synth.log)
 
