@@ -13,7 +13,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Cells for repair
 # SLVT is left for timing repair after the clock tree, where its share is watched.
-kit_dont_use
+foreach pattern $::env(DONT_USE) {
+  set cells [get_lib_cells -quiet */$pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 # Routing layers M1 to M7, with M2 the lowest for signals

@@ -97,7 +97,7 @@ $(TOP_DIR)/place/check_floorplan.rpt: $(TOP_DIR)/stamp/check
 check-top: $(TOP_DIR)/place/check_floorplan.rpt
 
 # CI: the top through global placement on the lane's early views, with its floorplan checks
-ci-top: place-top check-top
+ci-top: lane-views place-top check-top
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -20,3 +20,25 @@ standard-cell area without the SRAMs.
      - DRC
      - Cell area (um2)
      - Record
+   * - 1
+     - ``harq_lane``
+     - f6abc3e
+     - global placement
+     - +24.5
+     - 0.0
+     - not built (no tree)
+     - not routed
+     - not run
+     - 6,599
+     - ``harq_lane_place_1.rst``, ``harq_lane_first_synthesis.rst``
+   * - 1
+     - ``harq``
+     - 8d273f1
+     - global placement
+     - +56.7
+     - 0.0
+     - not built (no tree)
+     - not routed
+     - not run
+     - 2,137 (spine, earlier RTL)
+     - ``harq_place_1.rst``
