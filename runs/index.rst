@@ -40,5 +40,5 @@ standard-cell area without the SRAMs.
      - not built (no tree)
      - not routed
      - not run
-     - 2,137 (spine, earlier RTL)
+     - 2,111 (spine)
      - ``harq_place_1.rst``

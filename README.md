@@ -20,18 +20,18 @@ the middle. It is drawn by `scripts/layout_picture.py`.
 
 The trial netlist is placed at both levels at the full 941 ps clock. The clock
 tree, routing, GDS and a whole sign-off run are not built yet, so nothing is
-signed off. Figures below come from commit FIGURES_COMMIT unless a row says
+signed off. Figures below come from commit aadbc7a (CI run in a clean clone) unless a row says
 otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | lane placed WNS LANE_WNS ps, top placed WNS TOP_WNS ps (estimated parasitics, ideal clocks) | `make place-lane`, `make place-top` |
+| Core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | lane placed WNS +24.5 ps, top placed WNS +56.7 ps (estimated parasitics, ideal clocks) | `make place-lane`, `make place-top` |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | `signoff run signoff/harq.toml --only bench`, run `test=workload` |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs pass; coverage passes; mutants pass the bars, with survivors listed in `signoff/pending` | `signoff run signoff/harq.toml --only bench,coverage,mutants` |
-| Cells a lane | about 23,000 planned | LANE_CELLS after synthesis (LANE_FLOPS flip-flops) | `make synth-lane`, `runs/harq_lane_first_synthesis.rst` |
-| Cells at the top | about 15,000 planned | TOP_CELLS in the spine after placement | `make place-top` |
-| Lane utilization | 54% | LANE_UTIL% at placement, before the clock tree | `make check-lane` |
+| Cells a lane | about 23,000 planned | 42,081 after synthesis (9,475 flip-flops) | `make synth-lane`, `runs/harq_lane_first_synthesis.rst` |
+| Cells at the top | about 15,000 planned | 13,470 (6,377 without taps and fill) in the spine after placement | `make place-top` |
+| Lane utilization | 54% | 52.5% at placement, before the clock tree | `make check-lane` |
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-top` |
 | SLVT share | at most 32% of cells | 0% (SLVT is left to repair after the clock tree) | `scripts/cell_report.tcl` |
 | Scan | full scan, chains of about 1,000 | lane 8 chains of about 1,180, spine 7 chains of about 455 on `clk` and one of 52 on `pclk` | `make check-lane`, `make check-top` |
