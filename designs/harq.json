@@ -69,7 +69,8 @@
       "+test=stalls +seed=2",
       "+test=readout_bank",
       "+test=clear_overlap",
-      "+test=restore"
+      "+test=restore",
+      "+test=rows"
     ],
     "timescale": "1ns/1ps"
   },

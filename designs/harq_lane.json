@@ -57,7 +57,8 @@
       "+test=stalls +seed=2",
       "+test=readout_bank",
       "+test=clear_overlap",
-      "+test=restore"
+      "+test=restore",
+      "+test=rows"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"

@@ -451,5 +451,7 @@ Resets
 
 Transfers accepted before a reset takes effect count as transferred. The first
 transfer after a reset may happen in the first cycle in which a ready or valid
-output is 1 again. ``test_mode`` bypasses both reset synchronizers, and is 0 in
-functional use.
+output is 1 again. ``test_mode`` bypasses both reset synchronizers, and is 0 in functional use.
+With ``test_mode`` at 1 a reset acts two ``clk`` cycles sooner at both edges,
+and the outputs sampled at the first ``clk`` edge after ``rst_n`` rises are
+still 0.
