@@ -28,7 +28,7 @@ otherwise.
 | Core clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | lane placed WNS +24.5 ps, top placed WNS +56.7 ps (estimated parasitics, ideal clocks) | `make place-lane`, `make place-top` |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | `signoff run signoff/harq.toml --only bench`, run `test=workload` |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass in 25.7 s; coverage passes; mutants 29 of 30 and 19 of 20 at the top (commit bea1ce9) | `signoff run signoff/harq.toml --only bench,coverage,mutants` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs pass in about 29 s; coverage passes; mutants 29 of 30 and 19 of 20 at the top (commit bea1ce9) | `signoff run signoff/harq.toml --only bench,coverage,mutants` |
 | Cells a lane | about 23,000 planned | 42,081 after synthesis (9,475 flip-flops) | `make synth-lane`, `runs/harq_lane_first_synthesis.rst` |
 | Cells at the top | about 15,000 planned | 13,470 (6,377 without taps and fill) in the spine after placement | `make place-top` |
 | Lane utilization | 54% | 52.5% at placement, before the clock tree | `make check-lane` |
@@ -78,7 +78,8 @@ levels, the four-state reset simulation (`scripts/reset_xcheck.sh`), the lane
 and the top through global placement (each stage stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply pin), our floorplan and scan checks, and `signoff run --early` on both
-placed databases.
+placed databases. In a clean clone of commit cb85d8d it took 20 minutes and
+ended with ``9 passed, 0 failed``.
 
 ## Known weaknesses
 
@@ -87,7 +88,12 @@ upper half of ``CB_COUNT``'s increment, which shows only after 65,536 status
 words, far beyond a short run. The other recomputes the setup unit's N' in every
 cycle instead of only in its check state; its inputs change only when a
 descriptor is taken, and every descriptor passes the check state before N' is
-read, so it differs only with ``scan_en`` at 1. Scan shift and ``test_mode``
+read, so it differs only with ``scan_en`` at 1. The lane's own draw leaves two
+more. One keeps the readout's ``active`` flag at 1 after the last word, when
+every reorder-queue entry is already idle, so nothing can be fetched or sent
+until the next readout or reset sets it again. The other sticks a slot bit of
+row 1's step limit at 0 where that bit can't be 1, because a row of Qm = 2 or
+more places at most four LLRs a beat. Scan shift and ``test_mode``
 capture are not simulated yet.
 
 ## Open items
