@@ -50,3 +50,12 @@ driver = "BUFx8_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Scan flops are swapped in at the floorplan and stitched after global placement. The RTL
+# declares the scan ports with scan_out tied low, so functional mode is compared with
+# scan_en at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are added by the layout flow after synthesis"
