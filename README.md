@@ -35,7 +35,7 @@ otherwise.
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-top` |
 | SLVT share | at most 32% of cells | 0% (SLVT is left to repair after the clock tree) | `scripts/cell_report.tcl` |
 | Scan | full scan, chains of about 1,000 | lane 8 chains of about 1,180, spine 7 chains of about 455 on `clk` and one of 52 on `pclk` | `make check-lane`, `make check-top` |
-| Insertion, skew, clock slew | 350 ps a lane, 600 ps from `clk`, 100 ps skew | not built yet | |
+| Insertion, skew, clock slew | 350 ps a lane, 600 ps from `clk`, 100 ps skew | lane tree trial only: mean register arrival 331 ps at SS, latest 418 ps; top not built | `make cts-lane`, `runs/harq_lane_cts_1.rst` |
 | Static IR drop | 1.5% top, 0.5% lane | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -99,5 +99,7 @@ capture are not simulated yet.
 ## Open items
 
 What is not met or not yet run is listed in `signoff/pending`, each with its
-figure. The first full pass (clock trees, routing, GDS, hand-off views and a
+figure. The lane's clock tree, routing, GDS and view stages (`make cts-lane
+route-lane gds-lane views-lane`) are written, but no routed run had finished at
+this commit, and none of them is in CI. The first full pass (clock trees, routing, GDS, hand-off views and a
 whole sign-off run at both levels) is the next milestone.
