@@ -3,7 +3,7 @@
 include flow/common.mk
 
 .PHONY: all synth-lane floorplan-lane abstract-lane place-lane cts-lane route-lane gds-lane views-lane \
-  check-lane ci-lane clean-lane
+  check-lane ci-lane clean-lane repair-lane
 all: place-lane
 
 # Lane partition
@@ -107,8 +107,8 @@ $(LANE_DIR)/place/check_floorplan.rpt: $(LANE_DIR)/stamp/check
 check-lane: $(LANE_DIR)/place/check_floorplan.rpt
 
 # Clock tree, detailed placement and timing repair against the built tree
-CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/corners.tcl \
-  constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/corners.tcl flow/clock_slew.tcl \
+  flow/report_lane.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
 $(LANE_DIR)/stamp/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
@@ -120,19 +120,31 @@ $(LANE_DIR)/cts/$(LANE).odb: $(LANE_DIR)/stamp/cts
 
 cts-lane: $(LANE_DIR)/cts/$(LANE).odb
 
-# Global route, repair, fill, detailed route: the final database and DEF
+# Global route, repair and detailed route
 ROUTE_INPUTS := $(LANE_DIR)/cts/$(LANE).odb flow/route_lane.tcl flow/corners.tcl \
-  constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+  flow/report_lane.tcl constraints/$(LANE)_func.sdc
 $(LANE_DIR)/stamp/route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
-$(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/route
-	@mkdir -p $(@D) $(LANE_DIR)/route
-	LANE_DIR=$(LANE_DIR) $(call run_openroad,flow/route_lane.tcl,$(LANE_DIR)/route/route.log)
-	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/route/cell_report.txt \
-	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/route/cell_report.log)
+$(LANE_DIR)/route/$(LANE).odb: $(LANE_DIR)/stamp/route
+	@mkdir -p $(@D)
+	LANE_DIR=$(LANE_DIR) $(call run_openroad,flow/route_lane.tcl,$(@D)/route.log)
 
-route-lane: $(LANE_DIR)/final/$(LANE).odb
+route-lane: $(LANE_DIR)/route/$(LANE).odb
+
+# Repair on the routed database with extracted parasitics, fill: the final database and DEF
+REPAIR_INPUTS := $(LANE_DIR)/route/$(LANE).odb flow/repair_lane.tcl flow/corners.tcl \
+  flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl flow/report_lane.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+$(LANE_DIR)/stamp/repair: $(REPAIR_INPUTS) FORCE
+	$(call stamp,$(REPAIR_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/repair
+	@mkdir -p $(@D) $(LANE_DIR)/repair
+	LANE_DIR=$(LANE_DIR) $(call run_openroad,flow/repair_lane.tcl,$(LANE_DIR)/repair/repair.log)
+	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/repair/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/repair/cell_report.log)
+
+repair-lane: $(LANE_DIR)/final/$(LANE).odb
 
 # GDS from the final DEF, with the kit's cell layouts; the SRAM stays a black box
 GDS_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/gds_lane.py
@@ -181,3 +193,15 @@ picture: build/harq/place/harq.odb build/harq_lane/place/harq_lane.odb scripts/l
 ci:
 	scripts/ci.sh
 
+
+# Own checks on the final netlists and across the hierarchy, run by make signoff
+.PHONY: scan-shift reset-xcheck-netlist signoff
+scan-shift:
+	scripts/scan_shift.sh lane top
+
+reset-xcheck-netlist:
+	scripts/reset_xcheck_netlist.sh
+
+# Every level from its sources to GDS, the signoff command at each level and our own checks
+signoff:
+	scripts/signoff.sh

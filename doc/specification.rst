@@ -432,7 +432,17 @@ Y + H = 0.024 um modulo 0.048 um. With H = 131.016 um = 2,729 x 0.048 + 0.024 um
 base at 137.016 - 0.012 - 0.048k = 0.012 + 0.048 (2,854 - k) um, which is on a
 track.
 
-The grid continues the lanes' M6 supply pins with M7 straps every 10.8 um and an
+A lane's grid is made of M1 and M2 rails on every row boundary, M5 straps every
+2.7 um, M6 straps every 5.4 um and supply pins on M6. The rails are narrow (about
+28 ohm/um for M1 and M2 together) and each via stack from M2 to M5 is about 75 ohm,
+so the drop is set by how far a heavy cell stands from a stack and by how many
+heavy cells share one. The first routed lane had M5 straps every 5.4 um and
+dropped 8 mV (1.1%) where two clock buffers of about 50 uA each stood side by side
+5 um from a stack at the end of a row. With straps every 2.7 um no cell is more
+than 1.35 um from a stack, and the large clock buffers keep 20 sites clear on
+each side.
+
+The top's grid continues the lanes' M6 supply pins with M7 straps every 10.8 um and an
 M8 and M9 mesh of 1.6 um straps. Under each SoC bump (one VDD and one VSS in every
 40 x 40 um cell) run two straps of its net in each direction. The static drop
 limit of 2% of 0.7 V is shared as 1.5% at the top and 0.5% in a lane, because

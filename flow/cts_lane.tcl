@@ -12,6 +12,7 @@ set_wire_rc -clock -layer M5
 
 set vt $::env(PRIMARY_VT)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Cells for repair
 # The HB delay cells are freed for hold repair, which the platform's *xp* pattern bars.
@@ -69,6 +70,55 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# Leaf buffers beside their loads
+# The tree builder puts a leaf buffer where its branch point falls, often over a bank, and
+# legalization then takes it to the nearer channel, which can be a bank away from its
+# registers (139 ps of clock slew after the first route). Each leaf buffer more than 10 um
+# from the mean position of its loads is moved there before legalization.
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match "BUF*" [[$inst getMaster] getName]] || $output eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  set leaf [expr {[llength $loads] > 0}]
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    if {[string match "BUF*" [[$load getMaster] getName]]} {
+      set leaf 0
+    }
+    set box [$load getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+  }
+  if {!$leaf} {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+  if {$distance > 10 * $dbu} {
+    $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+    incr moved
+  }
+}
+puts "leaf clock buffers moved to their loads: $moved"
+
+# Clock buffers apart
+# Two large clock buffers side by side draw about 100 uA from one stretch of rail, twice the
+# drop that the lane's share of the IR-drop limit allows. They keep 20 sites clear each side.
+set_placement_padding -masters [list BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] -left 20 -right 20
+
 # Banks on the register tree
 # Each bank gets its own buffer at its clock pin. The buffer is fed from the ungated clock net
 # whose arrival, plus the wire up to the pin, lands nearest the registers' mean arrival at SS.
@@ -96,7 +146,6 @@ proc ungated {inst} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk SS]
-set dbu [$block getDbUnitsPerMicron]
 set sources {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -140,43 +189,11 @@ detailed_placement
 check_placement -verbose
 
 # Clock pin slew
-# A register placed far from its leaf buffer sees a slow edge off the leaf wire alone. Such
-# registers get a buffer next to them, one for each net and 20 um square, which keeps every
-# clock pin under 50 ps at TT in the estimate, 10 ps inside the specification's 60 ps for the
-# routed wires.
+# The estimate is held to 50 ps at TT, 10 ps inside the specification's 60 ps for the routed
+# wires. The repair stage after routing measures it again on extracted wires.
+source flow/clock_slew.tcl
 set_propagated_clock [all_clocks]
-set count 0
-foreach pass {1 2 3} {
-  estimate_parasitics -placement
-  set slow_pins [dict create]
-  foreach pin [concat [get_pins -of [all_registers] -filter "is_clock==1"] \
-                 [get_pins -of [get_cells -filter "ref_name=~ICG*"] -filter "name==CLK"]] {
-    set vertex [lindex [$pin vertices] 0]
-    if {[$vertex slew_scenes_string rise [sta::find_scenes TT] max 0 3] > 50.0} {
-      set box [[sta::sta_to_db_inst [get_cells -of $pin]] getBBox]
-      set column [expr {[$box xMin] / (20 * $dbu)}]
-      set row [expr {[$box yMin] / (20 * $dbu)}]
-      dict lappend slow_pins [list [get_full_name [get_nets -of $pin]] $column $row] $pin
-    }
-  }
-  dict for {key pins} $slow_pins {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_inst [get_cells -of $pin]] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
-    }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -net [get_nets [lindex $key 0]] -load_pins $pins \
-      -location [list $x $y] -buffer_name clkbuf_slew_$count -net_name clknet_slew_$count
-    incr count
-  }
-  if {![dict size $slow_pins]} {
-    break
-  }
-  puts "clock pin slew, pass $pass: [llength [concat {*}[dict values $slow_pins]]] slow pins"
-}
-puts "clock pin slew: $count buffers"
+repair_clock_slew 50.0 3 {estimate_parasitics -placement} clkbuf_slew
 detailed_placement
 
 # Port budgets against the built tree

@@ -1,7 +1,6 @@
-# Lane routing, fill and the final database
+# Lane routing
 set lane_dir $::env(LANE_DIR)
 set out_dir $lane_dir/route
-set final_dir $lane_dir/final
 read_db $lane_dir/cts/harq_lane.odb
 source flow/corners.tcl
 
@@ -25,8 +24,9 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # Repair with global route parasitics
+# Slew and capacitance keep 20% in hand for the detours of detailed routing
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
@@ -34,7 +34,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
@@ -45,25 +45,22 @@ check_placement -verbose
 # expected to find nothing.
 check_antennas -report_file $out_dir/antenna_global.rpt
 
-# Fill
-# Decap and filler cells go in before detailed routing, so the router sees their M1. Each
-# threshold flavour needs its own, since a row's implant must match its neighbours.
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(DECAPx|FILLER)} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
 # Detailed route
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $out_dir/antenna.rpt
 
-# Final database and DEF, written before extraction, which drops the router's patches
-write_db $final_dir/harq_lane.odb
-write_def $final_dir/harq_lane.def
+# Routed database, written before extraction, which drops the router's patches. Fill goes in
+# after the repair stage that follows.
+write_db $out_dir/harq_lane.odb
+
+# Figures on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/harq_lane.spef
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $out_dir/harq_lane.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+set report_file $out_dir/route.rpt
+source flow/report_lane.tcl
+report_design_area

@@ -17,8 +17,9 @@ hierarchy -check -top $top
 
 # Generic synthesis
 # Adders and comparators get Kogge-Stone carry lookahead and are never mapped to the kit's
-# FAx1 and HAxp5, which are slow at the slow corner.
-synth -flatten -top $top -run :fine
+# FAx1 and HAxp5, which are slow at the slow corner. State registers keep their RTL
+# encoding, since a recoded state register no longer matches the RTL register of its name.
+synth -flatten -nofsm -top $top -run :fine
 synth -top $top -run fine:check -noabc {*}$::env(SYNTH_EXTRA_MAP)
 opt -purge
 yosys rename -wire

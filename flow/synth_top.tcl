@@ -17,7 +17,8 @@ hierarchy -check -top harq
 # Carry chains are mapped as Kogge-Stone trees. The spine's counters and setup arithmetic sit on
 # one-cycle paths, and ripple carries left the 32-bit counters 280 ps short at the slow corner.
 set carry_map $::env(PLATFORM_DIR)/../common/lcu_kogge_stone.v
-synth -flatten -top harq -run :fine -extra-map $carry_map
+# State registers keep their RTL encoding, as in the lane
+synth -flatten -nofsm -top harq -run :fine -extra-map $carry_map
 synth -top harq -run fine:check -noabc -extra-map $carry_map
 opt -purge
 yosys rename -wire

@@ -1,6 +1,6 @@
 # Top level harq: spine and four placements of the lane
 
-.PHONY: synth-top lane-views floorplan-top pdn-top place-top check-top ci-top clean-top
+.PHONY: synth-top lane-views floorplan-top pdn-top place-top check-top ci-top cts-top route-top gds-top clean-top
 
 TOP := harq
 TOP_DIR := build/$(TOP)
@@ -95,6 +95,49 @@ $(TOP_DIR)/place/check_floorplan.rpt: $(TOP_DIR)/stamp/check
 	mv $@.tmp $@
 
 check-top: $(TOP_DIR)/place/check_floorplan.rpt
+
+# Views of the routed lane for the stages after placement
+export LANE_VIEW_DIR ?= $(LANE_DIR)/views
+export LANE_CLOCK_REPORT ?= $(LANE_DIR)/repair/repair.rpt
+LANE_VIEWS := $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/$(LANE)_$(corner).lib)
+
+# Clock trees: the spine's tree, the lane trunk and the spine's delay to the lanes
+TOP_CTS_INPUTS := $(TOP_DIR)/place/$(TOP).odb flow/cts_top.tcl flow/corners.tcl flow/clock_slew.tcl \
+  flow/report_lane.tcl constraints/$(TOP)_func.sdc $(LANE_VIEWS) $(LANE_CLOCK_REPORT)
+$(TOP_DIR)/stamp/cts: $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,$(TOP_CTS_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/stamp/cts
+	@mkdir -p $(@D)
+	$(call run_openroad,flow/cts_top.tcl,$(@D)/cts.log)
+
+cts-top: $(TOP_DIR)/cts/$(TOP).odb
+
+# Routing, fill: the final database, DEF and netlist
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts/$(TOP).odb flow/route_top.tcl flow/corners.tcl flow/fill.tcl flow/report_lane.tcl \
+  constraints/$(TOP)_func.sdc $(LANE_VIEWS)
+$(TOP_DIR)/stamp/route: $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(TOP_ROUTE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/stamp/route scripts/cell_report.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/route
+	$(call run_openroad,flow/route_top.tcl,$(TOP_DIR)/route/route.log)
+	REPORT_ODB=$@ REPORT_FILE=$(TOP_DIR)/route/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(TOP_DIR)/route/cell_report.log)
+
+route-top: $(TOP_DIR)/final/$(TOP).odb
+
+# GDS of the top with the lane's GDS and the kit's cells merged in
+LANE_GDS ?= $(LANE_DIR)/final/$(LANE).gds
+TOP_GDS_INPUTS := $(TOP_DIR)/final/$(TOP).odb $(LANE_GDS) flow/gds_top.py
+$(TOP_DIR)/stamp/gds: $(TOP_GDS_INPUTS) FORCE
+	$(call stamp,$(TOP_GDS_INPUTS),$(TOOL_VERSIONS))
+
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/stamp/gds
+	LANE_GDS=$(LANE_GDS) $(PYTHON) flow/gds_top.py $(TOP_DIR)/final/$(TOP).def $@.tmp.gds 2>&1 | tee $(@D)/gds.log
+	mv $@.tmp.gds $@
+
+gds-top: $(TOP_DIR)/final/$(TOP).gds
 
 # CI: the top through global placement on the lane's early views, with its floorplan checks
 ci-top: lane-views place-top check-top

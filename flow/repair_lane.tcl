@@ -1,0 +1,105 @@
+# Lane repair on the routed database, fill and the final database
+set lane_dir $::env(LANE_DIR)
+set out_dir $lane_dir/repair
+set final_dir $lane_dir/final
+read_db $lane_dir/route/harq_lane.odb
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+read_constraints constraints/harq_lane_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+foreach pattern $::env(DONT_USE) {
+  set cells [get_lib_cells -quiet */$pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+unset_dont_use [get_lib_cells */HB*]
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# Extracted wires of the route
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $lane_dir/route/harq_lane.spef
+}
+set_propagated_clock [all_clocks]
+
+# Connections and places before the repair
+# A net whose pins change, or whose cells move, loses its wires and is routed again.
+set block [ord::get_db_block]
+proc net_shape {net} {
+  set shape {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend shape "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+  }
+  return [lsort $shape]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_shape $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock pin slew on the extracted wires, held to 55 ps at TT
+source flow/clock_slew.tcl
+repair_clock_slew 55.0 1 {} clkbuf_route_slew
+
+# Setup at SS and hold at every corner
+# The routed nets keep their extracted parasitics, and repair estimates only the nets it
+# changes. Hold keeps 10 ps in hand for flat timing at the top, which reads hold inside a
+# block a few ps worse than the block alone.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# Wires of changed nets
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "nets routed again: $changed"
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+source flow/detailed_route.tcl
+detailed_route_changed $out_dir/route_drc.rpt
+check_antennas -report_file $out_dir/antenna.rpt
+
+# Fill
+source flow/fill.tcl
+place_fill
+
+# Final database and DEF, written before extraction, which drops the router's patches
+write_db $final_dir/harq_lane.odb
+write_def $final_dir/harq_lane.def
+write_verilog $final_dir/harq_lane.v
+
+# Figures on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final_dir/harq_lane.spef
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $final_dir/harq_lane.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+set report_file $out_dir/repair.rpt
+source flow/report_lane.tcl
+report_design_area
