@@ -133,14 +133,16 @@ $(LANE_DIR)/route/$(LANE).odb: $(LANE_DIR)/stamp/route
 route-lane: $(LANE_DIR)/route/$(LANE).odb
 
 # Repair on the routed database with extracted parasitics, fill: the final database and DEF
-REPAIR_INPUTS := $(LANE_DIR)/route/$(LANE).odb flow/repair_lane.tcl flow/corners.tcl \
-  flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl flow/report_lane.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+REPAIR_SCRIPTS := flow/repair.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl \
+  flow/report_lane.tcl scripts/cell_report.tcl
+REPAIR_INPUTS := $(LANE_DIR)/route/$(LANE).odb $(REPAIR_SCRIPTS) constraints/$(LANE)_func.sdc
 $(LANE_DIR)/stamp/repair: $(REPAIR_INPUTS) FORCE
 	$(call stamp,$(REPAIR_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
 $(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/repair
 	@mkdir -p $(@D) $(LANE_DIR)/repair
-	LANE_DIR=$(LANE_DIR) $(call run_openroad,flow/repair_lane.tcl,$(LANE_DIR)/repair/repair.log)
+	DESIGN=$(LANE) DESIGN_DIR=$(LANE_DIR) SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+	  $(call run_openroad,flow/repair.tcl,$(LANE_DIR)/repair/repair.log)
 	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/repair/cell_report.txt \
 	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/repair/cell_report.log)
 
@@ -195,12 +197,17 @@ ci:
 
 
 # Own checks on the final netlists and across the hierarchy, run by make signoff
-.PHONY: scan-shift reset-xcheck-netlist signoff
+.PHONY: scan-shift reset-xcheck-netlist check-hierarchy signoff
 scan-shift:
 	scripts/scan_shift.sh lane top
 
 reset-xcheck-netlist:
 	scripts/reset_xcheck_netlist.sh
+
+# Flat timing of the top with its four lanes in every mode at SS and FF, then insertion, skew,
+# utilization, channels, SLVT share and lane pins, from both levels' sign-off outputs
+check-hierarchy:
+	scripts/check_hierarchy.sh
 
 # Every level from its sources to GDS, the signoff command at each level and our own checks
 signoff:

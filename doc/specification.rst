@@ -442,9 +442,9 @@ dropped 8 mV (1.1%) where two clock buffers of about 50 uA each stood side by si
 than 1.35 um from a stack, and the large clock buffers keep 20 sites clear on
 each side.
 
-The top's grid continues the lanes' M6 supply pins with M7 straps every 10.8 um and an
-M8 and M9 mesh of 1.6 um straps. Under each SoC bump (one VDD and one VSS in every
-40 x 40 um cell) run two straps of its net in each direction. The static drop
+The top's grid continues the lanes' M6 supply pins with 1.088 um M7 straps every
+10.8 um and an M8 and M9 mesh of 2 um straps. Under each SoC bump (one VDD and one VSS in every
+40 x 40 um cell) run two straps of its net in each direction, 8 um apart. The static drop
 limit of 2% of 0.7 V is shared as 1.5% at the top and 0.5% in a lane, because
 the drops of the two levels add.
 
@@ -467,6 +467,30 @@ lane's clock pin to its registers and SRAM clock pins, and at most 600 ps from
 100 ps, so the spine's registers are balanced to the lanes' register latency.
 Port budgets count from the mean clock arrival at our registers, because the
 demapper and the decoders sit on the same clock root with matched insertion.
+
+Clock trees
+~~~~~~~~~~~
+
+Inside a lane the tree builder clusters registers in groups of 30 within 60 um
+and the 198 clock gates in groups of 16. A branch point often falls over a
+bank, where no cell can stand, so each leaf buffer is moved to the mean position
+of its registers before it is legalized. Otherwise it lands in the channel on
+the wrong side of the bank, which after routing gave 139 ps of clock slew. The
+eight banks' clock pins are kept off the tree builder's own macro tree. Each
+gets a BUFx8 beside its pin, fed from the ungated branch whose arrival lands
+nearest the registers' mean. A clock pin that is still over 50 ps at TT in the
+estimate gets a buffer next to it, and the repair stage after routing does the
+same on the extracted wires with a limit of 55 ps.
+
+At the top the spine's registers get a tree of their own, with the four lane
+pins taken off the clock net. A buffer beside the ``clk`` pin then drives a
+trunk down the spine to a BUFx16f at the mean position of the four lane pins,
+which are 15 um from it. The lanes' registers are therefore reached through
+the trunk and the lane's own tree, about 460 ps after ``clk`` at SS. The
+spine's tree root is moved behind a chain of BUFx4 cells, one at a time, until
+the spine registers' mean arrival at SS is within 15 ps of the lane pins'
+arrival plus the lane's own mean latency. Both sides then share one mean,
+which is what the port budgets of both levels count from.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -6,9 +6,6 @@ set top_dir $::env(TOP_DIR)
 read_db $top_dir/floorplan/harq.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -21,7 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps of each net run under each bump, 8 um apart, so that a bump feeds four crossings.
 set bump_pitch 40.0
 set bump_size 16.0
-set mesh_width 1.6
+# The first routed top dropped 4.9% of 0.7 V, almost all of it on M7, M8 and M9 between the
+# bumps and the lanes' M6 pins, with two 1.6 um mesh straps a bump and 0.544 um M7 straps.
+# The mesh straps now take the layers' widest 2 um, and the M7 straps are twice as wide, since
+# neither layer carries much signal. pdngen counts the offsets from the core's corner, so the
+# straps sit up to 1.08 um off the bump centres, still under every feed point (checked below).
+set mesh_width 2.0
 set bump_offsets {VDD 10.0 VSS 30.0}
 set strap_offsets {-4.0 4.0}
 
@@ -33,16 +35,16 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps, one of each net every 10.8 um, crossing every M6 supply pin of the lanes
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 4.312 -pitch 10.8 -offset 2.0
 
 # M8 and M9 mesh under the bumps
 dict for {net bump} $bump_offsets {
   foreach offset $strap_offsets {
     set center [expr {$bump + $offset}]
     add_pdn_stripe -grid top -layer M8 -nets $net -width $mesh_width -pitch $bump_pitch \
-      -offset [expr {$center - $mesh_width / 2 - $core_y}]
+      -offset [expr {$center - $mesh_width / 2}]
     add_pdn_stripe -grid top -layer M9 -nets $net -width $mesh_width -pitch $bump_pitch \
-      -offset [expr {$center - $mesh_width / 2 - $core_x}]
+      -offset [expr {$center - $mesh_width / 2}]
   }
 }
 

@@ -1,7 +1,6 @@
-# Top routing, fill and the final database
+# Top routing
 set top_dir $::env(TOP_DIR)
 set out_dir $top_dir/route
-set final_dir $top_dir/final
 read_db $top_dir/cts/harq.odb
 source flow/corners.tcl
 foreach corner {SS TT FF} {
@@ -50,21 +49,16 @@ check_antennas -report_file $out_dir/antenna_global.rpt
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $out_dir/antenna.rpt
 
-# Fill
-source flow/fill.tcl
-place_fill
-
-# Final database, DEF and netlist, written before extraction, which drops the router's patches
-write_db $final_dir/harq.odb
-write_def $final_dir/harq.def
-write_verilog $final_dir/harq.v
+# Routed database, written before extraction, which drops the router's patches. Fill goes in
+# after the repair stage that follows.
+write_db $out_dir/harq.odb
 
 # Figures on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final_dir/harq.spef
+write_spef $out_dir/harq.spef
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $final_dir/harq.spef
+  read_spef -corner $corner $out_dir/harq.spef
 }
 read_constraints constraints/harq_func.sdc
 set report_file $out_dir/route.rpt

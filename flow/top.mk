@@ -1,6 +1,6 @@
 # Top level harq: spine and four placements of the lane
 
-.PHONY: synth-top lane-views floorplan-top pdn-top place-top check-top ci-top cts-top route-top gds-top clean-top
+.PHONY: synth-top lane-views floorplan-top pdn-top place-top check-top ci-top cts-top route-top repair-top gds-top clean-top
 
 TOP := harq
 TOP_DIR := build/$(TOP)
@@ -113,19 +113,31 @@ $(TOP_DIR)/cts/$(TOP).odb: $(TOP_DIR)/stamp/cts
 
 cts-top: $(TOP_DIR)/cts/$(TOP).odb
 
-# Routing, fill: the final database, DEF and netlist
-TOP_ROUTE_INPUTS := $(TOP_DIR)/cts/$(TOP).odb flow/route_top.tcl flow/corners.tcl flow/fill.tcl flow/report_lane.tcl \
+# Routing
+TOP_ROUTE_INPUTS := $(TOP_DIR)/cts/$(TOP).odb flow/route_top.tcl flow/corners.tcl flow/report_lane.tcl \
   constraints/$(TOP)_func.sdc $(LANE_VIEWS)
 $(TOP_DIR)/stamp/route: $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$(TOP_ROUTE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/stamp/route scripts/cell_report.tcl
-	@mkdir -p $(@D) $(TOP_DIR)/route
-	$(call run_openroad,flow/route_top.tcl,$(TOP_DIR)/route/route.log)
-	REPORT_ODB=$@ REPORT_FILE=$(TOP_DIR)/route/cell_report.txt \
-	  $(call run_openroad,scripts/cell_report.tcl,$(TOP_DIR)/route/cell_report.log)
+$(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/stamp/route
+	@mkdir -p $(@D)
+	$(call run_openroad,flow/route_top.tcl,$(@D)/route.log)
 
-route-top: $(TOP_DIR)/final/$(TOP).odb
+route-top: $(TOP_DIR)/route/$(TOP).odb
+
+# Repair on the extracted wires and fill: the final database, DEF and netlist
+TOP_REPAIR_INPUTS := $(TOP_DIR)/route/$(TOP).odb $(REPAIR_SCRIPTS) constraints/$(TOP)_func.sdc $(LANE_VIEWS)
+$(TOP_DIR)/stamp/repair: $(TOP_REPAIR_INPUTS) FORCE
+	$(call stamp,$(TOP_REPAIR_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/stamp/repair
+	@mkdir -p $(@D) $(TOP_DIR)/repair
+	DESIGN=$(TOP) DESIGN_DIR=$(TOP_DIR) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+	  $(call run_openroad,flow/repair.tcl,$(TOP_DIR)/repair/repair.log)
+	REPORT_ODB=$@ REPORT_FILE=$(TOP_DIR)/repair/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(TOP_DIR)/repair/cell_report.log)
+
+repair-top: $(TOP_DIR)/final/$(TOP).odb
 
 # GDS of the top with the lane's GDS and the kit's cells merged in
 LANE_GDS ?= $(LANE_DIR)/final/$(LANE).gds

@@ -20,7 +20,7 @@ for name in SLOW_LIBS TYPICAL_LIBS FAST_LIBS SRAM_LIB; do
 done
 
 mkdir -p "$FLAT_DIR" "$(dirname "$HIER_REPORT")"
-rm -f "$FLAT_DIR"/*_clock.txt "$FLAT_DIR"/*.rpt "$HIER_REPORT"
+rm -f "$FLAT_DIR"/*_clock.txt* "$FLAT_DIR"/*.rpt "$HIER_REPORT"
 
 # One session a mode and corner, one after another: each holds about 4.5 GB
 failed=()

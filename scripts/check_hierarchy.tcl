@@ -56,18 +56,28 @@ proc figures {mode corner} {
   return $found
 }
 
+# Entries of one key, each a list of words; empty where the session left the key out
+proc entries {found key} {
+  return [expr {[dict exists $found $key] ? [dict get $found $key] : {}}]
+}
+
 set slow [figures func SS]
 if {![dict size $slow]} {
   item 0 "clock insertion and skew: $flat_dir/func_SS_clock.txt is missing, so nothing is measured"
 } else {
-  set missing [lindex [dict get $slow sinks_without_arrival] 0 0]
-  item [expr {$missing == 0}] "clock sinks of clk: [lindex [dict get $slow sinks] 0 0], of which $missing without a propagated arrival"
+  lassign [lindex [entries $slow sinks] 0] sinks
+  lassign [lindex [entries $slow sinks_without_arrival] 0] missing
+  item [expr {$sinks ne "" && $missing eq "0"}] "clock sinks of clk: $sinks, of which $missing without a propagated arrival"
 
   # Insertion within a lane: from the top cell that drives the lane's clk pin to the lane's
   # latest register or bank clock pin
-  foreach entry [dict get $slow lane_insertion] {
+  set lanes [entries $slow lane_insertion]
+  if {![llength $lanes]} {
+    item 0 "lane insertion at SS: not measured"
+  }
+  foreach entry $lanes {
     lassign $entry lane figure driver sink
-    if {$figure eq "unmeasured"} {
+    if {![string is double -strict $figure]} {
       item 0 "$lane insertion at SS: not measured (no driver or no sink arrival)"
       continue
     }
@@ -75,8 +85,8 @@ if {![dict size $slow]} {
   }
 
   # Insertion from clk at the block edge to the latest sink, spine and lanes together
-  lassign [lindex [dict get $slow block_insertion] 0] figure sink
-  if {$figure eq "unmeasured"} {
+  lassign [lindex [entries $slow block_insertion] 0] figure sink
+  if {![string is double -strict $figure]} {
     item 0 "insertion from clk at SS: not measured"
   } else {
     item [expr {$figure <= 600.0}] "insertion from clk at SS $figure ps to $sink, limit 600 ps"
@@ -84,17 +94,17 @@ if {![dict size $slow]} {
 
   # Skew: latest minus earliest late arrival over every sink of clk in the spine and the lanes,
   # register and bank clock pins, clock gates left out
-  lassign [lindex [dict get $slow skew] 0] figure late_pin early_pin
-  if {$figure eq "unmeasured"} {
+  lassign [lindex [entries $slow skew] 0] figure late_pin early_pin
+  if {![string is double -strict $figure]} {
     item 0 "skew across the hierarchy at SS: not measured"
   } else {
     item [expr {$figure <= 100.0}] \
       "skew across the hierarchy at SS $figure ps (late arrivals, $late_pin minus $early_pin), limit 100 ps"
-    info_line "same spread with early arrivals at the earliest pin (OCV included): [lindex [dict get $slow skew_early_late] 0 0] ps"
+    info_line "latest late minus earliest early arrival (OCV included): [lindex [entries $slow skew_early_late] 0 0] ps"
   }
-  foreach entry [dict get $slow level_arrival] {
+  foreach entry [entries $slow level_arrival] {
     lassign $entry level soonest latest
-    info_line "arrival at SS in $level: $soonest to $latest ps"
+    info_line "late arrival at SS in $level: $soonest to $latest ps"
   }
 }
 
@@ -111,38 +121,37 @@ foreach mode {func shift} {
       continue
     }
     lappend measured ${mode}_$corner
-    set limit [lindex [dict get $found clock_slew_limit] 0]
-    if {$limit ne "none"} {
+    lassign [lindex [entries $found clock_slew_limit] 0] limit
+    if {$limit ni {none ""}} {
       set slew_limit $limit
     }
-    dict set slews ${mode}_$corner [lindex [dict get $found clock_slew] 0]
+    dict set slews ${mode}_$corner [lindex [entries $found clock_slew] 0]
   }
 }
 if {![llength $measured]} {
   item 0 "clock pin slew: no flat session's figures in $flat_dir"
 } elseif {$slew_limit eq ""} {
   dict for {session entry} $slews {
-    info_line "clock pin slew $session [lindex $entry 0] ps at [lindex $entry 1]; not judged, because neither SDC sets set_max_transition -clock_path"
+    lassign $entry figure pin
+    set text [expr {[string is double -strict $figure] ? "$figure ps at $pin" : "not measured"}]
+    info_line "clock pin slew $session $text, not judged: neither SDC sets set_max_transition -clock_path"
   }
 } else {
-  set value $slew_limit
   foreach session {func_SS func_TT func_FF} {
     if {![dict exists $slews $session]} {
-      item 0 "clock pin slew $session: not measured, and the SDC limits it ($slew_limit)"
+      item 0 "clock pin slew $session: not measured, and the SDC limits it to $slew_limit ps"
     }
   }
   dict for {session entry} $slews {
-    item [expr {[lindex $entry 0] <= $value}] "clock pin slew $session [lindex $entry 0] ps at [lindex $entry 1], limit $value ps"
+    lassign $entry figure pin
+    item [expr {[string is double -strict $figure] && $figure <= $slew_limit}] \
+      "clock pin slew $session $figure ps at $pin, limit $slew_limit ps"
   }
 }
 
 # Databases
-foreach file [list $lane_odb $top_odb] {
-  if {![file readable $file]} {
-    item 0 "$file is missing"
-  }
-}
-if {$failures && (![file readable $lane_odb] || ![file readable $top_odb])} {
+if {![file readable $lane_odb] || ![file readable $top_odb]} {
+  item 0 "a database is missing: $lane_odb or $top_odb, so no floorplan item is measured"
   finish
 }
 set lane_db [odb::dbDatabase_create]
@@ -151,17 +160,19 @@ set lane_block [[$lane_db getChip] getBlock]
 read_db $top_odb
 set top_block [ord::get_db_block]
 set dbu [$top_block getDbUnitsPerMicron]
-proc area {box} {
-  return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $::dbu / $::dbu}]
+set lane_dbu [$lane_block getDbUnitsPerMicron]
+proc area {box dbu} {
+  return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
 }
 
 # Cells by kind, as scripts/cell_report.tcl counts them: physical cells (taps, fillers, decaps)
 # and macros apart, SLVT by the master's suffix
 proc census {block} {
+  set dbu [$block getDbUnitsPerMicron]
   set counts [dict create cells 0 slvt 0 taps 0 cell_area 0.0 tap_area 0.0 macro_area 0.0 macro_boxes {}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set size [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       dict set counts macro_area [expr {[dict get $counts macro_area] + $size}]
       dict lappend counts macro_boxes [$inst getBBox]
@@ -184,7 +195,7 @@ set top [census $top_block]
 # Utilization
 # Lane: cells, tap cells and banks over the core. Top: its cells and tap cells over the area of its
 # own rows, which is the core less the lanes and their halos.
-set lane_core [area [$lane_block getCoreArea]]
+set lane_core [area [$lane_block getCoreArea] $lane_dbu]
 set lane_used [expr {[dict get $lane cell_area] + [dict get $lane tap_area] + [dict get $lane macro_area]}]
 set lane_utilization [expr {100.0 * $lane_used / $lane_core}]
 item [expr {$lane_utilization <= 54.0}] [format \
@@ -193,12 +204,12 @@ item [expr {$lane_utilization <= 54.0}] [format \
 
 set row_area 0.0
 foreach row [$top_block getRows] {
-  set row_area [expr {$row_area + [area [$row getBBox]]}]
+  set row_area [expr {$row_area + [area [$row getBBox] $dbu]}]
 }
-set top_core [area [$top_block getCoreArea]]
+set top_core [area [$top_block getCoreArea] $dbu]
 set lane_area 0.0
 foreach box [dict get $top macro_boxes] {
-  set lane_area [expr {$lane_area + [area $box]}]
+  set lane_area [expr {$lane_area + [area $box $dbu]}]
 }
 set top_used [expr {[dict get $top cell_area] + [dict get $top tap_area]}]
 set top_utilization [expr {$row_area > 0 ? 100.0 * $top_used / $row_area : 100.0}]
@@ -247,8 +258,8 @@ item [expr {![llength $off_track]}] \
   "harq_lane database: [llength $off_track] pin shapes off the M4 tracks (origin $track_origin, step $track_step) [lrange $off_track 0 4]"
 set height [[$lane_block getDieArea] dy]
 item [expr {$height % $track_step == $track_step / 2}] \
-  [format "harq_lane height %.3f um, %.3f um above a multiple of the M4 pitch" [expr {$height / double($dbu)}] \
-    [expr {($height % $track_step) / double($dbu)}]]
+  [format "harq_lane height %.3f um, %.3f um above a multiple of the M4 pitch" [expr {$height / double($lane_dbu)}] \
+    [expr {($height % $track_step) / double($lane_dbu)}]]
 
 # The top places the lane by its abstract, so the abstract's pins must be the database's
 set master [[ord::get_db] findMaster harq_lane]
@@ -273,8 +284,9 @@ if {$master eq "NULL"} {
       lappend differing [$bterm getName]
     }
   }
-  item [expr {![llength $differing] && [$master getWidth] == [$lane_die dx] && [$master getHeight] == [$lane_die dy]}] \
-    "harq_lane abstract in harq against the lane database: outline [expr {[$master getWidth] == [$lane_die dx] && [$master getHeight] == [$lane_die dy] ? {equal} : {differs}}], [llength $differing] pins differ [lrange $differing 0 4]"
+  set outline [expr {[$master getWidth] == [$lane_die dx] && [$master getHeight] == [$lane_die dy] ? "equal" : "differs"}]
+  item [expr {![llength $differing] && $outline eq "equal" && $lane_dbu == $dbu}] \
+    "harq_lane abstract in harq against the lane database: outline $outline, [llength $differing] pins differ [lrange $differing 0 4]"
 }
 
 # Channels, lane by lane

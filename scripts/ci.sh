@@ -63,6 +63,7 @@ if [ "$(cat "$LOGS/ci_lane.status")" = 0 ]; then
     echo $? > "$LOGS/ci_top.status"
     if [ "$(cat "$LOGS/ci_top.status")" = 0 ]; then
       signoff run signoff/harq.toml --early build/harq/place/harq.odb --out build/signoff/ci_harq_early \
+        -D lane_lef=build/harq_lane/abstract/harq_lane.lef -D lane_views=build/harq/lane_views \
         > "$LOGS/signoff_harq_early.log" 2>&1
       echo $? > "$LOGS/signoff_harq_early.status"
     fi

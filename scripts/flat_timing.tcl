@@ -235,8 +235,12 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     }
     if {[string match "*unconstrained endpoint*" $title]} {
       incr unconstrained
-      if {$unconstrained <= 200} {
-        set path [lindex [find_timing_paths -to [get_pins -quiet $object] -path_delay max] 0]
+      set endpoint [get_pins -quiet $object]
+      if {![llength $endpoint]} {
+        set endpoint [get_ports -quiet $object]
+      }
+      if {$unconstrained <= 200 && [llength $endpoint]} {
+        set path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
         if {$path ne "" && [get_full_name [get_property $path startpoint]] in $asynchronous} {
           incr unconstrained -1
           incr accepted
@@ -247,7 +251,7 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     lappend objects $object
   }
   if {[llength $objects]} {
-    fail "$title: [lrange $objects 0 9]"
+    fail "[string map {"Warning: " ""} $title] [lrange $objects 0 9]"
   }
 }
 note "unconstrained endpoints: $unconstrained ($accepted reset synchronizer inputs bounded by set_max_delay not counted)"
@@ -273,7 +277,7 @@ proc arrival {pin side} {
   return $found
 }
 
-set figures [open $out_dir/${name}_clock.txt w]
+set figures [open $out_dir/${name}_clock.txt.tmp w]
 puts $figures "mode $mode"
 puts $figures "corner $corner"
 set source_time [arrival [sta::get_port_pin_error pin [get_ports clk]] max]
@@ -392,6 +396,7 @@ puts $figures "clock_pins [dict size $seen]"
 puts $figures "clock_slew [ps $worst_slew] $worst_slew_pin"
 puts $figures "clock_slew_limit [expr {[llength $slew_limits] ? [lindex $slew_limits end end-1] : {none}}]"
 close $figures
+file rename -force $out_dir/${name}_clock.txt.tmp $out_dir/${name}_clock.txt
 
 set figures [open $out_dir/${name}_clock.txt]
 note [string trim [read $figures]]

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 lane_netlist=${LANE_NETLIST:-$root/build/harq_lane/final/harq_lane.v}
 top_netlist=${TOP_NETLIST:-$root/build/harq/final/harq.v}
-bench=$root/tb/reset_xcheck_netlist_tb.sv
+bench=$root/tb/harq_xcheck_tb.sv
 work=${GATESIM_DIR:-$root/build/gatesim_own}/reset_xcheck
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
@@ -44,7 +44,7 @@ if grep -q -E '^\s*(TAPCELL|FILLER|DECAP)' "$work"/*.v; then
   fail "a filler, tap or decap cell is left in a netlist copy"
 fi
 
-if ! iverilog -g2012 -o "$work/xcheck.vvp" -s reset_xcheck_netlist_tb \
+if ! iverilog -g2012 -DNETLIST -o "$work/xcheck.vvp" -s harq_xcheck_tb \
     "$bench" "$work/harq.v" "$work/harq_lane.v" "$root"/tb/models/*.v "${models[@]}" \
     > "$work/compile.log" 2>&1; then
   tail -n 20 "$work/compile.log"

@@ -41,7 +41,6 @@ step top_layout make gds-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
 step signoff_harq signoff run signoff/harq.toml -j 4
 
 # Our own checks across the hierarchy and on the final netlists
-step flat_timing make flat-timing
 step hierarchy make check-hierarchy
 step scan_shift make scan-shift
 step reset_xcheck_netlist make reset-xcheck-netlist

@@ -1,12 +1,18 @@
-# Lane repair on the routed database, fill and the final database
-set lane_dir $::env(LANE_DIR)
-set out_dir $lane_dir/repair
-set final_dir $lane_dir/final
-read_db $lane_dir/route/harq_lane.odb
+# Repair on the routed database with extracted wires, fill and the final database, at either level
+set design $::env(DESIGN)
+set design_dir $::env(DESIGN_DIR)
+set out_dir $design_dir/repair
+set final_dir $design_dir/final
+read_db $design_dir/route/$design.odb
 source flow/corners.tcl
+if {$design eq "harq"} {
+  foreach corner {SS TT FF} {
+    read_liberty -corner $corner $::env(LANE_VIEW_DIR)/harq_lane_$corner.lib
+  }
+}
 
 set ::clock_tree_built 1
-read_constraints constraints/harq_lane_func.sdc
+read_constraints constraints/${design}_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -17,12 +23,12 @@ foreach pattern $::env(DONT_USE) {
   }
 }
 unset_dont_use [get_lib_cells */HB*]
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 
 # Extracted wires of the route
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $lane_dir/route/harq_lane.spef
+  read_spef -corner $corner $design_dir/route/$design.spef
 }
 set_propagated_clock [all_clocks]
 
@@ -56,9 +62,11 @@ repair_clock_slew 55.0 1 {} clkbuf_route_slew
 # changes. Hold keeps 10 ps in hand for flat timing at the top, which reads hold inside a
 # block a few ps worse than the block alone.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
+# Scan paths get their hold repair with the scan ports free, as in the earlier stages
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 10 -verbose
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 detailed_placement
 check_placement -verbose
 
@@ -88,18 +96,17 @@ source flow/fill.tcl
 place_fill
 
 # Final database and DEF, written before extraction, which drops the router's patches
-write_db $final_dir/harq_lane.odb
-write_def $final_dir/harq_lane.def
-write_verilog $final_dir/harq_lane.v
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
 
 # Figures on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final_dir/harq_lane.spef
+write_spef $final_dir/$design.spef
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $final_dir/harq_lane.spef
+  read_spef -corner $corner $final_dir/$design.spef
 }
-set_case_analysis 0 [get_ports scan_en]
 set report_file $out_dir/repair.rpt
 source flow/report_lane.tcl
 report_design_area
