@@ -141,7 +141,7 @@ $(LANE_DIR)/stamp/repair: $(REPAIR_INPUTS) FORCE
 
 $(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/repair
 	@mkdir -p $(@D) $(LANE_DIR)/repair
-	DESIGN=$(LANE) DESIGN_DIR=$(LANE_DIR) SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+	DESIGN=$(LANE) DESIGN_DIR=$(LANE_DIR) SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 REPAIR_REROUTE=0 \
 	  $(call run_openroad,flow/repair.tcl,$(LANE_DIR)/repair/repair.log)
 	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/repair/cell_report.txt \
 	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/repair/cell_report.log)
@@ -184,11 +184,11 @@ clean-lane:
 # Top level, written beside the lane
 -include flow/top.mk
 
-# Layout picture of the README, drawn from the placed top and lane
+# Layout picture of the README, drawn from the routed top and lane
 .PHONY: picture
-picture: build/harq/place/harq.odb build/harq_lane/place/harq_lane.odb scripts/layout_picture.py
-	$(OPENROAD) -python -no_splash -exit scripts/layout_picture.py build/harq/place/harq.odb \
-	  build/harq_lane/place/harq_lane.odb doc/harq_placed.png > build/picture.log 2>&1
+picture: build/harq/final/harq.odb build/harq_lane/final/harq_lane.odb scripts/layout_picture.py
+	$(OPENROAD) -python -no_splash -exit scripts/layout_picture.py build/harq/final/harq.odb \
+	  build/harq_lane/final/harq_lane.odb doc/harq_layout.png > build/picture.log 2>&1
 
 # Continuous integration, the test command of the README
 .PHONY: ci

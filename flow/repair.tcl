@@ -32,64 +32,75 @@ foreach corner {SS TT FF} {
 }
 set_propagated_clock [all_clocks]
 
-# Connections and places before the repair
-# A net whose pins change, or whose cells move, loses its wires and is routed again.
-set block [ord::get_db_block]
-proc net_shape {net} {
-  set shape {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend shape "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-  }
-  return [lsort $shape]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [net_shape $net]
-  }
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Clock pin slew on the extracted wires, held to 55 ps at TT
-source flow/clock_slew.tcl
-repair_clock_slew 55.0 1 {} clkbuf_route_slew
-
-# Setup at SS and hold at every corner
-# The routed nets keep their extracted parasitics, and repair estimates only the nets it
-# changes. Hold keeps 10 ps in hand for flat timing at the top, which reads hold inside a
-# block a few ps worse than the block alone.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-# Scan paths get their hold repair with the scan ports free, as in the earlier stages
-set test_ports [get_ports -quiet {scan_en test_mode}]
-unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 10 -verbose
-set_case_analysis 0 $test_ports
-detailed_placement
-check_placement -verbose
-
-# Wires of changed nets
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+if {$::env(REPAIR_REROUTE)} {
+  # Connections and places before the repair
+  # A net whose pins change, or whose cells move, loses its wires and is routed again.
+  set block [ord::get_db_block]
+  proc net_shape {net} {
+    set shape {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend shape "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
     }
-    incr changed
+    return [lsort $shape]
   }
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] [net_shape $net]
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Clock pin slew on the extracted wires, held to 55 ps at TT
+  source flow/clock_slew.tcl
+  repair_clock_slew 55.0 1 {} clkbuf_route_slew
+
+  # Setup at SS and hold at every corner
+  # The routed nets keep their extracted parasitics, and repair estimates only the nets it
+  # changes. Hold keeps 10 ps in hand for flat timing at the top, which reads hold inside a
+  # block a few ps worse than the block alone.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  # Scan paths get their hold repair with the scan ports free, as in the earlier stages
+  set test_ports [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_timing -hold -hold_margin 10 -verbose
+  set_case_analysis 0 $test_ports
+  detailed_placement
+  check_placement -verbose
+
+  # Wires of changed nets
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "nets routed again: $changed"
+  global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+  source flow/detailed_route.tcl
+  detailed_route_changed $out_dir/route_drc.rpt
+  check_antennas -report_file $out_dir/antenna.rpt
+} else {
+  # Threshold flavours only
+  # Flavours of a cell share its footprint and pins, so a swap needs no new routing. The
+  # lane's incremental route stopped three times on DRT-1231 at scan-enable pins beside the
+  # changes, 25 minutes each, so the lane is repaired this way.
+  # The global router follows the swaps, which it needs to have started.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
+  global_route -end_incremental
 }
-puts "nets routed again: $changed"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-source flow/detailed_route.tcl
-detailed_route_changed $out_dir/route_drc.rpt
-check_antennas -report_file $out_dir/antenna.rpt
 
 # Fill
 source flow/fill.tcl

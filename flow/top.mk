@@ -132,7 +132,7 @@ $(TOP_DIR)/stamp/repair: $(TOP_REPAIR_INPUTS) FORCE
 
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/stamp/repair
 	@mkdir -p $(@D) $(TOP_DIR)/repair
-	DESIGN=$(TOP) DESIGN_DIR=$(TOP_DIR) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+	DESIGN=$(TOP) DESIGN_DIR=$(TOP_DIR) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 REPAIR_REROUTE=1 \
 	  $(call run_openroad,flow/repair.tcl,$(TOP_DIR)/repair/repair.log)
 	REPORT_ODB=$@ REPORT_FILE=$(TOP_DIR)/repair/cell_report.txt \
 	  $(call run_openroad,scripts/cell_report.tcl,$(TOP_DIR)/repair/cell_report.log)

@@ -42,3 +42,36 @@ standard-cell area without the SRAMs.
      - not run
      - 2,111 (spine)
      - ``harq_place_1.rst``
+   * - 2
+     - ``harq_lane``
+     - d364711
+     - routed, extracted, signed off
+     - -68.5 (sign-off)
+     - -0.09
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 7,988
+     - ``harq_lane_route_1.rst``, ``harq_lane_signoff_1.rst``, ``harq_lane_signoff_2.rst``
+   * - 2
+     - ``harq``
+     - 177315b
+     - routed, repaired, partial sign-off (on the first routed lane's views)
+     - +15.0 (sign-off +34.0)
+     - 0.0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 2,404 (spine)
+     - ``harq_route_1.rst``
+   * - 3
+     - ``harq_lane``
+     - @@COMMIT@@
+     - routed, flavour repair, GDS, views
+     - +6.7
+     - 0.0
+     - -5.1 (FF)
+     - 0
+     - 0
+     - 8,009
+     - ``harq_lane_route_2.rst``
