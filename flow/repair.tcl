@@ -92,14 +92,11 @@ if {$::env(REPAIR_REROUTE)} {
   detailed_route_changed $out_dir/route_drc.rpt
   check_antennas -report_file $out_dir/antenna.rpt
 } else {
-  # Threshold flavours only
-  # Flavours of a cell share its footprint and pins, so a swap needs no new routing. The
-  # lane's incremental route stopped three times on DRT-1231 at scan-enable pins beside the
-  # changes, 25 minutes each, so the lane is repaired this way.
-  # The global router follows the swaps, which it needs to have started.
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_last_gasp -verbose
-  global_route -end_incremental
+  # No change to the routed lane
+  # Its incremental route stopped three times on DRT-1231 at unchanged scan-enable pins, 25
+  # minutes a retry, and flavour swaps without routing left the swapped cells' nets open in
+  # the database's wiring. The lane keeps its routed netlist, and its misses stand as routed.
+  puts "repair: none on the routed $design"
 }
 
 # Fill

@@ -36,33 +36,42 @@ each time on a scan-enable pin whose net had not changed::
     [ERROR DRT-1231] Pin u_front.g_row\[2\].u_row.plan_stop\[2\]$_DFF_P_/SE does not have access point
 
 Each retry, with that net's wires removed, routed most of the lane again with
-about 3,000 violations and took 25 minutes or more. The lane's repair now swaps
-threshold flavours only, which needs no new routing: two cells were swapped to a
-faster flavour and setup came back from -63.3 ps to +6.7 ps. Hold at FF and the clock slew
-are left as they came out of routing. The top's repair, on far fewer cells,
-routes its changes as planned.
+about 3,000 violations and took 25 minutes or more. We then tried swapping
+threshold flavours only, which changes no footprint: two cells went to a faster
+flavour and setup came back from -63.3 ps to +6.7 ps in our report. Sign-off
+then found the swapped cells' five nets open in the database's wiring, and
+their parasitics missing::
+
+    fail opens: 5 of 52810 nets open: net3834 (place3834/Y on M1 at 109.683 35.334 um does not reach place3833/A), ...
+    fail SS: 5 of 52791 loaded nets have no or partial parasitics (unrouted or open?): _06740_, net3834, _16113_, fetch_bank\[0\], net12733
+
+The kit's flavours have the same pin shapes, so the wires still cover the pins,
+but the swap leaves the wires without their connection to the new cells' pins.
+The lane therefore takes no repair after routing in this pass. It keeps its
+routed netlist, fill is added and its misses stand as routed. The top's repair,
+on far fewer cells, routes its changes as planned.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Routed
-     - After repair
+     - Routed (final)
+     - With two flavour swaps (not kept)
    * - Setup WNS at SS (ps)
      - -63.3 (4 endpoints)
      - +6.7
    * - Hold WNS at FF (ps)
      - -3.6
-     - -5.1 (TNS -16.2)
+     - -5.1
    * - Registers' mean arrival at SS (ps)
-     - 314.9
-     - 314.6, latest 408.2
+     - 314.9, latest 408.3
+     - 314.6
    * - Worst clock pin slew at TT (ps)
      - 68.3 at ``u_combine.c0_request[141]``
      - 68.3
-   * - Cells, cell area
-     - 51,501
-     - 51,496, 8,009 um2 (SLVT 0.1%)
+   * - Nets open
+     - 0 expected
+     - 5
 
 The figures are from our own reports on the extracted wires; the sign-off run
 of this lane has its own record.

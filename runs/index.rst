@@ -66,11 +66,11 @@ standard-cell area without the SRAMs.
      - ``harq_route_1.rst``
    * - 3
      - ``harq_lane``
-     - @@COMMIT@@
-     - routed, flavour repair, GDS, views
-     - +6.7
-     - 0.0
-     - -5.1 (FF)
+     - @@C3@@
+     - routed, fill, GDS, views
+     - -63.3
+     - -0.08
+     - -3.6 (FF)
      - 0
      - 0
      - 8,009
