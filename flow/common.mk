@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 YOSYS ?= yosys
 OPENROAD ?= openroad

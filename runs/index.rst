@@ -66,7 +66,7 @@ standard-cell area without the SRAMs.
      - ``harq_route_1.rst``
    * - 3
      - ``harq_lane``
-     - @@C3@@
+     - 2379c6d
      - routed, fill, GDS, views
      - -63.3
      - -0.08
@@ -74,4 +74,15 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 8,009
-     - ``harq_lane_route_2.rst``
+     - ``harq_lane_route_2.rst``, ``harq_lane_signoff_3.rst``
+   * - 3
+     - ``harq``
+     - 2379c6d
+     - routed, repaired, GDS, sign-off
+     - +2.6
+     - 0.0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2,399 (spine)
+     - ``harq_route_2.rst``
