@@ -28,9 +28,12 @@ before the lane's last stage was changed to keep its routed netlist; its repair
 stage and sign-off read the final views (see `runs/harq_route_2.rst`).
 
 What is closed: both levels are routed (0 router violations), filled and
-streamed; DRC, LVS, equivalence with the RTL, crossings, the grid and the
-lane's static IR drop pass at the lane; the top passes every check run so far
-except `levels`. Scan shift through all 48 chains and the four-state reset
+streamed. At the lane, 25 sign-off checks pass, among them DRC, LVS,
+equivalence with the RTL, crossings, the grid and the static IR drop. At the
+top, every check whose row in `signoff/pending` is not stale passes except DRC
+(102 markers of the M7 maximum width, from our widened M7 supply straps),
+`levels` and `record`; its `SIGNOFF FAIL` also counts the pending rows of the
+earlier pass that no longer fail, which are now removed. Scan shift through all 48 chains and the four-state reset
 simulation pass on the final netlists. What is open: the lane misses setup at
 SS by 63.3 ps and hold at FF by 3.6 ps, its clock pin slew is 68.3 ps against
 60 ps at TT, and the scan enable tree breaks the 320 ps slew limit at 20 to 34
@@ -49,13 +52,13 @@ signed off either (`levels`).
 | Insertion from `clk` | at most 600 ps at SS | 116.5 ps (lane pins) to 534.4 ps, spine mean 459.9 ps | top repair report |
 | Clock pin slew | at most 60 ps at TT | lane 68.3 ps, top 46.4 ps | sign-off `clocks`, own reports |
 | Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.35% (2.43 mV); top 0.48% on VDD and 0.52% on VSS at the bumps' feed points | sign-off `ir` |
-| Power | none given | lane 72.8 mW at TT on the workload | sign-off `power` |
+| Power | none given | lane 72.8 mW at TT on the workload; the top's own cells 4.0 mW | sign-off `power` |
 | Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,271 after synthesis, 51,496 placed and routed; top 15,604 (2,399 um2) | sign-off `size`, `scripts/cell_report.tcl` |
 | Utilization | 54% a partition | lane 56.6% (cells and banks over the core) | sign-off `placement`, `make check-hierarchy` |
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-top`, `make check-hierarchy` |
 | SLVT share | at most 32% of cells | lane 0.1%, top 0.1% | `scripts/cell_report.tcl` |
 | Scan | full scan, chains of about 1,000 | lane 8 chains of 1,184 or 1,185; top 40 chains, spine 7 of 453 or 454 on `clk` and one of 52 on `pclk`; shift simulation passes on all | `make scan-shift` |
-| DRC, LVS | no class of error beyond a stock block's | lane: 0 violations, LVS passes; top: LVS passes | both sign-off runs |
+| DRC, LVS | no class of error beyond a stock block's | lane: 0 violations, LVS passes; top: LVS passes, 102 M7.W.2 markers (M7 straps of 1.088 um against 0.64 um) | both sign-off runs |
 
 ## RTL freeze
 
