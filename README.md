@@ -37,19 +37,22 @@ earlier pass that no longer fail, which are now removed. Scan shift through all 
 simulation pass on the final netlists. What is open: the lane misses setup at
 SS by 63.3 ps and hold at FF by 3.6 ps, its clock pin slew is 68.3 ps against
 60 ps at TT, and the scan enable tree breaks the 320 ps slew limit at 20 to 34
-pins; the lane's utilization is 56.6% against 54%. The top is therefore not
-signed off either (`levels`).
+pins; the lane's utilization is 56.6% against 54%. Flat timing carries the
+lane's misses into all four placements, a lane's insertion reaches 399 ps at
+bank 7's clock pin against 350 ps, and skew across the hierarchy is 119.3 ps
+against 100 ps. The top is therefore not signed off either (`levels`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup -63.3 ps (3 endpoints), hold -3.6 ps at FF (2 endpoints) | `signoff run signoff/harq_lane.toml` |
 | Core clock, top | same | setup +2.6 ps at SS, hold +8.5 ps at FF (own report after repair) | `make repair-top`, `signoff run signoff/harq.toml` |
-| Flat timing, four placements | no negative slack in either mode at SS or FF | func at SS -62.3 ps, inside each lane (see `build/flat_timing`) | `make check-hierarchy` |
+| Flat timing, four placements | no negative slack in either mode at SS or FF | setup -62.3 ps at SS (func), hold -3.7 ps at FF (func and shift), both inside each lane; shift at SS passes | `make check-hierarchy` |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | bench `test=workload` in both sign-off runs |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, mutants 30 of 30 and 18 of 20; top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
-| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 250 to 408 ps, mean 314.9 ps | lane repair report |
-| Insertion from `clk` | at most 600 ps at SS | 116.5 ps (lane pins) to 534.4 ps, spine mean 459.9 ps | top repair report |
+| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 250 to 408 ps, mean 314.9 ps (lane alone); 399 ps flat, latest at bank 7's clock pin | lane repair report, `make check-hierarchy` |
+| Insertion from `clk` | at most 600 ps at SS | 555.5 ps latest, flat; spine mean 459.9 ps | `make check-hierarchy`, top repair report |
+| Skew across the hierarchy | at most 100 ps at SS | 119.3 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
 | Clock pin slew | at most 60 ps at TT | lane 68.3 ps, top 46.4 ps | sign-off `clocks`, own reports |
 | Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.35% (2.43 mV); top 0.48% on VDD and 0.52% on VSS at the bumps' feed points | sign-off `ir` |
 | Power | none given | lane 72.8 mW at TT on the workload; the top's own cells 4.0 mW | sign-off `power` |
@@ -148,7 +151,10 @@ budgets count from, where sign-off under OpenROAD leaves macros out, so its
 reference register can differ slightly. `scripts/check_floorplan_top.tcl` in CI
 reads the narrower of the two lanes on an edge as the edge channel, so it would
 pass a lane moved away from the edge; the hierarchy check of `make signoff`
-measures every channel lane by lane.
+measures every channel lane by lane. The flat run also shows 222 ps of slew at
+the input of each bank's clock buffer at SS, whose feed runs far from the
+bank; no SDC limits clock-path slew, so nothing judges it, and it stays with the
+lane's clock work of the next pass.
 
 ## Open items
 
