@@ -6,12 +6,12 @@ module harq_banks
   input  logic                 scan_en,
 
   // Combine pipeline
-  input  logic                 combine_read_valid,
+  input  logic [7:0]           combine_read_bank,
   input  logic [10:0]          combine_read_word,
   input  logic                 combine_mux_valid,
   input  logic [2:0]           combine_mux_bank,
   output logic [127:0]         combine_read_data,
-  input  logic                 combine_write_valid,
+  input  logic [7:0]           combine_write_bank,
   input  logic [10:0]          combine_write_word,
   input  logic [127:0]         combine_write_data,
 
@@ -43,8 +43,8 @@ module harq_banks
   // Access select, C4 write before C1 read before readout before clear
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      write_hit[bank] = combine_write_valid && (combine_write_word[2:0] == 3'(bank));
-      read_hit[bank]  = combine_read_valid && (combine_read_word[2:0] == 3'(bank));
+      write_hit[bank] = combine_write_bank[bank];
+      read_hit[bank]  = combine_read_bank[bank];
       fetch_hit[bank] = fetch_valid && (fetch_bank == 3'(bank));
 
       clear_grant[bank] = clear_request[bank] && !write_hit[bank] && !read_hit[bank] && !fetch_hit[bank];

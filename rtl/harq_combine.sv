@@ -23,12 +23,12 @@ module harq_combine
   output logic [7:0]       bank_free,
 
   // Bank accesses
-  output logic             read_valid,
+  output logic [7:0]       read_bank,
   output logic [10:0]      read_word,
   output logic             read_mux_valid,
   output logic [2:0]       read_mux_bank,
   input  logic [127:0]     read_data,
-  output logic             write_valid,
+  output logic [7:0]       write_bank,
   output logic [10:0]      write_word,
   output logic [127:0]     write_data,
   output logic [7:0]       bank_busy_next,
@@ -70,7 +70,9 @@ module harq_combine
   logic [15:0][7:0] c5_data;
 
   logic [7:0]       c0_bank;
+  logic [7:0]       c1_bank;
   logic [7:0]       c3_bank;
+  logic [7:0]       c4_bank;
 
   logic             c0_clk;
   logic             c1_clk;
@@ -166,20 +168,26 @@ module harq_combine
   end
 
   // Bank reads
-  assign read_valid     = c1_valid;
+  assign read_bank      = c1_bank;
   assign read_word      = c1_request.word;
   assign read_mux_valid = c2_valid;
   assign read_mux_bank  = c2_request.word[2:0];
 
   // Banks taken by C1 and C4 in the next cycle
   // Both halves are kept decoded in registers because the readout's fetch choice starts from them.
+  // They move on with their requests to C1 and C4, where they select the bank of the read and
+  // of the write, so that no bank enable or write-data gate waits for a decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_bank <= '0;
+      c1_bank <= '0;
       c3_bank <= '0;
+      c4_bank <= '0;
     end else begin
       c0_bank <= issue_valid ? (8'b1 << issue_word[2:0]) : 8'd0;
+      c1_bank <= c0_bank;
       c3_bank <= c2_valid ? (8'b1 << c2_request.word[2:0]) : 8'd0;
+      c4_bank <= c3_bank;
     end
   end
 
@@ -279,7 +287,7 @@ module harq_combine
     c5_data <= c4_data;
   end
 
-  assign write_valid = c4_valid;
+  assign write_bank  = c4_bank;
   assign write_word  = c4_word;
   assign write_data  = c4_data;
 

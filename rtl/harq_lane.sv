@@ -56,12 +56,12 @@ module harq_lane
   logic                  issue_last;
   logic [7:0]            bank_free;
 
-  logic                  combine_read_valid;
+  logic [7:0]            combine_read_bank;
   logic [10:0]           combine_read_word;
   logic                  combine_mux_valid;
   logic [2:0]            combine_mux_bank;
   logic [127:0]          combine_read_data;
-  logic                  combine_write_valid;
+  logic [7:0]            combine_write_bank;
   logic [10:0]           combine_write_word;
   logic [127:0]          combine_write_data;
   logic [7:0]            bank_busy_next;
@@ -193,12 +193,12 @@ module harq_lane
     .issue_op          (issue_op),
     .issue_last        (issue_last),
     .bank_free         (bank_free),
-    .read_valid        (combine_read_valid),
+    .read_bank         (combine_read_bank),
     .read_word         (combine_read_word),
     .read_mux_valid    (combine_mux_valid),
     .read_mux_bank     (combine_mux_bank),
     .read_data         (combine_read_data),
-    .write_valid       (combine_write_valid),
+    .write_bank        (combine_write_bank),
     .write_word        (combine_write_word),
     .write_data        (combine_write_data),
     .bank_busy_next    (bank_busy_next),
@@ -247,12 +247,12 @@ module harq_lane
   harq_banks u_banks (
     .clk                 (clk),
     .scan_en             (scan_en),
-    .combine_read_valid  (combine_read_valid),
+    .combine_read_bank   (combine_read_bank),
     .combine_read_word   (combine_read_word),
     .combine_mux_valid   (combine_mux_valid),
     .combine_mux_bank    (combine_mux_bank),
     .combine_read_data   (combine_read_data),
-    .combine_write_valid (combine_write_valid),
+    .combine_write_bank  (combine_write_bank),
     .combine_write_word  (combine_write_word),
     .combine_write_data  (combine_write_data),
     .fetch_valid         (fetch_valid),
