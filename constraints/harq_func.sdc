@@ -5,6 +5,8 @@ create_clock -name clk -period 941 [get_ports clk]
 create_clock -name pclk -period 4000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+# Every clock-path pin, at every corner; the derivation is in the specification's clock section
+set_max_transition -clock_path 60 [get_clocks {clk pclk}]
 
 # Mode
 # Scan is off in functional use, so the reset synchronizers are in circuit and every clock gate follows its enable.

@@ -4,6 +4,8 @@
 create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
+# Every clock-path pin, at every corner; the derivation is in the specification's clock section
+set_max_transition -clock_path 60 [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -5,6 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+# Every clock-path pin, at every corner; the derivation is in the specification's clock section
+set_max_transition -clock_path 60 [get_clocks {clk pclk}]
 
 # Mode
 # Chains shift with the reset synchronizers bypassed and every clock gate held open.

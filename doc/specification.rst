@@ -492,6 +492,20 @@ the spine registers' mean arrival at SS is within 15 ps of the lane pins'
 arrival plus the lane's own mean latency. Both sides then share one mean,
 which is what the port budgets of both levels count from.
 
+The SDC of each level and mode limits the slew on the clock paths of ``clk``
+and ``pclk`` to 60 ps (``set_max_transition -clock_path``). The limit covers
+every pin of the clock network, from the clock port through buffers, clock
+gates and muxes to the clock pins of registers, banks and lanes, and it holds
+at SS, TT and FF in both modes, so both trees are built to meet it at SS.
+Sign-off holds the registers' clock pins to 60 ps at TT, and the limit is
+chosen so that a pin that meets it at SS also meets that figure at TT. On the
+routed lane of the first full pass, with its extracted parasitics, every
+clock-network pin at or under 60 ps at TT had an SS slew at least 1.04 times
+its TT slew, so 60 ps at SS gives at most 58 ps at TT. Only the inputs of
+buffers at the end of long wires came near a ratio of 1 (168 ps at SS against
+170 ps at TT), since a wire's RC is the same at every corner, and those pins
+are far over the limit at any corner.
+
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 

@@ -10,7 +10,7 @@ export FLAT_DIR=${FLAT_DIR:-build/flat_timing}
 export HIER_FLAT_DIR=$FLAT_DIR
 export HIER_REPORT=${HIER_REPORT:-build/hierarchy/check_hierarchy.rpt}
 MODES=${FLAT_MODES:-func shift}
-CORNERS=${FLAT_CORNERS:-SS FF}
+CORNERS=${FLAT_CORNERS:-SS TT FF}
 
 for name in SLOW_LIBS TYPICAL_LIBS FAST_LIBS SRAM_LIB; do
   if [ -z "${!name:-}" ]; then
