@@ -19,7 +19,7 @@ export LANE_RTL
 # Outline and floorplan settings. The outline holds the banks and the cells after scan, the
 # tree and repair at 54%. The height is 0.024 um above a multiple of 0.048 um, so that the
 # mirrored copies at the top stay on the M4 track grid.
-export LANE_WIDTH ?= 265.920
+export LANE_WIDTH ?= 274.320
 export LANE_HEIGHT ?= 131.016
 export LANE_UTILIZATION ?= 0.54
 export LANE_CHANNEL ?= 15.0
@@ -108,9 +108,10 @@ check-lane: $(LANE_DIR)/place/check_floorplan.rpt
 
 # Clock tree, detailed placement and timing repair against the built tree
 CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/corners.tcl flow/clock_slew.tcl \
+  flow/bank_clocks.tcl flow/scan_restitch.tcl flow/scan_enable_tree.tcl \
   flow/report_lane.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
 $(LANE_DIR)/stamp/cts: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+	$(call stamp,$(CTS_INPUTS),$(LANE_CHAINS) $(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
 $(LANE_DIR)/cts/$(LANE).odb: $(LANE_DIR)/stamp/cts
 	@mkdir -p $(@D)
@@ -197,17 +198,22 @@ ci:
 
 
 # Own checks on the final netlists and across the hierarchy, run by make signoff
-.PHONY: scan-shift reset-xcheck-netlist check-hierarchy signoff
+.PHONY: scan-shift reset-xcheck-netlist check-hierarchy check-clock-slew signoff
 scan-shift:
 	scripts/scan_shift.sh lane top
 
 reset-xcheck-netlist:
 	scripts/reset_xcheck_netlist.sh
 
-# Flat timing of the top with its four lanes in every mode at SS and FF, then insertion, skew,
-# utilization, channels, SLVT share and lane pins, from both levels' sign-off outputs
+# Flat timing of the top with its four lanes in every mode at SS, TT and FF, then insertion, skew,
+# clock pin slew, utilization, channels, SLVT share and lane pins, from both levels' sign-off outputs
 check-hierarchy:
 	scripts/check_hierarchy.sh
+
+# Slew at every clock-path pin of each level against its SDC's limit, in both modes at SS, TT
+# and FF, on the sign-off layouts and parasitics
+check-clock-slew:
+	scripts/check_clock_slew.sh harq_lane harq
 
 # Every level from its sources to GDS, the signoff command at each level and our own checks
 signoff:

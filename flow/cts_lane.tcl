@@ -1,6 +1,6 @@
 # Lane clock tree and timing repair after the tree
 set lane_dir $::env(LANE_DIR)
-set out_dir $lane_dir/cts
+set out_dir [expr {[info exists ::env(CTS_DIR)] ? $::env(CTS_DIR) : "$lane_dir/cts"}]
 read_db $lane_dir/place/harq_lane.odb
 source flow/corners.tcl
 
@@ -26,12 +26,17 @@ unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Port buffers and the scan enable tree
-# scan_en is released from its case analysis here, so that its 9,660 loads get a buffer tree
-# and its port a buffer. The SDC is read again after the tree and holds it at 0 once more.
+# scan_en is released from its case analysis here, so that its port gets a buffer and its
+# loads get their tree by region. The tree's nets are dont_touch, so repair_design leaves them
+# alone. The SDC is read again after the tree and holds scan_en at 0 once more. The clock net
+# is held out of repair_design, which otherwise buffers it like a data net.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$vt
+source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
+set_dont_touch [get_nets clk]
 repair_design
+unset_dont_touch [get_nets clk]
 detailed_placement
 check_placement -verbose
 
@@ -46,6 +51,27 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# Root buffer at the clock pin
+# The pin is at the lane's south-east corner, 200 um from the middle of its registers. Driven
+# from the port alone, that wire gave 68 ps of slew at the first branch at SS. A BUFx16f beside
+# the pin drives it instead, and the tree is built from that buffer's output.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt] clkbuf_root]
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+$root setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [$pin_box yMin]
+$root setPlacementStatus PLACED
+global_connect
+detailed_placement
 
 # Clock gates
 # The wrapper's ICGx1 in RVT drives a whole subtree slowly. Every gate is upsized to ICGx4 in
@@ -119,82 +145,37 @@ puts "leaf clock buffers moved to their loads: $moved"
 # drop that the lane's share of the IR-drop limit allows. They keep 20 sites clear each side.
 set_placement_padding -masters [list BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] -left 20 -right 20
 
-# Banks on the register tree
-# Each bank gets its own buffer at its clock pin. The buffer is fed from the ungated clock net
-# whose arrival, plus the wire up to the pin, lands nearest the registers' mean arrival at SS.
-# A net behind a clock gate would gate the bank's clock.
-proc ungated {inst} {
-  while 1 {
-    set net [[$inst findITerm A] getNet]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} {
-        return 1
-      }
-    }
-    set inst ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-      }
-    }
-    if {$inst eq "" || ![string match "BUF*" [[$inst getMaster] getName]]} {
-      return 0
-    }
-  }
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk SS]
-set sources {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {![string match "BUF*" [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} {
-    continue
-  }
-  if {[[$output getNet] getSigType] eq "CLOCK" && [ungated $inst]} {
-    lappend sources $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-  }
-}
-
-# About 0.2 ps a micron of branch on M5, and 25 ps for the bank's own buffer
-foreach {iterm net} $bank_clocks {
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach {source arrival} $sources {
-    lassign [$source getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$arrival + 0.2 * $distance + 25.0}]
-    if {$best eq "" || abs($estimate - $register_mean) < abs($best_estimate - $register_mean)} {
-      set best $source
-      set best_estimate $estimate
-    }
-  }
-  set bank [$iterm getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt] "clkbuf_[$bank getName]"]
-  set bank_net [odb::dbNet_create $block "clk_[$bank getName]"]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  [$buffer findITerm Y] connect $bank_net
-  $iterm connect $bank_net
-  $buffer setLocation $pin_x [expr {$pin_y - round(2.7 * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "bank %s from %s, estimated %.1f ps against a mean of %.1f ps" [$bank getName] \
-    [$best getName] $best_estimate $register_mean]
-}
+source flow/bank_clocks.tcl
 global_connect
 detailed_placement
 check_placement -verbose
 
 # Clock pin slew
-# The estimate is held to 50 ps at TT, 10 ps inside the specification's 60 ps for the routed
-# wires. The repair stage after routing measures it again on extracted wires.
+# Register, gate and bank clock pins are held to 50 ps at TT on the estimate, 10 ps inside
+# sign-off's 60 ps. Holding every clock-path pin to 50 ps at SS instead put 73 to 134 buffers
+# into the balanced tree and raised the registers' mean arrival by 30 to 100 ps.
 source flow/clock_slew.tcl
 set_propagated_clock [all_clocks]
-repair_clock_slew 50.0 3 {estimate_parasitics -placement} clkbuf_slew
+repair_clock_slew 50.0 TT sinks 3 {estimate_parasitics -placement} clkbuf_slew
 detailed_placement
+
+# Scan chains in clock tree order
+# Neighbours in a chain on different leaves saw the skew between them on a path with no logic,
+# which took 5,867 hold buffers. The chains now follow the tree, and the walk cuts them up to
+# 290 um from their ports, so the nets to the ports are repaired again.
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set report_file $out_dir/tree.rpt
+  source flow/report_lane.tcl
+  write_db $out_dir/tree.odb
+  exit
+}
 
 # Port budgets against the built tree
 # Reading the SDC again after the tree gives every port delay its reference register.

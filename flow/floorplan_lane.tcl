@@ -55,7 +55,10 @@ puts [format "outline: %.0f um2 needed at %.0f%% with 12%% growth, utilization n
 # Eight banks stand in one row along the top edge, which faces the die edge at the top. Each
 # pair faces one pin channel. The west bank of a pair is mirrored (MY) so that its pins face
 # east, and the east bank keeps its pins on its west side. Pairs stand back to back. The row
-# is centred, so that the scatter has the east column and the readout the west one.
+# starts at the west end of the core, with the outer bank's halo over the core edge so that
+# no sliver of row is left beside it. The readout needs no room beside the outer bank, since
+# its queue and the decoder pins sit in the logic strip below, while the scatter's gather
+# words fill the whole column between the row and the spine edge.
 if {[llength $bank_names] != 8} {
   error "floorplan: expected 8 banks, found [llength $bank_names]"
 }
@@ -76,7 +79,7 @@ set row_width [expr {4 * $pair_width + 3 * $back_gap}]
 # the bank pins sit on the lane's M4 tracks.
 set x_grid 0.432
 set y_grid 0.048
-set row_left [expr {$x_grid * round(($width - $row_width) / 2.0 / $x_grid)}]
+set row_left [expr {$x_grid * floor(($core_xl + $halo) / $x_grid)}]
 set bank_y [expr {$y_grid * floor(($core_yh - $halo - $bank_height) / $y_grid)}]
 
 for {set pair 0} {$pair < 4} {incr pair} {

@@ -56,7 +56,7 @@ if {$::env(REPAIR_REROUTE)} {
 
   # Clock pin slew on the extracted wires, held to 55 ps at TT
   source flow/clock_slew.tcl
-  repair_clock_slew 55.0 1 {} clkbuf_route_slew
+  repair_clock_slew 55.0 TT sinks 1 {} clkbuf_route_slew
 
   # Setup at SS and hold at every corner
   # The routed nets keep their extracted parasitics, and repair estimates only the nets it
