@@ -38,12 +38,20 @@ if {$lane_latency eq ""} {
 }
 
 # Scan enable tree
-# scan_en is released from its case analysis so that its loads get a buffer tree. The SDC is
-# read again after the tree.
+# scan_en is released from its case analysis so that its loads, the lanes' scan_en pins among
+# them, get the tree by region that the lane uses. The SDC is read again after the tree. The
+# clock nets are held out of repair_design, which otherwise buffers them like data nets.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+source flow/scan_enable_tree.tcl
 estimate_parasitics -placement
+set clock_port_nets {}
+foreach port {clk pclk} {
+  lappend clock_port_nets [get_nets [[[$block findBTerm $port] getNet] getName]]
+}
+set_dont_touch $clock_port_nets
 repair_design
+unset_dont_touch $clock_port_nets
 detailed_placement
 
 # Spine trees
@@ -108,7 +116,7 @@ detailed_placement
 
 # Clock pin slew, before the spine is balanced to the lanes
 source flow/clock_slew.tcl
-repair_clock_slew 50.0 3 {estimate_parasitics -placement} clkbuf_slew
+repair_clock_slew 50.0 TT sinks 3 {estimate_parasitics -placement} clkbuf_slew
 detailed_placement
 
 # Spine delayed to the lanes

@@ -19,10 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set bump_pitch 40.0
 set bump_size 16.0
 # The first routed top dropped 4.9% of 0.7 V, almost all of it on M7, M8 and M9 between the
-# bumps and the lanes' M6 pins, with two 1.6 um mesh straps a bump and 0.544 um M7 straps.
-# The mesh straps now take the layers' widest 2 um, and the M7 straps are twice as wide, since
-# neither layer carries much signal. pdngen counts the offsets from the core's corner, so the
-# straps sit up to 1.08 um off the bump centres, still under every feed point (checked below).
+# bumps and the lanes' M6 pins, with two 1.6 um mesh straps a bump and 0.544 um M7 straps
+# every 10.8 um. The mesh straps now take the layers' widest 2 um, and M7 carries twice the
+# metal in straps of 0.544 um every 5.4 um, because the deck allows at most 0.64 um on M7
+# (M7.W.2). pdngen counts the offsets from the core's corner, so the straps sit up to 1.08 um
+# off the bump centres, still under every feed point (checked below).
 set mesh_width 2.0
 set bump_offsets {VDD 10.0 VSS 30.0}
 set strap_offsets {-4.0 4.0}
@@ -34,8 +35,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps, one of each net every 10.8 um, crossing every M6 supply pin of the lanes
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 4.312 -pitch 10.8 -offset 2.0
+# M7 straps, one of each net every 5.4 um, crossing every M6 supply pin of the lanes
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # M8 and M9 mesh under the bumps
 dict for {net bump} $bump_offsets {

@@ -34,14 +34,15 @@ LANE_VIEWS=(LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/har
 
 # Lane to GDS and views, then its sign-off
 step lane_layout make kit gds-lane views-lane THREADS="$THREADS"
-step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4
+step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record
 
 # Top to GDS on the routed lane, then its sign-off
 step top_layout make gds-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
-step signoff_harq signoff run signoff/harq.toml -j 4
+step signoff_harq signoff run signoff/harq.toml -j 4 --record
 
-# Our own checks across the hierarchy and on the final netlists
+# Our own checks across the hierarchy and on the final netlists and layouts
 step hierarchy make check-hierarchy
+step clock_slew make check-clock-slew
 step scan_shift make scan-shift
 step reset_xcheck_netlist make reset-xcheck-netlist
 
