@@ -185,6 +185,9 @@ clean-lane:
 # Top level, written beside the lane
 -include flow/top.mk
 
+# Late change, as an ECO beside the frozen design
+include eco/eco.mk
+
 # Layout picture of the README, drawn from the routed top and lane
 .PHONY: picture
 picture: build/harq/final/harq.odb build/harq_lane/final/harq_lane.odb scripts/layout_picture.py

@@ -455,3 +455,88 @@ output is 1 again. ``test_mode`` bypasses both reset synchronizers, and is 0 in 
 With ``test_mode`` at 1 a reset acts two ``clk`` cycles sooner at both edges,
 and the outputs sampled at the first ``clk`` edge after ``rst_n`` rises are
 still 0.
+
+Late change: erased LLRs of new data
+------------------------------------
+
+After sign-off the requirements changed what a new data does with an erased
+LLR. The change is made as an ECO, so two designs carry this interface. The
+frozen design is the one signed off, whose behaviour is given in the sections
+above. The ECO design is the frozen design with the late change. Everything in
+this document holds for both designs, except that in the ECO design a new data
+with E at most Ncb - F writes each erased position that it reaches as zero.
+The sentences above that say an erased LLR changes nothing, and that new data
+leaves erased positions unchanged, describe the frozen design only.
+
+New data with E above Ncb - F is not affected. It still clears the region and
+then adds every unerased copy, so an erased copy adds nothing and never zeroes
+a position that another copy of the same codeblock reaches. Combine, restore and
+clear are not affected either.
+
+The outcome at a non-filler position of the region, for a stored value s and
+an LLR x, is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 21 21
+
+   * - Descriptor
+     - Position
+     - Frozen design
+     - ECO design
+   * - combine
+     - reached by unerased LLRs x1, x2, ... and any number of erased ones
+     - s + x1 + x2 ..., each add saturating
+     - s + x1 + x2 ..., each add saturating
+   * - combine
+     - reached only by erased LLRs, or not reached
+     - s
+     - s
+   * - new data, E at most Ncb - F
+     - reached by an unerased LLR x
+     - x
+     - x
+   * - new data, E at most Ncb - F
+     - reached by an erased LLR
+     - s
+     - 0
+   * - new data, E at most Ncb - F
+     - not reached
+     - s
+     - s
+   * - new data, E above Ncb - F
+     - reached by unerased copies x1, x2, ... and any number of erased copies
+     - 0 + x1 + x2 ..., each add saturating
+     - 0 + x1 + x2 ..., each add saturating
+   * - new data, E above Ncb - F
+     - reached only by erased copies, or not reached
+     - 0
+     - 0
+   * - restore
+     - written by value v
+     - v
+     - v
+   * - clear
+     - every position
+     - 0
+     - 0
+
+Fillers are never written by a combine, a new data or a restore in either
+design. The erased field of the status word and ``ERASE_COUNT`` count every
+erased LLR in both designs, including those that the ECO design writes as
+zero. A position written as zero saturates nothing.
+
+Two examples, with every position of the region first restored to +45:
+
+- New data with BG2, Zc = 64, Ncb = 3,200, F = 0, Qm = 2 and E = 2,400. LLR 5
+  of beat 0 (transmission index 5, row 1) is erased and reaches position 1,202.
+  That position reads back +45 from the frozen design and 0 from the ECO
+  design. Positions 2,400 to 3,199 are not reached and read back +45 from both.
+- The same region with E = 6,400. Transmission indices 4 and 5 (LLRs 4 and 5 of
+  beat 0) both reach position 2. If LLR 4 is +17 and LLR 5 is erased, position
+  2 reads back +17 from both designs. If both are erased, it reads back 0 from
+  both.
+
+Order and concurrency are as in the frozen design. A zero written by one
+codeblock is seen by the next codeblock on that word like any other written
+value.

@@ -579,3 +579,110 @@ Every minimum delay is 0, so each side keeps its own hold margin.
 Inputs are driven by BUFx4_ASAP7_75t_R and ``clk`` by BUFx8_ASAP7_75t_R, and
 every output drives 10 fF. ``scan_en`` is held at 0 in ``func`` and at 1 in
 ``shift``.
+
+ECO design
+----------
+
+After sign-off the requirements asked that a new data transmission write its
+erased positions as zero instead of keeping the old value. We make this change
+as an ECO beside the frozen design, so two designs exist from then on. The
+frozen design is the one signed off, and its RTL and scripts stay as they are,
+so that make rebuilds its database. The ECO design is that RTL with one patch,
+applied by make to a copy. The outcome at each position, for both designs and
+every kind of descriptor, is given in the interface document, section Late
+change: erased LLRs of new data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Frozen design
+     - ECO design
+   * - RTL and testbench
+     - ``rtl/``, ``tb/``
+     - ``build/eco/src/rtl/``, ``build/eco/src/tb/``, copies with ``eco/rtl.patch`` and ``eco/tb.patch`` applied (``make eco-src``)
+   * - Design files
+     - ``designs/harq.json``, ``designs/harq_lane.json``
+     - ``designs/harq_eco.json``, ``designs/harq_lane_eco.json``
+   * - Erased LLR of a new data with E at most N'
+     - keeps the old value
+     - writes zero
+   * - Everything else
+     - as in this document
+     - as in the frozen design
+
+Change in the combine pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane front turns each command into one of three operations, which every
+request carries from C0 to C3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Operation
+     - Code
+     - Commands
+   * - add
+     - 0
+     - combine, and new data with ``clear_first``
+   * - write
+     - 1
+     - new data without ``clear_first``, that is with E at most N'
+   * - restore
+     - 2
+     - restore
+
+C3 can therefore tell a new data without repetition from one with repetition,
+and the change needs no new field, port or register. Only the C3 write-data
+select changes. In the ECO design a valid, erased slot of a write request is
+written as zero. Every other slot is handled as in the frozen design. An erased
+slot of an add request keeps the value that the earlier writes left, and a
+restore request never carries an erasure. Erased slots are counted as before,
+and a zero saturates nothing.
+
+The zero enters on the write arm of the select. The value on that arm is the
+LLR or zero, and the slot's update condition also takes an erased slot of a
+write request. Both come from the C3 request register alone. The path from the
+read data and the forwarded C4 and C5 words through the add and the saturation
+to the C4 register meets the same select as in the frozen design, so at the RTL
+level the change adds logic only on select inputs that settle early in the
+cycle. The zero goes into the C4 and C5 results like any other value, so
+forwarding to the next request on that word, in the same codeblock or the next,
+is unchanged.
+
+New data with repetition still arrives as a clear followed by add requests
+(design review, row R1). An erased copy therefore adds nothing, and a position
+keeps its good copy whether the erased copy is issued before it or after it.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model of the ECO design writes an erased LLR of a new data
+without repetition as zero, and its self-test checks that against hand-computed
+positions. The testbench of the ECO design adds the run ``+test=erased_new_data``.
+It restores values that are never zero into four regions and then sends:
+
+- a new data with E = 2,400 (Qm = 4, rv = 2, Ncb = 3,200 with 40 fillers from
+  position 472) in which LLRs 1 and 6 of every beat and every LLR of beats 100
+  to 119 are erased, followed at once by a combine on the same words,
+- new data with E = N' = 3,160 (Qm = 8) and with E = N' + 2 (Qm = 2), the
+  largest codeblock without repetition and the smallest with it,
+- a new data with Qm = 2 and E = 2N' = 6,400 (Ncb = 3,200, no fillers), in
+  which LLRs 2j and 2j + 1 of a beat reach the same position. Row 1's copy is
+  erased in beats 4i, row 0's in beats 4i + 1, and both in beats 40i + 3.
+
+Every readout word is compared with the model, and the model's positions are
+compared with values worked out in the test. ``make eco-bench-check`` builds the
+patched testbench once on the frozen RTL and once on the ECO RTL. It passes
+only when this run ends with failing decoder words on the frozen RTL and passes
+on the ECO RTL. Every other run must pass on the ECO design as well.
+
+The sign-off command allows twelve bench runs, and the frozen design uses all
+twelve. The testbench of the ECO design therefore takes a comma-separated list
+in ``+test``, and the design files of the ECO design run ``readout_bank`` and
+``clear_overlap`` one after the other in one run, which leaves room for
+``erased_new_data``. The ECO design is signed off under its own configuration,
+with the limits of the frozen design.
