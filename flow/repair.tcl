@@ -92,11 +92,88 @@ if {$::env(REPAIR_REROUTE)} {
   detailed_route_changed $out_dir/route_drc.rpt
   check_antennas -report_file $out_dir/antenna.rpt
 } else {
-  # No change to the routed lane
-  # Its incremental route stopped three times on DRT-1231 at unchanged scan-enable pins, 25
-  # minutes a retry, and flavour swaps without routing left the swapped cells' nets open in
-  # the database's wiring. The lane keeps its routed netlist, and its misses stand as routed.
-  puts "repair: none on the routed $design"
+  # Flavour swaps on the failing paths
+  # A cell swapped for its twin of another threshold flavour keeps its footprint and pins, so
+  # its wires stay as routed and nothing is routed again. The lane's incremental route stopped
+  # on DRT-1231 at unchanged scan-enable pins, and repair_timing's own swaps went through the
+  # incremental router, which left the swapped cells' nets open. Here the masters are swapped
+  # in the database alone. Setup: every LVT or RVT cell of a path that fails at SS goes to
+  # SLVT. Hold: every LVT cell of a path that fails at FF goes to RVT where its setup slack at
+  # SS keeps 40 ps.
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  proc path_cells {path_end} {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of $pin]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|fakeram|TAP|FILL|DECAP)} $master]} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend cells [list $inst $pin]
+    }
+    return $cells
+  }
+  proc swap_flavour {inst flavours target} {
+    set master [[$inst getMaster] getName]
+    if {![regexp "^(.*_ASAP7_75t_)($flavours)\$" $master -> stem flavour]} {
+      return 0
+    }
+    set twin [[ord::get_db] findMaster $stem$target]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    $inst swapMaster $twin
+    return 1
+  }
+
+  set setup_swaps 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+      foreach cell [path_cells $path_end] {
+        incr swapped [swap_flavour [lindex $cell 0] {L|R} SL]
+      }
+    }
+    incr setup_swaps $swapped
+    puts [format "flavour swaps, setup round %d: %d cells to SLVT, WNS at SS %.1f ps" $round $swapped \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]]
+    if {!$swapped} {
+      break
+    }
+  }
+
+  set test_ports [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set hold_swaps 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+      foreach cell [path_cells $path_end] {
+        lassign $cell inst pin
+        set setup_slack [get_property $pin slack_max]
+        if {[string is double -strict $setup_slack] && $setup_slack > 40.0} {
+          incr swapped [swap_flavour $inst L R]
+        }
+      }
+    }
+    incr hold_swaps $swapped
+    puts [format "flavour swaps, hold round %d: %d cells to RVT, hold WNS at FF %.1f ps" $round $swapped \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]]
+    if {!$swapped} {
+      break
+    }
+  }
+  set_case_analysis 0 $test_ports
+  puts "flavour swaps: $setup_swaps to SLVT, $hold_swaps to RVT"
 }
 
 # Fill
