@@ -176,6 +176,20 @@ if {$::env(REPAIR_REROUTE)} {
   puts "flavour swaps: $setup_swaps to SLVT, $hold_swaps to RVT"
 }
 
+# Net names apart from instance names
+# A net named like an instance breaks the final netlist and parasitics for other tools: Yosys
+# refuses a cell whose name a wire already has, and a SPEF reader takes the net's nodes (NAME:N)
+# for pins of that instance. Such a net gets the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # Fill
 source flow/fill.tcl
 place_fill
