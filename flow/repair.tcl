@@ -52,6 +52,10 @@ if {$::env(REPAIR_REROUTE)} {
   }
 
   remove_fillers
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
 
   # Clock pin slew on the extracted wires, held to 55 ps at TT
@@ -68,7 +72,23 @@ if {$::env(REPAIR_REROUTE)} {
   unset_case_analysis $test_ports
   repair_timing -hold -hold_margin 10 -verbose
   set_case_analysis 0 $test_ports
+
+  # Only new and resized cells move
+  # Unchanged cells are locked around legalization, so that only the nets of new and resized
+  # cells change.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # Wires of changed nets
