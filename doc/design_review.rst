@@ -96,3 +96,50 @@ one bank, the outlines against 54% utilization and the 2:1 aspect, the C2 path
 and C3 loop at 941 ps, pin channels and edge pin counts, and the split of the
 IR-drop limit. Fillers, wraps and the setup unit's latency were not in their
 cycle models.
+
+Review of the first full pass
+-----------------------------
+
+The routed design of the first full pass was reviewed in the same way, against
+its reports. Each finding is answered by a run or a test, and the outcome
+column gives what that run measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Outcome
+   * - F1
+     - Changes after routing could not be routed. The incremental route stopped on DRT-1231 at unchanged SE pins three times, and flavour swaps left five nets open in the database. This blocks closure and the late-change ECO alike.
+     - serious
+     - One scripted stage (``flow/change_route.tcl``) places and routes a change on the routed database with every unchanged cell locked, destroys the wires of every net whose pins changed or whose cells moved, and routes again with a bounded retry.
+     - Open. The closure build avoided routing after the route altogether: its repair swapped 75 cells to SLVT and one to RVT in the database (setup at SS from -16.3 to +1.0 ps, no wire changed, LVS passes). The change-routing stage itself was not yet shown on a routed lane in this pass, and at the top the repair stage's incremental route of 25 nets left the ``clk`` port unconnected (sign-off LVS), so unchanged cells are now locked around its legalization.
+   * - F2
+     - The worst setup path (-63.3 ps) decoded the bank from the C4 word address and then gated all 128 write-data bits of a bank through buffer trees of fan-out 42 and 63, behind three hold buffers.
+     - serious
+     - C1 and C4 take one-hot bank selects registered with their requests, so every bank enable, address select and write-data gate starts from a flop. Function and interface are unchanged.
+     - Closed at the lane: the write-data path left the worst list and setup at SS passes sign-off (+1.0 ps, lane run 4). The bench, equivalence and RTL checks pass on the new RTL. The worst routed paths were then the readout's fetch choice into the bank enables and the readout mux (-16.3 ps before the swaps), which stay combinational.
+   * - F3
+     - Bank clock pins arrived up to 408 ps while the registers that drive and read them arrived from 250 ps, the feed of each bank's clock buffer had 222 ps of slew, and the first route needed 8,432 hold buffers. No SDC limited clock-path slew.
+     - serious
+     - Each bank's clock buffer is fed from a buffer at its channel's mouth, chosen in timed passes to land on the registers' mean. The SDC of both levels limits clock-path slew to 60 ps, derived in the specification, and an own check reads every clock-path pin. Chains are stitched again in the order of the clock tree.
+     - Partly closed. Banks within 18 ps of the registers' mean on the estimate; 4,336 hold buffers (was 8,432); clock pin slew 55.7 ps at TT; sign-off's clock slew item passes. Open: register insertion 254 to 420 ps at SS, hold from two scan inputs to their chains' first flops (-13.2 ps), port register skew 61.2 ps against 47.05 ps, and the 60 ps clock-path limit at SS (own check). Trials of gate copies and of a slew repair over every clock-path pin made insertion worse (``runs/harq_lane_cts_2.rst``).
+   * - F4
+     - The scan-enable net had no designed distribution; repair_design built a chain 26 buffers deep, and 20 to 34 pins broke 320 ps after routing.
+     - moderate
+     - A buffer tree by region (``flow/scan_enable_tree.tcl``) at both levels, placed before routing, with its nets kept out of later repairs.
+     - Closed at the lane: sign-off finds no scan_en pin over 320 ps at any corner after routing (the 18 pins over the limit are on one data net). The tree has 315 buffers (268 leaves of at most 40 loads). Shift-mode timing is part of sign-off's run, and the scan shift simulation passes on the final netlists.
+   * - F5
+     - Lane utilization was 56.6% against 54%, with an empty area beside the outer bank at the decoder end while the logic strip was dense.
+     - moderate
+     - The hold buffers on chain steps are gone (F3), the lane is 274.32 um wide (35,940 um2 of die against the 37,000 um2 goal), and the bank row starts at the west end, so the scatter takes the column at the spine edge.
+     - Closed at the lane: 53.75% after routing (47,347 cells, 7,627 um2) in a die of 35,940 um2, which sign-off's goal check passes.
+   * - F6
+     - The top's M7 supply straps were 1.088 um wide against the deck's 0.64 um (102 markers), and its clock tree and routing read lane views written before the lane's last stage.
+     - moderate
+     - M7 straps of 0.544 um every 5.4 um, the same metal as before. The top is built only from the final lane's views.
+     - Partly closed. The top was built from the floorplan on the final lane's views, so no stage read a stale view. The DRC result of the new straps is in the top's sign-off record (``runs/harq_route_3.rst``). The static drop rose to 3.3% against 1.5%, and its cause between the strap change and the wider die is not yet separated.

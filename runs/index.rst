@@ -86,3 +86,25 @@ standard-cell area without the SRAMs.
      - 0
      - 2,399 (spine)
      - ``harq_route_2.rst``
+   * - 4
+     - ``harq_lane``
+     - bded4b4
+     - routed, flavour swaps, fill, GDS, views
+     - +1.0
+     - 0.0
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 7,627
+     - ``harq_lane_cts_2.rst``, ``harq_lane_route_3.rst``
+   * - 4
+     - ``harq``
+     - ff866b7
+     - routed, repaired, GDS, partial sign-off and DRC on its own
+     - +24.8 (sign-off)
+     - 0.0
+     - +10.5 (sign-off)
+     - 0
+     - 0 (router); sign-off LVS open on ``clk``
+     - 2,378 (spine)
+     - ``harq_route_3.rst``

@@ -1,16 +1,31 @@
 name,figure,value
+harq,bench_cycles,57070
+harq,bench_llr_rate_pct,99
+harq,bench_readout_rate_pct,99
+harq,cell_area_um2,2378.09
+harq,core_area_um2,164265
+harq,die_area_um2,165506
+harq,excepted_endpoints,968
+harq,exceptions,16
+harq,hold_slack_ns,0.010494
+harq,max_delays_ns,0.941
+harq,period_ns,0.941
+harq,power_mw,295.305
+harq,setup_slack_ns,0.024814
+harq,timed_endpoints,16392
+harq,wire_length_um,144819
 harq_lane,bench_cycles,57070
 harq_lane,bench_llr_rate_pct,99
 harq_lane,bench_readout_rate_pct,99
-harq_lane,cell_area_um2,7988.06
-harq_lane,core_area_um2,34251.4
-harq_lane,die_area_um2,34839.8
+harq_lane,cell_area_um2,7626.64
+harq_lane,core_area_um2,35345.4
+harq_lane,die_area_um2,35940.3
 harq_lane,excepted_endpoints,0
 harq_lane,exceptions,2
-harq_lane,hold_slack_ns,0.002181
+harq_lane,hold_slack_ns,-0.013186
 harq_lane,period_ns,0.941
-harq_lane,power_mw,72.7366
-harq_lane,setup_slack_ns,-0.068478
-harq_lane,synth_cells,42081
-harq_lane,timed_endpoints,40844
-harq_lane,wire_length_um,431202
+harq_lane,power_mw,72.8411
+harq_lane,setup_slack_ns,0.001048
+harq_lane,synth_cells,42343
+harq_lane,timed_endpoints,40900
+harq_lane,wire_length_um,453781
