@@ -53,8 +53,11 @@ In the route stage's database the net runs from the trunk buffer up M5 and over
 M6 and M7 to the pin at the die edge. The repair stage inserted six hold
 buffers and routed 25 nets again; afterwards the net ends at the trunk buffer.
 Neither buffer on the net moved. The stage now keeps unchanged cells locked
-around its legalization, and the top was started again on that change; its
-outcome is not part of this record.
+around its legalization. Run again on that change (commit a25aa68's repair
+stage on the same routed top), it routed 12 nets again instead of 25, and the
+final ``clk`` wire still ended at the trunk buffer. So the incremental route
+drops the pin's connection by itself, on a net that no edit touched; that is
+where the next pass looks.
 
 The static drop is seven times the first pass's, worst inside ``u_lane0`` and
 ``u_lane3``. The bump points of the new die (``signoff/harq_power.toml``,

@@ -11,65 +11,67 @@ banks in each lane (32 SRAMs, 1 Mbit).
 
 ![Routed top level](doc/harq_layout.png)
 
-The picture shows the routed top (573.9 x 280.3 um) with the routed lane drawn
+The picture shows the routed top (590.5 x 280.3 um) with the routed lane drawn
 into each of its four placements: SRAM banks in blue along the die edges,
 flip-flops red, logic green, buffers blue, clock gates orange, and the spine's
 cells in the middle. It is drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-Both levels are routed and streamed to GDS, and `signoff run` has a report at
-each level in both modes. Neither level is signed off: the misses below stand
-in `signoff/pending` with their figures. The RTL is frozen (see below).
-Figures come from the builds of commit 2379c6d (lane) and the top built beside
-it on that lane's views, all on 8 threads, and from `signoff run` at each level
-on those builds. The top's clock tree and routing ran on lane views written
-before the lane's last stage was changed to keep its routed netlist; its repair
-stage and sign-off read the final views (see `runs/harq_route_2.rst`).
+This is the closure pass. Both levels were rebuilt from synthesis with the
+changes that the review of the first full pass asked for (`doc/design_review.rst`,
+rows F1 to F6), routed, streamed and run through `signoff run`. Neither level is
+signed off yet: the misses below stand in `signoff/pending` with their figures.
+Figures come from the builds of commit ff866b7 on 8 threads (lane run 4 in
+`runs/index.rst`, record `runs/harq_lane_route_3.rst`; the top built on that
+lane's final views), from `signoff run` at each level on those builds, and from
+our own checks on them.
 
-What is closed: both levels are routed (0 router violations), filled and
-streamed. At the lane, 25 sign-off checks pass, among them DRC, LVS,
-equivalence with the RTL, crossings, the grid and the static IR drop. At the
-top, every check whose row in `signoff/pending` is not stale passes except DRC
-(102 markers of the M7 maximum width, from our widened M7 supply straps),
-`levels` and `record`; its `SIGNOFF FAIL` also counts the pending rows of the
-earlier pass that no longer fail, which are now removed. Scan shift through all 48 chains and the four-state reset
-simulation pass on the final netlists. What is open: the lane misses setup at
-SS by 63.3 ps and hold at FF by 3.6 ps, its clock pin slew is 68.3 ps against
-60 ps at TT, and the scan enable tree breaks the 320 ps slew limit at 20 to 34
-pins; the lane's utilization is 56.6% against 54%. Flat timing carries the
-lane's misses into all four placements, a lane's insertion reaches 399 ps at
-bank 7's clock pin against 350 ps, and skew across the hierarchy is 119.3 ps
-against 100 ps. The top is therefore not signed off either (`levels`).
+What is closed at the lane: setup at SS (+1.0 ps, after 75 cells were swapped
+to SLVT in the database, so no wire changed), clock pin slew at TT (55.7 ps),
+utilization (53.75% against 54%), the die area goal (35,940 um2 against
+37,000 um2), the scan_en tree (no pin over 320 ps), and 25 of the sign-off
+checks, among them DRC, LVS, equivalence, RTL, gate-level simulation, crossings,
+power and the static IR drop. What is open at the lane: hold from two scan
+inputs to the first flop of their chains (-13.2 ps at SS), the skew of the port
+registers (61.2 ps against 47.05 ps), 18 pins over 320 ps of slew on one net
+from placement's repair, and the insertion delay (254 to 420 ps at SS against
+350 ps). At the top, sign-off's timing passes in every mode and at every corner (setup +24.8 ps at SS, hold +10.5 ps), as do its clocks, electrical, equivalence, crossing, gate-level simulation, coverage and mutant checks. The repair stage's incremental route left the `clk` port unconnected to its trunk buffer, so LVS, routing and parasitics fail on that one net; the static IR drop reads 3.3% against 1.5%; and `levels` waits on the lane. Flat timing over the four placements has no negative slack in either mode at any corner, but a lane's insertion (425.3 ps), the skew across the hierarchy (114.3 ps) and the slew at the end of the top's clock trunk (160.6 ps) are over their limits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup -63.3 ps (3 endpoints), hold -3.6 ps at FF (2 endpoints) | `signoff run signoff/harq_lane.toml` |
-| Core clock, top | same | setup +2.6 ps at SS, hold +8.5 ps at FF (own report after repair) | `make repair-top`, `signoff run signoff/harq.toml` |
-| Flat timing, four placements | no negative slack in either mode at SS or FF | setup -62.3 ps at SS (func), hold -3.7 ps at FF (func and shift), both inside each lane; shift at SS passes | `make check-hierarchy` |
-| LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | bench `test=workload` in both sign-off runs |
+| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +1.0 ps at SS; hold -13.2 ps at SS, -10.1 ps at FF (2 scan input paths) | `signoff run signoff/harq_lane.toml` |
+| Core clock, top | same | setup +24.8 ps at SS, hold +10.5 ps, on the lane's Liberty views | `signoff run signoff/harq.toml` |
+| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | no negative slack in `func` or `shift` at SS, TT or FF (setup +1.0 ps at SS, hold +4.4 ps at FF); each session still fails because the top's `clk` net is only partly annotated (its open) | `make check-hierarchy` |
+| LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | bench `test=workload` in the lane's sign-off run |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, mutants 30 of 30 and 18 of 20; top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
-| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 250 to 408 ps, mean 314.9 ps (lane alone); 399 ps flat, latest at bank 7's clock pin | lane repair report, `make check-hierarchy` |
-| Insertion from `clk` | at most 600 ps at SS | 555.5 ps latest, flat; spine mean 459.9 ps | `make check-hierarchy`, top repair report |
-| Skew across the hierarchy | at most 100 ps at SS | 119.3 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
-| Clock pin slew | at most 60 ps at TT | lane 68.3 ps, top 46.4 ps | sign-off `clocks`, own reports |
-| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.35% (2.43 mV); top 0.48% on VDD and 0.52% on VSS at the bumps' feed points | sign-off `ir` |
-| Power | none given | lane 72.8 mW at TT on the workload; the top's own cells 4.0 mW | sign-off `power` |
-| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,271 after synthesis, 51,496 placed and routed; top 15,604 (2,399 um2) | sign-off `size`, `scripts/cell_report.tcl` |
-| Utilization | 54% a partition | lane 56.6% (cells and banks over the core) | sign-off `placement`, `make check-hierarchy` |
-| Channels | at most 12 um | 6.0 to 6.2 um | `make check-top`, `make check-hierarchy` |
-| SLVT share | at most 32% of cells | lane 0.1%, top 0.1% | `scripts/cell_report.tcl` |
-| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,184 or 1,185; top 40 chains, spine 7 of 453 or 454 on `clk` and one of 52 on `pclk`; shift simulation passes on all | `make scan-shift` |
-| DRC, LVS | no class of error beyond a stock block's | lane: 0 violations, LVS passes; top: LVS passes, 102 M7.W.2 markers (M7 straps of 1.088 um against 0.64 um) | both sign-off runs |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, coverage and mutants pass (one control survivor); top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
+| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 254.0 to 419.9 ps, mean 346.7 ps (lane alone, own report); 425.3 ps flat from the top's trunk buffer, latest at the front's gated registers | lane repair report, `make check-hierarchy` |
+| Insertion from `clk` | at most 600 ps at SS | 555.3 ps latest, flat | `make check-hierarchy` |
+| Skew across the hierarchy | at most 100 ps at SS | 114.3 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
+| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT; every clock-path pin of the lane at SS: 100.0 ps at the input of bank 5's clock feed, 59 pins over 60 ps; flat: 160.6 ps at the end of the top's trunk | sign-off `clocks`, `make check-clock-slew` |
+| Port skew | port registers within 5% of the period of the mean arrival | lane 61.2 ps against 47.05 ps (200 of 440 port registers); top passes | sign-off `clocks` |
+| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 3.31% on VDD and 3.47% on VSS at the bumps' feed points | sign-off `ir` |
+| Power | none given | lane 72.8 mW at TT on the workload | sign-off `power` |
+| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,347 routed (4,336 hold buffers, against 8,432 in the first pass); top 15,464 (2,378 um2) | sign-off `size`, `scripts/cell_report.tcl` |
+| Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um), which sign-off's goal check passes | sign-off `goals` |
+| Utilization | 54% a partition | lane 53.75% (cells, taps and banks over the core) | lane reports, `make check-hierarchy` |
+| Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
+| SLVT share | at most 32% of cells | lane 0.5% | `scripts/cell_report.tcl` |
+| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 | `make scan-shift` |
+| DRC, LVS | no class of error beyond a stock block's | lane: DRC and LVS pass; top: LVS fails on the `clk` open; TOP_DRC | both sign-off runs |
 
 ## RTL freeze
 
-The RTL is frozen from commit ef8146b. The first full pass called for no RTL
-change: the one mismatch between RTL and netlist that sign-off found came from
-synthesis recoding a state register, and synthesis now keeps state encodings.
-Later RTL changes need a reason from a report, a review or a failing test, and
-the ECO of the requirements lands as a patch on a copy, not in `rtl/`.
+The RTL is frozen from commit 52a53b8. The first full pass changed nothing in
+it; the review of that pass then asked for one change with a report behind it
+(row F2 of `doc/design_review.rst`): the bank selects of C1 and C4 now come from
+registers decoded a stage earlier. Function and interface are unchanged, and the
+bench and the equivalence and RTL checks of sign-off pass on it. Outline, pins
+and port budgets are frozen from this pass on. The late change of the
+requirements lands as an ECO: its RTL and bench changes are patches in `eco/`
+that `make eco-src` applies to a copy, so that `rtl/` keeps building the frozen
+design.
 
 ## Layout of the repository
 
@@ -83,6 +85,8 @@ the ECO of the requirements lands as a patch on a copy, not in `rtl/`.
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, the generated bump feed points, and `pending` |
 | `designs/` | design files of both levels for the sign-off command |
 | `doc/` | specification, interface, design review |
+| `eco/` | the late change as patches to a copy of the RTL and bench, with its make fragment |
+| `tests/cases/` | inputs that our own checks and stages use in their tests |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building
@@ -99,6 +103,8 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib` | the top on the routed lane, to GDS |
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; it takes about three hours on 8 threads |
+| `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
+| `make eco-src`, `make eco-bench-check` | the ECO design's patched sources, and its directed test, which must fail on the frozen RTL and pass on the ECO's |
 | `make ci` | the test command: everything that CI runs, ending with a pass and fail count |
 
 Each stage reruns when the content of its inputs or settings changes, not their
@@ -114,19 +120,19 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-At commit 177315b (before the top's final sign-off entries) the function checks
-of both levels passed in the sign-off runs above; the whole of `make ci` was
-last run in a clean clone of commit cb85d8d, where it took 20 minutes and ended
-with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 7b16917, with an
+empty home folder, where it took 21 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
 on a broken input: a scan shift simulation through all 8 lane chains and all 40
 top chains (`scripts/scan_shift.sh`), the four-state reset simulation on the
 final netlists (`scripts/reset_xcheck_netlist.sh`), flat timing of the top with
-its four lanes in both modes at SS and FF, and the targets that the sign-off
+its four lanes in both modes at SS, TT and FF, the targets that the sign-off
 command does not measure: insertion, skew, utilization, channels, SLVT share
-and the lane pins in all four placements (`scripts/check_hierarchy.sh`).
+and the lane pins in all four placements (`scripts/check_hierarchy.sh`), and the
+slew at every clock-path pin of each level against the SDC's limit
+(`scripts/check_clock_slew.sh`).
 
 ## Known weaknesses
 
@@ -135,12 +141,10 @@ upper half of `CB_COUNT`'s increment, which shows only after 65,536 status
 words, far beyond a short run. The other recomputes the setup unit's N' in every
 cycle instead of only in its check state; its inputs change only when a
 descriptor is taken, and every descriptor passes the check state before N' is
-read, so it differs only with `scan_en` at 1. The lane's own draw leaves two
-more. One keeps the readout's `active` flag at 1 after the last word, when
+read, so it differs only with `scan_en` at 1. The lane's own draw leaves one in
+this pass: it keeps the readout's `active` flag at 1 after the last word, when
 every reorder-queue entry is already idle, so nothing can be fetched or sent
-until the next readout or reset sets it again. The other sticks a slot bit of
-row 1's step limit at 0 where that bit can't be 1, because a row of Qm = 2 or
-more places at most four LLRs a beat.
+until the next readout or reset sets it again.
 
 Our gate-level simulations are zero-delay and use our own models of the kit's
 flip-flops, which were checked on a small bench only. The scan shift
@@ -148,21 +152,34 @@ simulation shifts but does not capture, and the four-state reset simulation
 runs one power-up with both resets at their minimum length. Flat timing in
 OpenSTA takes the SRAM clock pins into the mean clock arrival that the port
 budgets count from, where sign-off under OpenROAD leaves macros out, so its
-reference register can differ slightly. `scripts/check_floorplan_top.tcl` in CI
-reads the narrower of the two lanes on an edge as the edge channel, so it would
-pass a lane moved away from the edge; the hierarchy check of `make signoff`
-measures every channel lane by lane. The flat run also shows 222 ps of slew at
-the input of each bank's clock buffer at SS, whose feed runs far from the
-bank; no SDC limits clock-path slew, so nothing judges it, and it stays with the
-lane's clock work of the next pass.
+reference register can differ slightly. In our own flow's view of `shift`,
+OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so
+the flow's reports leave the gated registers untimed in that mode; sign-off
+times them. `scripts/check_floorplan_top.tcl` in CI reads the narrower of the
+two lanes on an edge as the edge channel, so it would pass a lane moved away
+from the edge; the hierarchy check of `make signoff` measures every channel lane
+by lane. The picture shows an empty stretch of the lane's logic strip between
+the readout at the west end and the combine logic in the middle; the lane's
+utilization is at its limit, so it stays until the next outline review.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The lane's setup and
-hold misses and its clock slew need a repair after routing that routes its
-changes. Here the incremental route stopped on DRT-1231 at unchanged
-scan-enable pins, and flavour swaps without routing left nets open in the
-database (`runs/harq_lane_route_2.rst`), so the closure milestone starts there,
-together with the scan enable tree's slew and the lane's utilization. `make
-signoff` has not been run from a clean checkout as one command; its stages were
-run one by one as described in `runs/`.
+Every miss stands in `signoff/pending` with its figure. For the next pass:
+
+- Lane: hold from `scan_in[5]` and `scan_in[7]` to the first flops of their
+  chains, which the chains in clock-tree order put far from the ports; the
+  port registers behind the command gate, 61 ps before the mean; one net from
+  placement's repair with 335 ps of slew; the register insertion (425 ps flat)
+  and the skew across the hierarchy, which the trials of this pass did not
+  bring down (`runs/harq_lane_cts_2.rst`); and the 60 ps clock-path slew at SS,
+  which this tree misses at 59 pins.
+- Top: the `clk` port left unconnected by the repair stage's incremental route
+  (also with unchanged cells locked, so not by moved cells); the static IR drop
+  of 3.3%, whose cause between the M7 strap change and the wider die is not
+  separated; the 160.6 ps slew at the end of the clock trunk down the spine.
+- The change-routing stage of review row F1 has not been shown on a routed
+  lane; the lane's repair in this pass avoided routing by swapping flavours.
+- `make signoff` has not yet run from a clean checkout as one command; the
+  stages of this pass ran through make one by one, as `runs/` records.
+- The late change exists as RTL and bench patches with their test and function
+  checks (`eco/`); its physical ECO, hand-off views and release follow closure.
