@@ -27,16 +27,24 @@ Figures come from the builds of commit ff866b7 on 8 threads (lane run 4 in
 lane's final views), from `signoff run` at each level on those builds, and from
 our own checks on them.
 
-What is closed at the lane: setup at SS (+1.0 ps, after 75 cells were swapped
-to SLVT in the database, so no wire changed), clock pin slew at TT (55.7 ps),
-utilization (53.75% against 54%), the die area goal (35,940 um2 against
-37,000 um2), the scan_en tree (no pin over 320 ps), and 25 of the sign-off
-checks, among them DRC, LVS, equivalence, RTL, gate-level simulation, crossings,
-power and the static IR drop. What is open at the lane: hold from two scan
-inputs to the first flop of their chains (-13.2 ps at SS), the skew of the port
-registers (61.2 ps against 47.05 ps), 18 pins over 320 ps of slew on one net
-from placement's repair, and the insertion delay (254 to 420 ps at SS against
-350 ps). At the top, sign-off's timing passes in every mode and at every corner (setup +24.8 ps at SS, hold +10.5 ps), as do its clocks, electrical, equivalence, crossing, gate-level simulation, coverage and mutant checks. The repair stage's incremental route left the `clk` port unconnected to its trunk buffer, so LVS, routing and parasitics fail on that one net; the static IR drop reads 3.3% against 1.5%; and `levels` waits on the lane. Flat timing over the four placements has no negative slack in either mode at any corner, but a lane's insertion (425.3 ps), the skew across the hierarchy (114.3 ps) and the slew at the end of the top's clock trunk (160.6 ps) are over their limits.
+What is closed at the lane: setup at SS (+1.0 ps, after 75 cells were swapped to
+SLVT in the database, so no wire changed), clock pin slew at TT (55.7 ps),
+utilization (53.75% against 54%), the die area goal (35,940 um2 against 37,000
+um2), the scan_en tree (no pin over 320 ps), and 25 of the sign-off checks,
+among them DRC, LVS, equivalence, RTL, gate-level simulation, crossings, power
+and the static IR drop. What is open at the lane: hold from two scan inputs to
+the first flop of their chains (-13.2 ps at SS), the skew of the port registers
+(61.2 ps against 47.05 ps), 18 pins over 320 ps of slew on one net from
+placement's repair, and the insertion delay (254 to 420 ps at SS against 350
+ps). At the top, sign-off's timing passes in every mode and at every corner
+(setup +24.8 ps at SS, hold +10.5 ps), as do its clocks, electrical,
+equivalence, crossing, gate-level simulation, coverage and mutant checks. The
+repair stage's incremental route left the `clk` port unconnected to its trunk
+buffer, so LVS, routing and parasitics fail on that one net; the static IR drop
+reads 3.3% against 1.5%; and `levels` waits on the lane. Flat timing over the
+four placements has no negative slack in either mode at any corner, but a lane's
+insertion (425.3 ps), the skew across the hierarchy (114.3 ps) and the slew at
+the end of the top's clock trunk (160.6 ps) are over their limits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,9 +65,9 @@ from placement's repair, and the insertion delay (254 to 420 ps at SS against
 | Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um), which sign-off's goal check passes | sign-off `goals` |
 | Utilization | 54% a partition | lane 53.75% (cells, taps and banks over the core) | lane reports, `make check-hierarchy` |
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
-| SLVT share | at most 32% of cells | lane 0.5% | `scripts/cell_report.tcl` |
+| SLVT share | at most 32% of cells | lane 0.5%, top 0.1% | `scripts/cell_report.tcl` |
 | Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 | `make scan-shift` |
-| DRC, LVS | no class of error beyond a stock block's | lane: DRC and LVS pass; top: LVS fails on the `clk` open; TOP_DRC | both sign-off runs |
+| DRC, LVS | no class of error beyond a stock block's | lane: DRC and LVS pass; top: DRC passes (the deck ran on 348 of the die's 1,740 windows, in a run of its own), LVS fails on the `clk` open | both sign-off runs |
 
 ## RTL freeze
 
@@ -120,8 +128,9 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 7b16917, with an
-empty home folder, where it took 21 minutes and ended with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 85ee2b5, with an
+empty home folder, where it took 15 minutes and ended with `9 passed, 0 failed`
+(and in one of commit 7b16917, with the same result in 21 minutes).
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
