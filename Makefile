@@ -185,6 +185,20 @@ clean-lane:
 # Top level, written beside the lane
 -include flow/top.mk
 
+# A netlist change placed and routed on the routed lane, with unchanged cells locked. It needs
+# about 23 GB and 100 minutes on 4 threads: never run it beside a lane route.
+CHANGE_EDITS ?= tests/cases/change_20_buffers.tcl
+CHANGE_INPUTS := $(LANE_DIR)/final/$(LANE).odb $(CHANGE_EDITS) flow/change_route.tcl flow/corners.tcl \
+  flow/detailed_route.tcl flow/fill.tcl constraints/$(LANE)_func.sdc
+$(LANE_DIR)/change/$(LANE).odb: $(CHANGE_INPUTS)
+	@mkdir -p $(@D)
+	DESIGN=$(LANE) CHANGE_DB=$< CHANGE_EDITS=$(CHANGE_EDITS) CHANGE_DIR=$(@D) \
+	  CHANGE_SDC=constraints/$(LANE)_func.sdc SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+	  $(call run_openroad,flow/change_route.tcl,$(@D)/change.log)
+
+.PHONY: change-lane
+change-lane: $(LANE_DIR)/change/$(LANE).odb
+
 # Late change, as an ECO beside the frozen design
 include eco/eco.mk
 

@@ -117,7 +117,7 @@ column gives what that run measured.
      - Changes after routing could not be routed. The incremental route stopped on DRT-1231 at unchanged SE pins three times, and flavour swaps left five nets open in the database. This blocks closure and the late-change ECO alike.
      - serious
      - One scripted stage (``flow/change_route.tcl``) places and routes a change on the routed database with every unchanged cell locked, destroys the wires of every net whose pins changed or whose cells moved, and routes again with a bounded retry.
-     - Open. The closure build avoided routing after the route altogether: its repair swapped 75 cells to SLVT and one to RVT in the database (setup at SS from -16.3 to +1.0 ps, no wire changed, LVS passes). The change-routing stage itself was not yet shown on a routed lane in this pass, and at the top the repair stage's incremental route of 25 nets left the ``clk`` port unconnected (sign-off LVS), which unchanged cells locked around its legalization did not prevent.
+     - Open. The closure build avoided routing after the route altogether: its repair swapped 75 cells to SLVT and one to RVT in the database (setup at SS from -16.3 to +1.0 ps, no wire changed, LVS passes). The change-routing stage (``flow/change_route.tcl``) routed 20 hold buffers on the first pass's routed lane with 0 router violations, no moved cell and no open net, in 100 minutes and 23 GB on 4 threads (``runs/harq_lane_change_1.rst``). DRT-1231 came from old wires that met an SE pin exactly on a router tile edge; the stage removes such wires too. It has not run on this pass's lane. At the top the repair stage's incremental route of 25 nets left the ``clk`` port unconnected (sign-off LVS), which unchanged cells locked around its legalization did not prevent.
    * - F2
      - The worst setup path (-63.3 ps) decoded the bank from the C4 word address and then gated all 128 write-data bits of a bank through buffer trees of fan-out 42 and 63, behind three hold buffers.
      - serious

@@ -186,8 +186,10 @@ Every miss stands in `signoff/pending` with its figure. For the next pass:
   (also with unchanged cells locked, so not by moved cells); the static IR drop
   of 3.3%, whose cause between the M7 strap change and the wider die is not
   separated; the 160.6 ps slew at the end of the clock trunk down the spine.
-- The change-routing stage of review row F1 has not been shown on a routed
-  lane; the lane's repair in this pass avoided routing by swapping flavours.
+- The change-routing stage of review row F1 (`make change-lane`) routed 20
+  hold buffers clean on the first pass's routed lane in 100 minutes
+  (`runs/harq_lane_change_1.rst`); it has not run on this pass's lane, and the
+  repair stage's rerouting branch still lacks its tile-edge step.
 - `make signoff` has not yet run from a clean checkout as one command; the
   stages of this pass ran through make one by one, as `runs/` records.
 - The late change exists as RTL and bench patches with their test and function
