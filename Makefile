@@ -3,7 +3,7 @@
 include flow/common.mk
 
 .PHONY: all synth-lane floorplan-lane abstract-lane place-lane cts-lane route-lane gds-lane views-lane \
-  check-lane ci-lane clean-lane repair-lane
+  check-lane ci-lane clean-lane repair-lane fix-lane
 all: place-lane
 
 # Lane partition
@@ -140,14 +140,39 @@ REPAIR_INPUTS := $(LANE_DIR)/route/$(LANE).odb $(REPAIR_SCRIPTS) constraints/$(L
 $(LANE_DIR)/stamp/repair: $(REPAIR_INPUTS) FORCE
 	$(call stamp,$(REPAIR_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
-$(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/repair
-	@mkdir -p $(@D) $(LANE_DIR)/repair
+$(LANE_DIR)/repair/$(LANE).odb: $(LANE_DIR)/stamp/repair
+	@mkdir -p $(@D)
 	DESIGN=$(LANE) DESIGN_DIR=$(LANE_DIR) SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 REPAIR_REROUTE=0 \
-	  $(call run_openroad,flow/repair.tcl,$(LANE_DIR)/repair/repair.log)
+	  REPAIR_OUT=repair $(call run_openroad,flow/repair.tcl,$(LANE_DIR)/repair/repair.log)
 	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/repair/cell_report.txt \
 	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/repair/cell_report.log)
 
-repair-lane: $(LANE_DIR)/final/$(LANE).odb
+repair-lane: $(LANE_DIR)/repair/$(LANE).odb
+
+# Last fixes placed and routed on the repaired lane by the change stage: delay cells at the hold
+# endpoints under 10 ps, flavour swaps for setup margin, slew and the command registers' clock.
+# The final database, DEF, netlist and parasitics are the change stage's. About 23 GB.
+FIX_INPUTS := $(LANE_DIR)/repair/$(LANE).odb flow/lane_fix.tcl flow/change_route.tcl flow/corners.tcl \
+  flow/detailed_route.tcl flow/fill.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
+$(LANE_DIR)/stamp/fix: $(FIX_INPUTS) FORCE
+	$(call stamp,$(FIX_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/fix
+	@mkdir -p $(@D) $(LANE_DIR)/fix
+	DESIGN=$(LANE) CHANGE_DB=$(LANE_DIR)/repair/$(LANE).odb CHANGE_EDITS=flow/lane_fix.tcl \
+	  CHANGE_DIR=$(LANE_DIR)/fix CHANGE_SDC=constraints/$(LANE)_func.sdc SIGNAL_LAYERS=M2-M6 \
+	  CLOCK_LAYERS=M4-M6 $(call run_openroad,flow/change_route.tcl,$(LANE_DIR)/fix/change.log)
+	for kind in def v spef odb; do cp $(LANE_DIR)/fix/$(LANE).$$kind $(@D)/$(LANE).$$kind.tmp; done
+	for kind in def v spef odb; do mv $(@D)/$(LANE).$$kind.tmp $(@D)/$(LANE).$$kind; done
+	REPORT_ODB=$@ REPORT_FILE=$(LANE_DIR)/fix/cell_report.txt \
+	  $(call run_openroad,scripts/cell_report.tcl,$(LANE_DIR)/fix/cell_report.log)
+
+fix-lane: $(LANE_DIR)/final/$(LANE).odb
+
+# Clock tree and slack figures of the final lane, whose mean register arrival the top's tree reads
+$(LANE_DIR)/final/final.rpt: $(LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+	DESIGN=$(LANE) DESIGN_DIR=$(LANE_DIR) \
+	  $(call run_openroad,flow/report_final.tcl,$(LANE_DIR)/final/final_report.log)
 
 # GDS from the final DEF, with the kit's cell layouts; the SRAM stays a black box
 GDS_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/gds_lane.py

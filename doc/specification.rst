@@ -442,11 +442,22 @@ dropped 8 mV (1.1%) where two clock buffers of about 50 uA each stood side by si
 than 1.35 um from a stack, and the large clock buffers keep 20 sites clear on
 each side.
 
-The top's grid continues the lanes' M6 supply pins with 1.088 um M7 straps every
-10.8 um and an M8 and M9 mesh of 2 um straps. Under each SoC bump (one VDD and one VSS in every
-40 x 40 um cell) run two straps of its net in each direction, 8 um apart. The static drop
-limit of 2% of 0.7 V is shared as 1.5% at the top and 0.5% in a lane, because
-the drops of the two levels add.
+The top's grid continues the lanes' M6 supply pins with pairs of 0.544 um M7
+straps, one VDD and one VSS 0.1 um apart, every 5.632 um, an M8 layer of 1.9 um
+straps that alternate between the nets every 3 um, and five 2 um M9 straps of
+each net under every SoC bump (one VDD and one VSS in every 40 x 40 um cell).
+A bump feeds the grid at each crossing of its net's M8 and M9 straps under it.
+The static drop limit of 2% of 0.7 V is shared as 1.5% at the top and 0.5% in a
+lane, because the drops of the two levels add.
+
+Sign-off joins a lane's whole current to each of its M6 supply pins at the
+lane's centre line, about 4.4 mA a pin. An M6 pin is about 1.3 ohm/um, so every
+um between that line and the nearest M7 strap of the pin's net costs about
+6 mV. The M7 pitch divides the 304.128 um between the lanes' centres, so that a
+pair sits on every lane's centre line, and M8, the only layer that carries
+current across a lane towards that line, takes all the metal that its 1 um
+spacing rule for wide straps leaves. With 0.544 um M7 straps every 5.4 um, 1.2
+to 3 um off the centre lines, the top dropped 3.3%.
 
 Clocking
 --------

@@ -56,3 +56,77 @@ $(ECO_DIR)/bench_frozen/bench $(ECO_DIR)/bench_eco/bench: $(ECO_DIR)/stamp/bench
 # The ECO's test must fail on the frozen RTL and pass on the ECO's
 eco-bench-check: $(ECO_DIR)/bench_frozen/bench $(ECO_DIR)/bench_eco/bench eco/bench_check.sh
 	eco/bench_check.sh $(ECO_TEST) $(ECO_DIR)/bench_frozen/bench $(ECO_DIR)/bench_eco/bench $(ECO_DIR)/bench_check
+
+# Synthesis of the ECO lane with the frozen lane's script and settings
+.PHONY: eco-synth
+ECO_LANE_DIR := $(ECO_DIR)/$(LANE)
+ECO_LANE_RTL := $(call eco_design_files,designs/$(LANE)_eco.json)
+ECO_SYNTH_INPUTS = designs/$(LANE)_eco.json $(ECO_SRC)/patch.log $(ECO_LANE_RTL) flow/synth.tcl
+$(ECO_LANE_DIR)/stamp/synth: $(ECO_SRC)/patch.log designs/$(LANE)_eco.json flow/synth.tcl FORCE
+	$(call stamp,$(ECO_SYNTH_INPUTS),$(SYNTH_VTS) $(SYNTH_EXTRA_MAP) $(DONT_USE) $(LANE_PERIOD_PS) $(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/synth/$(LANE).v: $(ECO_LANE_DIR)/stamp/synth $(SYNTH_CELL_LIBS)
+	@mkdir -p $(@D)
+	LANE_RTL="$(ECO_LANE_RTL)" SYNTH_DIR=$(@D) LANE_TOP=$(LANE) $(call run_yosys,flow/synth.tcl,$(@D)/synth.log)
+
+eco-synth: $(ECO_LANE_DIR)/synth/$(LANE).v
+
+# Netlist patch of the ECO on the frozen routed lane
+# The registers whose next state differs between the frozen and the ECO synthesis are found by
+# proof, their cones in the ECO netlist are cut where the frozen database already carries the
+# same function, and the patch is proved on the frozen database's netlist before the data file
+# for eco/lane_patch.tcl is written. The frozen netlists are read, never built, from here.
+.PHONY: eco-patch
+ECO_PATCH_DIR := $(ECO_LANE_DIR)/patch
+ECO_SYNTH_NETLIST := $(ECO_LANE_DIR)/synth/$(LANE).v
+ECO_FROZEN_SYNTH := $(LANE_DIR)/synth/$(LANE).v
+ECO_FROZEN_FINAL := $(LANE_DIR)/final/$(LANE).v
+ECO_PATCH_INPUTS = $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_SYNTH) $(ECO_FROZEN_FINAL) eco/lane_compare.tcl eco/lane_cone.py
+$(ECO_LANE_DIR)/stamp/patch: $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_PATCH_INPUTS),$(TOOL_VERSIONS) $(shell $(PYTHON) --version))
+
+$(ECO_PATCH_DIR)/lane_patch_data.tcl: $(ECO_LANE_DIR)/stamp/patch $(SYNTH_CELL_LIBS)
+	rm -rf $(ECO_PATCH_DIR).tmp
+	mkdir -p $(ECO_PATCH_DIR).tmp
+	COMPARE_GOLD=$(ECO_FROZEN_SYNTH) COMPARE_GATE=$(ECO_SYNTH_NETLIST) COMPARE_DIR=$(ECO_PATCH_DIR).tmp/compare_synth \
+	  $(call run_yosys,eco/lane_compare.tcl,$(ECO_PATCH_DIR).tmp/compare_synth.log)
+	$(PYTHON) eco/lane_cone.py --eco $(ECO_SYNTH_NETLIST) --frozen $(ECO_FROZEN_FINAL) \
+	  --differing $(ECO_PATCH_DIR).tmp/compare_synth/differing.txt --libs $(SYNTH_CELL_LIBS) $(SRAM_LIB) \
+	  --work $(ECO_PATCH_DIR).tmp/work --data $(ECO_PATCH_DIR).tmp/lane_patch_data.tcl \
+	  --patched $(ECO_PATCH_DIR).tmp/patched.v | tee $(ECO_PATCH_DIR).tmp/lane_cone.log
+	COMPARE_GOLD=$(ECO_SYNTH_NETLIST) COMPARE_GATE=$(ECO_PATCH_DIR).tmp/patched.v COMPARE_DIR=$(ECO_PATCH_DIR).tmp/compare_patched \
+	  $(call run_yosys,eco/lane_compare.tcl,$(ECO_PATCH_DIR).tmp/compare_patched.log)
+	@if [ -s $(ECO_PATCH_DIR).tmp/compare_patched/differing.txt ]; then \
+	  echo "eco-patch: the patched frozen netlist differs from the ECO netlist at:"; \
+	  cat $(ECO_PATCH_DIR).tmp/compare_patched/differing.txt; exit 1; fi
+	rm -rf $(ECO_PATCH_DIR)
+	mv $(ECO_PATCH_DIR).tmp $(ECO_PATCH_DIR)
+
+eco-patch: $(ECO_PATCH_DIR)/lane_patch_data.tcl
+
+# The patch on the frozen database through the change stage's lines up to legalization, and its
+# proof against the ECO netlist; without the edits the same proof must fail. It opens the routed
+# lane twice in OpenROAD, one session after the other.
+.PHONY: eco-patch-check
+ECO_CHECK_DIR ?= $(ECO_LANE_DIR)/patch_check
+eco-patch-check: $(ECO_PATCH_DIR)/lane_patch_data.tcl eco/lane_patch.tcl eco/lane_patch_check.tcl eco/patch_check.sh
+	OPENROAD="$(OPENROAD)" YOSYS="$(YOSYS)" eco/patch_check.sh $(ECO_PATCH_DIR) $(ECO_SYNTH_NETLIST) $(ECO_CHECK_DIR)
+
+# The ECO lane: the patch placed and routed on the frozen routed lane by the change stage, with
+# every unchanged cell locked. About 75 minutes and 26 GB on 8 threads: never beside a lane route.
+.PHONY: eco-lane
+ECO_LANE_INPUTS := $(LANE_DIR)/final/$(LANE).odb $(ECO_PATCH_DIR)/lane_patch_data.tcl eco/lane_patch.tcl \
+  flow/change_route.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl constraints/$(LANE)_func.sdc
+$(ECO_LANE_DIR)/stamp/change: $(ECO_LANE_INPUTS) FORCE
+	$(call stamp,$(ECO_LANE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/final/$(LANE).odb: $(ECO_LANE_DIR)/stamp/change
+	@mkdir -p $(@D) $(ECO_LANE_DIR)/change
+	DESIGN=$(LANE) CHANGE_DB=$(LANE_DIR)/final/$(LANE).odb CHANGE_EDITS=eco/lane_patch.tcl \
+	  ECO_PATCH_DATA=$(ECO_PATCH_DIR)/lane_patch_data.tcl CHANGE_DIR=$(ECO_LANE_DIR)/change \
+	  CHANGE_SDC=constraints/$(LANE)_func.sdc SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+	  $(call run_openroad,flow/change_route.tcl,$(ECO_LANE_DIR)/change/change.log)
+	for kind in def v spef odb; do cp $(ECO_LANE_DIR)/change/$(LANE).$$kind $(@D)/$(LANE).$$kind.tmp; done
+	for kind in def v spef odb; do mv $(@D)/$(LANE).$$kind.tmp $(@D)/$(LANE).$$kind; done
+
+eco-lane: $(ECO_LANE_DIR)/final/$(LANE).odb

@@ -74,22 +74,49 @@ global_route -start_incremental
 source $::env(CHANGE_EDITS)
 step_done "edits"
 
-# Added, removed and resized cells
+# Added, removed, resized and swapped cells
+# A cell swapped for its twin of another threshold flavour keeps its footprint and pins, so its
+# wires stay.
+proc flavour_stem {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
 set added {}
 set resized {}
+set swapped {}
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![dict exists $cells_before $name]} {
     lappend added $name
-  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} {
-    lappend resized $name
-  } else {
+    continue
+  }
+  set master_before [lindex [dict get $cells_before $name] 0]
+  if {$master eq $master_before} {
     lappend unchanged $inst
+  } elseif {[flavour_stem $master] eq [flavour_stem $master_before]} {
+    lappend swapped $name
+    lappend unchanged $inst
+  } else {
+    lappend resized $name
   }
 }
-set removed [expr {[dict size $cells_before] - [llength $resized] - [llength $unchanged]}]
-puts "change: [llength $added] cells added, $removed removed, [llength $resized] resized"
+set removed {}
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+puts "change: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
+  [llength $swapped] swapped in flavour"
+set listing [open $out_dir/changed_cells.txt w]
+foreach {kind names} [list added $added removed $removed resized $resized swapped $swapped] {
+  foreach name [lsort -dictionary $names] {
+    puts $listing "$kind $name"
+  }
+}
+close $listing
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move and every net that keeps
@@ -339,8 +366,9 @@ puts $report ""
 puts $report [format "%-28s %8s" figure count]
 foreach {figure count} [list \
     "cells added" [llength $added] \
-    "cells removed" $removed \
+    "cells removed" [llength $removed] \
     "cells resized" [llength $resized] \
+    "cells swapped in flavour" [llength $swapped] \
     "changed nets routed again" $touched \
     "nets routed for tile edges" $edge_nets \
     "unchanged cells moved" [llength $moved] \

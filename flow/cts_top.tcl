@@ -114,9 +114,15 @@ foreach iterm $lane_pins {
 global_connect
 detailed_placement
 
-# Clock pin slew, before the spine is balanced to the lanes
+# Clock path slew, before the spine is balanced to the lanes
+# Register pins are held to 50 ps at TT. Every other clock-path pin, the trunk's end among them,
+# is held to 55 ps at SS against the SDC's 60 ps: the routed trunk of 140 um from one BUFx12
+# reached the lanes' buffer at 160 ps, and branch nets of the spine's tree reached leaf buffers
+# at up to 78 ps. At 45 ps the clk port's own edge of 42 ps drew three repeaters in a row ahead
+# of the trunk, 68 ps of insertion.
 source flow/clock_slew.tcl
 repair_clock_slew 50.0 TT sinks 3 {estimate_parasitics -placement} clkbuf_slew
+repair_clock_slew 55.0 SS all 3 {estimate_parasitics -placement} clkbuf_path_slew
 detailed_placement
 
 # Spine delayed to the lanes
@@ -132,10 +138,30 @@ proc lane_target {lane_pins lane_latency} {
   }
   return [expr {$arrival + $lane_latency}]
 }
-# Every load of the clk net but the trunk hangs on the tail of the chain
+# Every load of the clk net but the trunk hangs on the tail of the chain. The slew repair may
+# have put a repeater ahead of the trunk's first buffer, so the trunk is found by walking down
+# the buffers to the lanes' net.
+proc leads_to {inst target depth} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  if {[$output getNet] eq $target} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [leads_to [$iterm getInst] $target [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set spine_loads {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clkbuf_trunk_north"} {
+  if {[$iterm getIoType] eq "INPUT" && ![leads_to [$iterm getInst] $lanes_net 6]} {
     lappend spine_loads $iterm
   }
 }

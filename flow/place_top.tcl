@@ -33,6 +33,28 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT)
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Port buffers back beside their pins
+# Global placement pulled scan input buffers 140 um away from their pins at the north edge into
+# the middle of the spine, and the ports' own wires then broke the 320 ps slew limit at SS.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+}
+
 # Scan chains of the spine
 source flow/scan_stitch_top.tcl
 

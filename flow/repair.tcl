@@ -2,7 +2,7 @@
 set design $::env(DESIGN)
 set design_dir $::env(DESIGN_DIR)
 set out_dir $design_dir/repair
-set final_dir $design_dir/final
+set final_dir $design_dir/[expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "final"}]
 read_db $design_dir/route/$design.odb
 source flow/corners.tcl
 if {$design eq "harq"} {

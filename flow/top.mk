@@ -98,7 +98,7 @@ check-top: $(TOP_DIR)/place/check_floorplan.rpt
 
 # Views of the routed lane for the stages after placement
 export LANE_VIEW_DIR ?= $(LANE_DIR)/views
-export LANE_CLOCK_REPORT ?= $(LANE_DIR)/repair/repair.rpt
+export LANE_CLOCK_REPORT ?= $(LANE_DIR)/final/final.rpt
 LANE_VIEWS := $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/$(LANE)_$(corner).lib)
 
 # Clock trees: the spine's tree, the lane trunk and the spine's delay to the lanes
@@ -130,9 +130,11 @@ TOP_REPAIR_INPUTS := $(TOP_DIR)/route/$(TOP).odb $(REPAIR_SCRIPTS) constraints/$
 $(TOP_DIR)/stamp/repair: $(TOP_REPAIR_INPUTS) FORCE
 	$(call stamp,$(TOP_REPAIR_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
+# Flavour swaps alone, so that no wire changes: the incremental route of 12 nets with hold
+# buffers left the clk port's wire short of the trunk buffer.
 $(TOP_DIR)/final/$(TOP).odb: $(TOP_DIR)/stamp/repair
 	@mkdir -p $(@D) $(TOP_DIR)/repair
-	DESIGN=$(TOP) DESIGN_DIR=$(TOP_DIR) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 REPAIR_REROUTE=1 \
+	DESIGN=$(TOP) DESIGN_DIR=$(TOP_DIR) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 REPAIR_REROUTE=0 \
 	  $(call run_openroad,flow/repair.tcl,$(TOP_DIR)/repair/repair.log)
 	REPORT_ODB=$@ REPORT_FILE=$(TOP_DIR)/repair/cell_report.txt \
 	  $(call run_openroad,scripts/cell_report.tcl,$(TOP_DIR)/repair/cell_report.log)

@@ -1,0 +1,211 @@
+# Last fixes on the repaired lane, as edits of the change stage
+# Timing is read on the repair stage's extracted wires. A net that an edit changes loses its
+# wires in the timer, so a delay cell's input net reads faster than it will be routed, which errs
+# to the safe side for hold.
+set block [ord::get_db_block]
+set fix_spef [file rootname $::env(CHANGE_DB)].spef
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $fix_spef
+}
+set_propagated_clock [all_clocks]
+
+set setup_margin 10.0
+set hold_margin 10.0
+set slew_limit 320.0
+set slew_target [expr {0.95 * $slew_limit}]
+
+proc swap_flavour {inst target} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour] || $flavour eq $target} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $stem$target]
+  return 1
+}
+
+proc worst_slack {corner min_max} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+}
+
+# Command input registers
+# The 200 cmd_data_q registers hang on the command gate's own tree, three stages deep against
+# five on the free tree, and sign-off read them 61 ps before the lane's mean arrival at SS, where
+# 5% of the period is allowed. The gate and its whole tree go to RVT in place, which keeps every
+# wire. The leaves drive about 12 registers each at 12 ps of slew, so RVT leaves stay far under
+# the clock pin slew limit.
+proc clock_arrival {pin corner} {
+  set path [lindex [find_timing_paths -path_delay min -scenes $corner -from [get_pins $pin]] 0]
+  return [get_property [lindex [get_property $path points] 0] arrival]
+}
+set command_register {cmd_data_q[168]$_DFF_P_/CLK}
+set reference_register {u_control.entry_retired[2]$_SDFF_PN0_/CLK}
+set arrivals_before {}
+foreach corner {SS TT FF} {
+  lappend arrivals_before [clock_arrival $command_register $corner] \
+    [clock_arrival $reference_register $corner]
+}
+
+set command_tree [list [$block findInst u_gate_cmd.u_icg] [$block findInst clkbuf_0_cmd_clk]]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(3_\d+_0|4_\d+__f)_cmd_clk$} [$inst getName]]} {
+    lappend command_tree $inst
+  }
+}
+if {[llength $command_tree] != 26 || "NULL" in $command_tree} {
+  error "lane_fix: the command gate's tree has [llength $command_tree] of its 26 cells"
+}
+set tree_swaps 0
+foreach inst $command_tree {
+  incr tree_swaps [swap_flavour $inst R]
+}
+puts "lane_fix: $tree_swaps cells of the command tree to RVT"
+foreach corner {SS TT FF} {command reference} $arrivals_before {
+  puts [format "lane_fix: %s clock at cmd_data_q\[168\] %.1f -> %.1f ps, at the reference register %.1f -> %.1f ps" \
+    $corner $command [clock_arrival $command_register $corner] \
+    $reference [clock_arrival $reference_register $corner]]
+}
+
+# Setup margin
+# Cells of paths under the margin at SS go to SLVT, in the database only.
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of $pin]]
+    if {[regexp {^(SDF|DFF|ICG|fakeram|TAP|FILL|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set setup_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach inst [path_cells $path_end] {
+      incr swapped [swap_flavour $inst SL]
+    }
+  }
+  incr setup_swaps $swapped
+  puts [format "lane_fix: setup round %d, %d cells to SLVT, WNS at SS %.1f ps" $round $swapped \
+    [worst_slack SS max]]
+  if {!$swapped} {
+    break
+  }
+}
+
+# Slew
+# Drivers of pins within 5% of the cells' 320 ps limit at SS go to SLVT. The worst net is a BUFx5
+# from placement's repair with 66 loads.
+proc slow_drivers {target} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $target} {
+      foreach driver [get_pins -quiet -of [get_nets -quiet -of $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of $driver]]
+      }
+    }
+  }
+  return $drivers
+}
+set slew_swaps 0
+dict for {pin inst} [slow_drivers $slew_target] {
+  incr slew_swaps [swap_flavour $inst SL]
+  puts "lane_fix: $pin drives pins over [format %.0f $slew_target] ps, [[$inst getMaster] getName]"
+}
+set slow_left [dict size [slow_drivers $slew_target]]
+puts "lane_fix: $slew_swaps slew drivers to SLVT, $slow_left drivers still over [format %.0f $slew_target] ps"
+
+# Hold
+# Every endpoint under the margin at any corner gets a delay cell at its own pin: the smallest
+# that brings it over the margin, and a second one where the largest is not enough. A net that
+# an edit changes loses its extracted wires in the timer, so a candidate is judged without the
+# wire ahead of it, which errs to the safe side for hold and not for setup. On a scan input's
+# 290 um wire an HB4 judged so took 200 ps at SS once routed, 113 ps more than judged, and broke
+# func-mode setup by 13 ps. So the cells stop at HB3, and setup at SS keeps 120 ps as judged.
+foreach corner {SS TT FF} {
+  puts [format "lane_fix: %s before the delay cells, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack $corner max] [worst_slack $corner min]]
+}
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set delay_setup_margin 120.0
+
+# Worst hold slack over SS, TT and FF, then setup slack at SS
+proc endpoint_slacks {pin} {
+  set hold {}
+  foreach corner {SS TT FF} {
+    set path [lindex [find_timing_paths -path_delay min -scenes $corner -to [get_pins $pin]] 0]
+    lappend hold [get_property $path slack]
+  }
+  set path [lindex [find_timing_paths -path_delay max -scenes SS -to [get_pins $pin]] 0]
+  return [list [tcl::mathfunc::min {*}$hold] [get_property $path slack]]
+}
+
+set pins {}
+foreach corner {SS TT FF} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend pins [get_full_name [get_property $path_end endpoint]]
+  }
+}
+
+set micron [$block getDbUnitsPerMicron]
+set index 0
+foreach pin [lsort -unique $pins] {
+  lassign [endpoint_slacks $pin] hold setup
+  for {set stage 1} {$stage <= 2 && $hold < $hold_margin} {incr stage} {
+    set hold_before $hold
+    set setup_before $setup
+    set inst [sta::sta_to_db_inst [get_cells -of [get_pins $pin]]]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name fix_hold_$index -net_name fix_hold_net_$index]
+
+    # insert_buffer appends a number to the names it is given
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer rename fix_hold_$index
+    [[$buffer findITerm Y] getNet] rename fix_hold_net_$index
+
+    set chosen ""
+    foreach cell $delay_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      lassign [endpoint_slacks $pin] hold_try setup_try
+      if {$setup_try < $delay_setup_margin && $chosen ne ""} {
+        break
+      }
+      set chosen $cell
+      lassign [list $hold_try $setup_try] hold setup
+      if {$hold >= $hold_margin} {
+        break
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $chosen]
+    lassign [endpoint_slacks $pin] hold setup
+    puts [format "lane_fix: fix_hold_%d %s at %s, hold %.1f -> %.1f ps, setup at SS %.1f -> %.1f ps" \
+      $index $chosen $pin $hold_before $hold $setup_before $setup]
+    incr index
+    if {$setup < $delay_setup_margin} {
+      break
+    }
+  }
+  if {$hold < $hold_margin} {
+    puts [format "lane_fix: left under the hold margin as judged, %s at %.1f ps" $pin $hold]
+  }
+}
+set_case_analysis 0 $test_ports
+puts "lane_fix: $tree_swaps clock tree swaps, $setup_swaps setup swaps, $slew_swaps slew swaps,\
+  $index delay cells"
