@@ -117,7 +117,7 @@ column gives what that run measured.
      - Changes after routing could not be routed. The incremental route stopped on DRT-1231 at unchanged SE pins three times, and flavour swaps left five nets open in the database. This blocks closure and the late-change ECO alike.
      - serious
      - One scripted stage (``flow/change_route.tcl``) places and routes a change on the routed database with every unchanged cell locked, destroys the wires of every net whose pins changed or whose cells moved, and routes again with a bounded retry.
-     - Open. The closure build avoided routing after the route altogether: its repair swapped 75 cells to SLVT and one to RVT in the database (setup at SS from -16.3 to +1.0 ps, no wire changed, LVS passes). The change-routing stage (``flow/change_route.tcl``) routed 20 hold buffers on the first pass's routed lane with 0 router violations, no moved cell and no open net, in 100 minutes and 23 GB on 4 threads (``runs/harq_lane_change_1.rst``). DRT-1231 came from old wires that met an SE pin exactly on a router tile edge; the stage removes such wires too. It has not run on this pass's lane. At the top the repair stage's incremental route of 25 nets left the ``clk`` port unconnected (sign-off LVS), which unchanged cells locked around its legalization did not prevent.
+     - Closed at the lane. The change stage (``flow/change_route.tcl``) now lands the lane's last fixes after its repair (``make fix-lane``): 17 delay cells and 104 cells swapped in flavour, 33 changed nets and 22 tile-edge nets routed again, 0 router violations, no moved cell, no open net, 78 minutes and 26 GB on 8 threads (``runs/harq_lane_fix_1.rst``). Sign-off's routing, LVS and parasitics checks pass on its result. DRT-1231 came from old wires that met an SE pin exactly on a router tile edge; the stage removes such wires too. The top's repair now swaps flavours in the database only, and its ``clk`` open is gone (``runs/harq_route_4.rst``); the change stage has not run at the top.
    * - F2
      - The worst setup path (-63.3 ps) decoded the bank from the C4 word address and then gated all 128 write-data bits of a bank through buffer trees of fan-out 42 and 63, behind three hold buffers.
      - serious
@@ -127,7 +127,7 @@ column gives what that run measured.
      - Bank clock pins arrived up to 408 ps while the registers that drive and read them arrived from 250 ps, the feed of each bank's clock buffer had 222 ps of slew, and the first route needed 8,432 hold buffers. No SDC limited clock-path slew.
      - serious
      - Each bank's clock buffer is fed from a buffer at its channel's mouth, chosen in timed passes to land on the registers' mean. The SDC of both levels limits clock-path slew to 60 ps, derived in the specification, and an own check reads every clock-path pin. Chains are stitched again in the order of the clock tree.
-     - Partly closed. Banks within 18 ps of the registers' mean on the estimate; 4,336 hold buffers (was 8,432); clock pin slew 55.7 ps at TT; sign-off's clock slew item passes. Open: register insertion 254 to 420 ps at SS, hold from two scan inputs to their chains' first flops (-13.2 ps), port register skew 61.2 ps against 47.05 ps, and the 60 ps clock-path limit at SS (own check). Trials of gate copies and of a slew repair over every clock-path pin made insertion worse (``runs/harq_lane_cts_2.rst``).
+     - Partly closed. Banks within 18 ps of the registers' mean on the estimate; 4,336 hold buffers in the flow and 17 delay cells in the last fixes (was 8,432); clock pin slew 55.7 ps at TT; hold passes at every corner with 10.3 ps at FF inside the lane, and the command registers' port skew is 32.6 ps after their gate's tree went to RVT (``runs/harq_lane_fix_1.rst``). Open: register insertion 270.5 to 420.3 ps at SS against 350 ps, and the 60 ps clock-path limit at SS at the leaf buffers' inputs (own check). Trials of gate copies and of a slew repair over every clock-path pin made insertion worse (``runs/harq_lane_cts_2.rst``).
    * - F4
      - The scan-enable net had no designed distribution; repair_design built a chain 26 buffers deep, and 20 to 34 pins broke 320 ps after routing.
      - moderate
@@ -142,4 +142,4 @@ column gives what that run measured.
      - The top's M7 supply straps were 1.088 um wide against the deck's 0.64 um (102 markers), and its clock tree and routing read lane views written before the lane's last stage.
      - moderate
      - M7 straps of 0.544 um every 5.4 um, the same metal as before. The top is built only from the final lane's views.
-     - Partly closed. The top was built from the floorplan on the final lane's views, so no stage read a stale view. Sign-off's DRC passes on the new straps (348 of 1,740 windows drawn), where the first pass had 102 M7.W.2 markers. The static drop rose to 3.3% against 1.5%, and its cause between the strap change and the wider die is not yet separated.
+     - Closed. The top is built only from the final lane's views, and sign-off's DRC passes on the 0.544 um straps, in the first closure run and again on the new grid (top run 5, a run of the decks alone). The drop of 3.3% came from sign-off's model of a lane, which joins its current to each M6 pin on the lane's centre line, 2.4 um from the nearest VDD strap. M7 straps now stand in VDD and VSS pairs on every lane's centre line, with a dense M8 layer and five M9 straps a bump; sign-off's IR check passes (1.20% and 1.38% on the trial, ``runs/harq_route_4.rst``). ``levels`` waits on a run of the lane with its figures recorded.

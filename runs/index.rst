@@ -108,3 +108,25 @@ standard-cell area without the SRAMs.
      - 0 (router); sign-off LVS open on ``clk``
      - 2,378 (spine)
      - ``harq_route_3.rst``
+   * - 5
+     - ``harq_lane``
+     - 0ecc9aa
+     - last fixes on the routed lane (change stage), fill, GDS, views, sign-off
+     - +11.4 (sign-off)
+     - 0.0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,628
+     - ``harq_lane_fix_1.rst``
+   * - 5
+     - ``harq``
+     - 0ecc9aa
+     - new grid, placement to GDS, sign-off without decks, decks on their own
+     - +12.7 (sign-off)
+     - 0.0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0 (router); LVS passes
+     - 2,390 (spine)
+     - ``harq_route_4.rst``

@@ -17,15 +17,15 @@ harq,wire_length_um,144819
 harq_lane,bench_cycles,57070
 harq_lane,bench_llr_rate_pct,99
 harq_lane,bench_readout_rate_pct,99
-harq_lane,cell_area_um2,7626.64
+harq_lane,cell_area_um2,7627.69
 harq_lane,core_area_um2,35345.4
 harq_lane,die_area_um2,35940.3
 harq_lane,excepted_endpoints,0
 harq_lane,exceptions,2
-harq_lane,hold_slack_ns,-0.013186
+harq_lane,hold_slack_ns,0.010292
 harq_lane,period_ns,0.941
-harq_lane,power_mw,72.8411
-harq_lane,setup_slack_ns,0.001048
+harq_lane,power_mw,72.8435
+harq_lane,setup_slack_ns,0.011364
 harq_lane,synth_cells,42343
 harq_lane,timed_endpoints,40900
-harq_lane,wire_length_um,453781
+harq_lane,wire_length_um,453850

@@ -18,56 +18,55 @@ cells in the middle. It is drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-This is the closure pass. Both levels were rebuilt from synthesis with the
-changes that the review of the first full pass asked for (`doc/design_review.rst`,
-rows F1 to F6), routed, streamed and run through `signoff run`. Neither level is
-signed off yet: the misses below stand in `signoff/pending` with their figures.
-Figures come from the builds of commit ff866b7 on 8 threads (lane run 4 in
-`runs/index.rst`, record `runs/harq_lane_route_3.rst`; the top built on that
-lane's final views), from `signoff run` at each level on those builds, and from
-our own checks on them.
+This is the closure pass. Both levels were built with the changes that the
+review of the first full pass asked for (`doc/design_review.rst`, rows F1 to
+F6), routed, streamed and run through `signoff run`. Figures come from the
+builds of commit 0ecc9aa on 8 threads: the lane's route of lane run 4 with the
+last fixes of lane run 5 (`runs/harq_lane_fix_1.rst`), the top of top run 5
+built on that lane's final views (`runs/harq_route_4.rst`), `signoff run` at
+each level on those builds, and our own checks on them. The stages ran through
+make one by one; `make signoff` has not yet run as one command from a clean
+checkout.
 
-What is closed at the lane: setup at SS (+1.0 ps, after 75 cells were swapped to
-SLVT in the database, so no wire changed), clock pin slew at TT (55.7 ps),
-utilization (53.75% against 54%), the die area goal (35,940 um2 against 37,000
-um2), the scan_en tree (no pin over 320 ps), and 25 of the sign-off checks,
-among them DRC, LVS, equivalence, RTL, gate-level simulation, crossings, power
-and the static IR drop. What is open at the lane: hold from two scan inputs to
-the first flop of their chains (-13.2 ps at SS), the skew of the port registers
-(61.2 ps against 47.05 ps), 18 pins over 320 ps of slew on one net from
-placement's repair, and the insertion delay (254 to 420 ps at SS against 350
-ps). At the top, sign-off's timing passes in every mode and at every corner
-(setup +24.8 ps at SS, hold +10.5 ps), as do its clocks, electrical,
-equivalence, crossing, gate-level simulation, coverage and mutant checks. The
-repair stage's incremental route left the `clk` port unconnected to its trunk
-buffer, so LVS, routing and parasitics fail on that one net; the static IR drop
-reads 3.3% against 1.5%; and `levels` waits on the lane. Flat timing over the
-four placements has no negative slack in either mode at any corner, but a lane's
-insertion (425.3 ps), the skew across the hierarchy (114.3 ps) and the slew at
-the end of the top's clock trunk (160.6 ps) are over their limits.
+The lane is signed off: `signoff run --record` on it ended with `SIGNOFF PASS
+harq_lane`, with DRC, LVS, timing in both modes at SS, TT and FF (setup +11.4 ps
+at SS, hold +10.3 ps at FF), clocks, electrical, equivalence, power, IR drop,
+bench, coverage and mutants (`runs/excerpts/harq_lane_signoff_5.txt`). The top
+passes every check of its run without the decks, and DRC and LVS in a run of
+the decks alone (`runs/excerpts/harq_signoff_3.txt`); it is not yet signed off
+in one run: after the lane's passing run, `levels`, `power` and `ir` passed
+in a run of their own (1.20% and 1.38% of static drop with the lanes' 295.4 mW),
+and its `record` check waits on a run with `--record`. Against our own checks,
+flat timing over the four placements is clean for hold in every session and
+for setup in five of six, but fails setup in `func` at SS by 29.0 ps on two scan
+input paths, since the top's port buffers now stand at the north edge (see Open
+items). A lane's insertion (425.0 ps flat against 350 ps), the skew across the
+hierarchy (108.2 ps against 100 ps) and the SDC's 60 ps at the lane's leaf
+buffer inputs (about 100 ps) stay open with their attempts in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +1.0 ps at SS; hold -13.2 ps at SS, -10.1 ps at FF (2 scan input paths) | `signoff run signoff/harq_lane.toml` |
-| Core clock, top | same | setup +24.8 ps at SS, hold +10.5 ps, on the lane's Liberty views | `signoff run signoff/harq.toml` |
-| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | no negative slack in `func` or `shift` at SS, TT or FF (setup +1.0 ps at SS, hold +4.4 ps at FF); each session still fails because the top's `clk` net is only partly annotated (its open) | `make check-hierarchy` |
+| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +11.4 ps at SS; hold +10.5 ps at SS, +10.3 ps at FF | `signoff run signoff/harq_lane.toml` (lane run 5) |
+| Core clock, top | same | setup +12.7 ps at SS, hold +10.7 ps at FF, on the lane's Liberty views | `signoff run signoff/harq.toml` (top run 5) |
+| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | hold clean in all six sessions (+10.3 ps at FF); setup clean at TT and FF and in `shift`, -29.0 ps in `func` at SS on two paths from the top's `scan_in` ports to a lane's first chain flop | `make check-hierarchy` |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | bench `test=workload` in the lane's sign-off run |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, coverage and mutants pass (one control survivor); top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
-| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 254.0 to 419.9 ps, mean 346.7 ps (lane alone, own report); 425.3 ps flat from the top's trunk buffer, latest at the front's gated registers | lane repair report, `make check-hierarchy` |
-| Insertion from `clk` | at most 600 ps at SS | 555.3 ps latest, flat | `make check-hierarchy` |
-| Skew across the hierarchy | at most 100 ps at SS | 114.3 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
-| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT; every clock-path pin of the lane at SS: 100.0 ps at the input of bank 5's clock feed, 59 pins over 60 ps; flat: 160.6 ps at the end of the top's trunk | sign-off `clocks`, `make check-clock-slew` |
-| Port skew | port registers within 5% of the period of the mean arrival | lane 61.2 ps against 47.05 ps (200 of 440 port registers); top passes | sign-off `clocks` |
-| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 3.31% on VDD and 3.47% on VSS at the bumps' feed points | sign-off `ir` |
-| Power | none given | lane 72.8 mW at TT on the workload | sign-off `power` |
-| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,347 routed (4,336 hold buffers, against 8,432 in the first pass); top 15,464 (2,378 um2) | sign-off `size`, `scripts/cell_report.tcl` |
-| Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um), which sign-off's goal check passes | sign-off `goals` |
-| Utilization | 54% a partition | lane 53.75% (cells, taps and banks over the core) | lane reports, `make check-hierarchy` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
+| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 270.5 to 420.3 ps, mean 347.9 ps (lane alone); 425.0 ps flat from the top's trunk buffer, latest at the front's gated registers | `build/harq_lane/final/final.rpt`, `make check-hierarchy` |
+| Insertion from `clk` | at most 600 ps at SS | 570.4 ps latest, flat | `make check-hierarchy` |
+| Skew across the hierarchy | at most 100 ps at SS | 108.2 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
+| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT, top 52.5 ps; every clock-path pin: top passes at every corner, lane 101.6 ps at SS at the input of bank 5's clock feed, 63 pins over | sign-off `clocks`, `make check-clock-slew` |
+| Port skew | port registers within 5% of the period of the mean arrival | lane 32.6 ps at SS against 47.05 ps; top 34.8 ps | sign-off `clocks` |
+| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 1.20% on VDD and 1.38% on VSS with the four lanes' 295.4 mW | sign-off `ir` (top run 5, run of `levels`, `power`, `ir`) |
+| Power | none given | lane 72.8 mW at TT on the workload; top 295.4 mW with the four lanes | sign-off `power` |
+| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,364 routed (4,336 hold buffers and 17 delay cells); top 15,563 (2,390 um2) | sign-off `size`, `scripts/cell_report.tcl` |
+| Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um) | sign-off `goals` |
+| Utilization | 54% a partition | lane 53.8% (cells, taps and banks over the core) | `make check-hierarchy` |
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
-| SLVT share | at most 32% of cells | lane 0.5%, top 0.1% | `scripts/cell_report.tcl` |
+| SLVT share | at most 32% of cells | lane 0.6%, top 0.0% | `make check-hierarchy` |
 | Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 | `make scan-shift` |
-| DRC, LVS | no class of error beyond a stock block's | lane: DRC and LVS pass; top: DRC passes (the deck ran on 348 of the die's 1,740 windows, in a run of its own), LVS fails on the `clk` open | both sign-off runs |
+| DRC, LVS | no class of error beyond a stock block's | lane: DRC and LVS pass; top: DRC and LVS pass in a run of the decks alone (66 minutes) | both sign-off runs |
 
 ## RTL freeze
 
@@ -128,9 +127,8 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 85ee2b5, with an
-empty home folder, where it took 15 minutes and ended with `9 passed, 0 failed`
-(and in one of commit 7b16917, with the same result in 21 minutes).
+The whole of `make ci` last ran in a clean clone of commit 0ecc9aa, with an
+empty home folder, where it took 12 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
@@ -173,24 +171,26 @@ utilization is at its limit, so it stays until the next outline review.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. For the next pass:
+Every miss stands in `signoff/pending` with its figure and reason. For the next
+pass:
 
-- Lane: hold from `scan_in[5]` and `scan_in[7]` to the first flops of their
-  chains, which the chains in clock-tree order put far from the ports; the
-  port registers behind the command gate, 61 ps before the mean; one net from
-  placement's repair with 335 ps of slew; the register insertion (425 ps flat)
-  and the skew across the hierarchy, which the trials of this pass did not
-  bring down (`runs/harq_lane_cts_2.rst`); and the 60 ps clock-path slew at SS,
-  which this tree misses at 59 pins.
-- Top: the `clk` port left unconnected by the repair stage's incremental route
-  (also with unchanged cells locked, so not by moved cells); the static IR drop
-  of 3.3%, whose cause between the M7 strap change and the wider die is not
-  separated; the 160.6 ps slew at the end of the clock trunk down the spine.
-- The change-routing stage of review row F1 (`make change-lane`) routed 20
-  hold buffers clean on the first pass's routed lane in 100 minutes
-  (`runs/harq_lane_change_1.rst`); it has not run on this pass's lane, and the
-  repair stage's rerouting branch still lacks its tile-edge step.
-- `make signoff` has not yet run from a clean checkout as one command; the
-  stages of this pass ran through make one by one, as `runs/` records.
-- The late change exists as RTL and bench patches with their test and function
-  checks (`eco/`); its physical ECO, hand-off views and release follow closure.
+- Flat timing in `func` at SS: two paths from the top's `scan_in` ports reach a
+  lane's first chain flop 29.0 ps late. The top's port buffers were moved back
+  beside their pins after global placement (three port wires had broken 320 ps
+  of slew), so a BUFx4 now drives 140 um to the lane pin, and the lane's HB4
+  hold buffer behind that pin takes 314 ps on the slow edge, where the lane's
+  own run assumes a BUFx4 at the pin. Either the top buffers that wire halfway
+  or the lane's SDC gives its scan inputs the slew that the top delivers.
+- The lane's register insertion (425 ps flat against 350 ps), the skew across
+  the hierarchy (108.2 ps) and the 60 ps clock-path slew at SS at the inputs of
+  the lane's leaf buffers, which three attempts have not met
+  (`runs/harq_lane_cts_2.rst`).
+- One `make signoff` from a clean checkout with `--record`, which also closes
+  `record` at both levels and `levels` at the top.
+- `flow/lane_fix.tcl` and `flow/report_final.tcl` repeat a few lines of
+  `flow/repair.tcl` (the path cell walk, the reading of the lane's views); they
+  go into a shared file before the clean run.
+- The late change: the netlist patch (`make eco-patch`, 641 cells added and 362
+  removed, 2.12% of the lane) is proved against the ECO netlist, and `make
+  eco-lane` places and routes it on the frozen lane; that route has not run to
+  its end yet. Hand-off views and release follow.
