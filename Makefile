@@ -134,7 +134,7 @@ $(LANE_DIR)/route/$(LANE).odb: $(LANE_DIR)/stamp/route
 route-lane: $(LANE_DIR)/route/$(LANE).odb
 
 # Repair on the routed database with extracted parasitics, fill: the final database and DEF
-REPAIR_SCRIPTS := flow/repair.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl \
+REPAIR_SCRIPTS := flow/repair.tcl flow/flavour.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl \
   flow/report_lane.tcl scripts/cell_report.tcl
 REPAIR_INPUTS := $(LANE_DIR)/route/$(LANE).odb $(REPAIR_SCRIPTS) constraints/$(LANE)_func.sdc
 $(LANE_DIR)/stamp/repair: $(REPAIR_INPUTS) FORCE
@@ -152,7 +152,7 @@ repair-lane: $(LANE_DIR)/repair/$(LANE).odb
 # Last fixes placed and routed on the repaired lane by the change stage: delay cells at the hold
 # endpoints under 10 ps, flavour swaps for setup margin, slew and the command registers' clock.
 # The final database, DEF, netlist and parasitics are the change stage's. About 23 GB.
-FIX_INPUTS := $(LANE_DIR)/repair/$(LANE).odb flow/lane_fix.tcl flow/change_route.tcl flow/corners.tcl \
+FIX_INPUTS := $(LANE_DIR)/repair/$(LANE).odb flow/lane_fix.tcl flow/flavour.tcl flow/change_route.tcl flow/corners.tcl \
   flow/detailed_route.tcl flow/fill.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
 $(LANE_DIR)/stamp/fix: $(FIX_INPUTS) FORCE
 	$(call stamp,$(FIX_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))

@@ -14,14 +14,7 @@ set hold_margin 10.0
 set slew_limit 320.0
 set slew_target [expr {0.95 * $slew_limit}]
 
-proc swap_flavour {inst target} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour] || $flavour eq $target} {
-    return 0
-  }
-  $inst swapMaster [[ord::get_db] findMaster $stem$target]
-  return 1
-}
+source flow/flavour.tcl
 
 proc worst_slack {corner min_max} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
@@ -56,7 +49,7 @@ if {[llength $command_tree] != 26 || "NULL" in $command_tree} {
 }
 set tree_swaps 0
 foreach inst $command_tree {
-  incr tree_swaps [swap_flavour $inst R]
+  incr tree_swaps [swap_flavour $inst L R]
 }
 puts "lane_fix: $tree_swaps cells of the command tree to RVT"
 foreach corner {SS TT FF} {command reference} $arrivals_before {
@@ -67,33 +60,13 @@ foreach corner {SS TT FF} {command reference} $arrivals_before {
 
 # Setup margin
 # Cells of paths under the margin at SS go to SLVT, in the database only.
-proc path_cells {path_end} {
-  set cells {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of $pin]]
-    if {[regexp {^(SDF|DFF|ICG|fakeram|TAP|FILL|DECAP)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    lappend cells $inst
-  }
-  return $cells
-}
-
 set setup_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
       -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach inst [path_cells $path_end] {
-      incr swapped [swap_flavour $inst SL]
+    foreach cell [path_cells $path_end] {
+      incr swapped [swap_flavour [lindex $cell 0] {L|R} SL]
     }
   }
   incr setup_swaps $swapped
@@ -121,7 +94,7 @@ proc slow_drivers {target} {
 }
 set slew_swaps 0
 dict for {pin inst} [slow_drivers $slew_target] {
-  incr slew_swaps [swap_flavour $inst SL]
+  incr slew_swaps [swap_flavour $inst {L|R} SL]
   puts "lane_fix: $pin drives pins over [format %.0f $slew_target] ps, [[$inst getMaster] getName]"
 }
 set slow_left [dict size [slow_drivers $slew_target]]

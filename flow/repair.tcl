@@ -122,38 +122,7 @@ if {$::env(REPAIR_REROUTE)} {
   # SS keeps 40 ps.
   set block [ord::get_db_block]
   set db [ord::get_db]
-  proc path_cells {path_end} {
-    set cells {}
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [get_cells -of $pin]]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|fakeram|TAP|FILL|DECAP)} $master]} {
-        continue
-      }
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      lappend cells [list $inst $pin]
-    }
-    return $cells
-  }
-  proc swap_flavour {inst flavours target} {
-    set master [[$inst getMaster] getName]
-    if {![regexp "^(.*_ASAP7_75t_)($flavours)\$" $master -> stem flavour]} {
-      return 0
-    }
-    set twin [[ord::get_db] findMaster $stem$target]
-    if {$twin eq "NULL"} {
-      return 0
-    }
-    $inst swapMaster $twin
-    return 1
-  }
+  source flow/flavour.tcl
 
   set setup_swaps 0
   for {set round 1} {$round <= 6} {incr round} {

@@ -1,0 +1,40 @@
+# Threshold flavour swaps in the database
+# A cell swapped for its twin of another flavour keeps its footprint and pins, so its wires stay
+# as routed and nothing is routed again.
+
+# Logic cells on a path, each with the pin it drives; flops, clock gates, macros and the cells of
+# clock nets are left out
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of $pin]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|fakeram|TAP|FILL|DECAP)} $master]} {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend cells [list $inst $pin]
+  }
+  return $cells
+}
+
+# Swaps a cell of one of the given flavours (L|R, say) for its twin of the target flavour
+proc swap_flavour {inst flavours target} {
+  set master [[$inst getMaster] getName]
+  if {![regexp "^(.*_ASAP7_75t_)($flavours)\$" $master -> stem flavour]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster $stem$target]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
