@@ -105,13 +105,14 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 
 | Command | Result |
 |---|---|
-| `make place-lane`, `make cts-lane`, `make route-lane`, `make repair-lane` | lane synthesis, floorplan with grid, placement with scan chains, clock tree, routing, repair on the extracted wires with fill |
+| `make place-lane`, `make cts-lane`, `make route-lane`, `make repair-lane`, `make fix-lane` | lane synthesis, floorplan with grid, placement with scan chains, clock tree, routing, repair on the extracted wires, and the last fixes placed and routed by the change stage with fill (the final lane) |
 | `make gds-lane`, `make views-lane` | the lane's GDS, abstract LEF, and Liberty of each corner written in a session of its own |
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib` | the top on the routed lane, to GDS |
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; it takes about three hours on 8 threads |
 | `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
 | `make eco-src`, `make eco-bench-check` | the ECO design's patched sources, and its directed test, which must fail on the frozen RTL and pass on the ECO's |
+| `make eco-synth`, `make eco-patch`, `make eco-patch-check`, `make eco-lane` | the ECO lane's synthesis, the netlist patch on the frozen lane (changed registers found by proof, their cones, the patch proved against the ECO netlist), its check without routing, and the ECO lane placed and routed by the change stage |
 | `make ci` | the test command: everything that CI runs, ending with a pass and fail count |
 
 Each stage reruns when the content of its inputs or settings changes, not their
@@ -187,9 +188,11 @@ pass:
   (`runs/harq_lane_cts_2.rst`).
 - One `make signoff` from a clean checkout with `--record`, which also closes
   `record` at both levels and `levels` at the top.
-- `flow/lane_fix.tcl` and `flow/report_final.tcl` repeat a few lines of
-  `flow/repair.tcl` (the path cell walk, the reading of the lane's views); they
-  go into a shared file before the clean run.
+- `flow/report_final.tcl` repeats the eight lines with which `flow/repair.tcl`
+  reads a database and the lane's views. The flavour swap procedures of the
+  repair and last-fix stages moved into `flow/flavour.tcl` in commit 269cdf8,
+  after the builds that this README's figures come from; both stages gave the
+  same swaps on the routed lane after the move.
 - The late change: the netlist patch (`make eco-patch`, 641 cells added and 362
   removed, 2.12% of the lane) is proved against the ECO netlist, and `make
   eco-lane` places and routes it on the frozen lane; that route has not run to
