@@ -404,10 +404,10 @@ Floorplan
      - Outline (um)
      - Contents
    * - ``harq_lane``
-     - 265.920 x 131.016
+     - 274.320 x 131.016
      - Eight banks in one row of four facing pairs along the die-edge side, a logic strip along the other long side
    * - ``harq``
-     - 573.936 x 280.260
+     - 590.544 x 280.260
      - West lanes (``u_lane0`` R0, ``u_lane1`` MX), a 30 um spine, east lanes (``u_lane2`` MY, ``u_lane3`` R180)
 
 The plan's 235 x 118 um lane assumed 23,000 cells. The first synthesis gave

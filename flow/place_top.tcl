@@ -55,6 +55,78 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Drivers beside the lane pins
+# The lane's port budgets assume a BUFx4 beside each of its pins. A port buffer at the north edge
+# drives the scan inputs 130 to 150 um down the spine, and the slow edge at the lane pin made the
+# lane's hold buffer behind it 210 ps slower than in the lane alone (flat timing, func at SS).
+# Every port buffer farther than this from the lane pin that it drives or is driven by gets a
+# second BUFx4 at that pin, just outside the lane, and repeaters between the two. One unbuffered
+# wire of 140 um took 161 ps at SS, which left 16 ps less than the 188.6 ps between the top's
+# scan budget and the lane's.
+set lane_pin_reach 40.0
+set repeater_spacing 80.0
+set added 0
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)\d+$} [$inst getName] -> direction]} {
+    continue
+  }
+  set pin_name [expr {$direction eq "input" ? "Y" : "A"}]
+  set net [[$inst findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    set lane [$iterm getInst]
+    if {[[$lane getMaster] getName] ne "harq_lane"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($pin_x - $x) + abs($pin_y - $y) < [ord::microns_to_dbu $lane_pin_reach]} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set loads [list [get_pins [$lane getName]/[[$iterm getMTerm] getName]]]
+    } else {
+      set loads [list [get_pins [$inst getName]/A]]
+    }
+    set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT) \
+      -buffer_name lane_pin_driver -net_name lane_pin_driver_net]
+    set driver [$block findInst [get_full_name $buffer]]
+    set box [$lane getBBox]
+    set width [[$driver getMaster] getWidth]
+    set margin [ord::microns_to_dbu [expr {$::env(TOP_HALO) + 0.5}]]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set x [expr {[$box xMin] - $margin - $width}]
+    } else {
+      set x [expr {[$box xMax] + $margin}]
+    }
+    $driver setLocation $x $pin_y
+    incr added
+
+    # Repeaters evenly along the line from the port buffer to the lane pin driver
+    lassign [$inst getLocation] port_x port_y
+    set length [expr {abs($x - $port_x) + abs($pin_y - $port_y)}]
+    set count [expr {int(ceil($length / double([ord::microns_to_dbu $repeater_spacing]))) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      # Each new repeater goes between the last one and the port buffer
+      set fraction [expr {1.0 - double($index) / ($count + 1)}]
+      if {$direction eq "input"} {
+        set loads [list [get_pins [get_full_name $buffer]/A]]
+      }
+      set repeater [insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_VT) \
+        -buffer_name lane_pin_repeater -net_name lane_pin_repeater_net]
+      [$block findInst [get_full_name $repeater]] setLocation \
+        [expr {int($port_x + $fraction * ($x - $port_x))}] [expr {int($port_y + $fraction * ($pin_y - $port_y))}]
+      if {$direction eq "input"} {
+        set buffer $repeater
+      }
+      incr repeaters
+    }
+  }
+}
+puts "lane pin drivers: $added, repeaters: $repeaters"
+
 # Scan chains of the spine
 source flow/scan_stitch_top.tcl
 
