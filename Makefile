@@ -227,6 +227,9 @@ change-lane: $(LANE_DIR)/change/$(LANE).odb
 # Late change, as an ECO beside the frozen design
 include eco/eco.mk
 
+# Hand-off views of both designs
+include flow/handoff.mk
+
 # Layout picture of the README, drawn from the routed top and lane
 .PHONY: picture
 picture: build/harq/final/harq.odb build/harq_lane/final/harq_lane.odb scripts/layout_picture.py
@@ -259,4 +262,9 @@ check-clock-slew:
 
 # Every level from its sources to GDS, the signoff command at each level and our own checks
 signoff:
-	scripts/signoff.sh
+	scripts/signoff.sh frozen
+
+# The same for the ECO design, on the frozen design's routed databases
+.PHONY: signoff-eco
+signoff-eco:
+	scripts/signoff.sh eco

@@ -130,3 +130,48 @@ $(ECO_LANE_DIR)/final/$(LANE).odb: $(ECO_LANE_DIR)/stamp/change
 	for kind in def v spef odb; do mv $(@D)/$(LANE).$$kind.tmp $(@D)/$(LANE).$$kind; done
 
 eco-lane: $(ECO_LANE_DIR)/final/$(LANE).odb
+
+# GDS, Liberty views and abstract of the ECO lane, by the frozen lane's scripts
+.PHONY: eco-lane-views
+$(ECO_LANE_DIR)/stamp/gds: $(ECO_LANE_DIR)/final/$(LANE).odb flow/gds_lane.py FORCE
+	$(call stamp,$(ECO_LANE_DIR)/final/$(LANE).def flow/gds_lane.py,$(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/final/$(LANE).gds: $(ECO_LANE_DIR)/stamp/gds
+	$(PYTHON) flow/gds_lane.py $(ECO_LANE_DIR)/final/$(LANE).def $@.tmp.gds 2>&1 | tee $(@D)/gds.log
+	mv $@.tmp.gds $@
+
+ECO_VIEW_INPUTS := $(ECO_LANE_DIR)/final/$(LANE).odb flow/views_lane.tcl constraints/$(LANE)_func.sdc
+$(ECO_LANE_DIR)/stamp/views: $(ECO_LANE_DIR)/final/$(LANE).odb FORCE
+	$(call stamp,$(ECO_VIEW_INPUTS),$(VTS) $(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/views/$(LANE)_%.lib: $(ECO_LANE_DIR)/stamp/views
+	@mkdir -p $(@D)
+	LANE_DIR=$(ECO_LANE_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*,$(VTS))" \
+	  $(call run_openroad,flow/views_lane.tcl,$(@D)/views_$*.log)
+
+$(ECO_LANE_DIR)/views/$(LANE).lef: $(ECO_LANE_DIR)/views/$(LANE)_SS.lib
+	test -f $@
+
+eco-lane-views: $(ECO_LANE_DIR)/final/$(LANE).gds $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/views/$(LANE)_$(corner).lib) \
+  $(ECO_LANE_DIR)/views/$(LANE).lef $(ECO_LANE_DIR)/final/frozen.toml
+
+# The [frozen] table of the ECO lane's sign-off, from the change stage's list. signoff compares it
+# with the committed copy that its configuration includes.
+$(ECO_LANE_DIR)/final/frozen.toml: $(ECO_LANE_DIR)/final/$(LANE).odb eco/frozen_table.py
+	$(PYTHON) eco/frozen_table.py $(ECO_LANE_DIR)/change/changed_cells.txt $@.tmp --start $(LANE_DIR)/final/$(LANE).odb
+	mv $@.tmp $@
+
+# The ECO top: the frozen top's database as it is, streamed with the ECO lane's GDS
+.PHONY: eco-top
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
+$(ECO_DIR)/stamp/top: $(TOP_DIR)/final/$(TOP).odb $(ECO_LANE_DIR)/final/$(LANE).gds FORCE
+	$(call stamp,$(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).def $(ECO_LANE_DIR)/final/$(LANE).gds flow/gds_top.py,$(TOOL_VERSIONS))
+
+$(ECO_TOP_DIR)/final/$(TOP).gds: $(ECO_DIR)/stamp/top
+	@mkdir -p $(@D)
+	for kind in def v spef odb; do cp $(TOP_DIR)/final/$(TOP).$$kind $(@D)/$(TOP).$$kind; done
+	LANE_GDS=$(ECO_LANE_DIR)/final/$(LANE).gds LANE_VIEW_DIR=$(ECO_LANE_DIR)/views \
+	  $(PYTHON) flow/gds_top.py $(@D)/$(TOP).def $@.tmp.gds 2>&1 | tee $(@D)/gds.log
+	mv $@.tmp.gds $@
+
+eco-top: eco-lane-views $(ECO_TOP_DIR)/final/$(TOP).gds

@@ -10,8 +10,10 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
+  puts "views: Liberty $lib"
 }
 read_liberty $::env(SRAM_LIB)
+puts "views: Liberty $::env(SRAM_LIB)"
 
 # Parasitics of the routed lane
 define_process_corner -ext_model_index 0 X

@@ -8,6 +8,8 @@ THREADS=${THREADS:-4}
 OUT_DIR=${CLOCK_SLEW_OUT:-build/clock_slew_check}
 SDC_DIR=${CLOCK_SLEW_SDC_DIR:-constraints}
 LEVELS=${*:-harq_lane harq}
+# The ECO design's sign-off runs are named LEVEL_eco
+RUN_SUFFIX=${CLOCK_SLEW_RUN_SUFFIX:-}
 
 for name in SLOW_LIBS TYPICAL_LIBS FAST_LIBS SRAM_LIB; do
   if [ -z "${!name:-}" ]; then
@@ -29,7 +31,7 @@ for level in $LEVELS; do
   for mode in func shift; do
     for corner in SS TT FF; do
       log=$dir/${mode}_$corner.log
-      CLOCK_SLEW_LEVEL=$level CLOCK_SLEW_MODE=$mode CLOCK_SLEW_CORNER=$corner CLOCK_SLEW_DIR=$dir \
+      CLOCK_SLEW_LEVEL=$level CLOCK_SLEW_RUN=build/signoff/$level$RUN_SUFFIX CLOCK_SLEW_MODE=$mode CLOCK_SLEW_CORNER=$corner CLOCK_SLEW_DIR=$dir \
         CLOCK_SLEW_SDC=$SDC_DIR/${level}_$mode.sdc \
         timeout 1800 "$OPENROAD" -no_init -no_splash -threads "$THREADS" -exit scripts/check_clock_slew.tcl > "$log" 2>&1
       status=$?

@@ -9,10 +9,11 @@ proc setting {name default} {
 set level [setting CLOCK_SLEW_LEVEL harq_lane]
 set mode [setting CLOCK_SLEW_MODE func]
 set corner [setting CLOCK_SLEW_CORNER SS]
-set odb [setting CLOCK_SLEW_ODB build/signoff/$level/layout/final.odb]
-set spef [setting CLOCK_SLEW_SPEF build/signoff/$level/parasitics/$corner.spef]
+set run [setting CLOCK_SLEW_RUN build/signoff/$level]
+set odb [setting CLOCK_SLEW_ODB $run/layout/final.odb]
+set spef [setting CLOCK_SLEW_SPEF $run/parasitics/$corner.spef]
 set sdc [setting CLOCK_SLEW_SDC constraints/${level}_$mode.sdc]
-set lane_lib [setting CLOCK_SLEW_LANE_LIB build/harq_lane/views/harq_lane_$corner.lib]
+set lane_lib [setting CLOCK_SLEW_LANE_VIEWS build/harq_lane/views]/harq_lane_$corner.lib
 set out_dir [setting CLOCK_SLEW_DIR build/clock_slew_check/$level]
 set name ${mode}_$corner
 file mkdir $out_dir

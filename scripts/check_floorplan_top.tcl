@@ -1,5 +1,6 @@
 # Floorplan and scan targets of the placed top
-# Reads CHECK_ODB and writes CHECK_REPORT; stops with an error on any miss.
+# Reads CHECK_ODB and the lane pin order (LANE_PIN_ORDER), writes CHECK_REPORT, and stops with an
+# error on any miss.
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -99,6 +100,133 @@ foreach lane $lanes {
   }
   result [expr {$off_layer == 0}] "[$lane getName]: $signal_pins signal pins, $off_layer shapes off M4"
   result [expr {$off_track == 0}] "[$lane getName]: $off_track signal pins off the top's M4 tracks"
+}
+
+# Lane pins against the pin order
+# The file is written from the lane's floorplan by scripts/pin_order.tcl and gives each pin in R0.
+# Every copy must carry each pin at that place mirrored by its orientation, on the same layer and
+# on one of the top's tracks of that layer.
+set pin_file [expr {[info exists ::env(LANE_PIN_ORDER)] ? $::env(LANE_PIN_ORDER) : "build/harq_lane/floorplan/pin_order.txt"}]
+set pin_order [dict create]
+if {![file readable $pin_file]} {
+  result 0 "pin order $pin_file is missing"
+} else {
+  set source [open $pin_file]
+  set number 0
+  foreach line [split [read $source] "\n"] {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 6 || [lindex $line 1] ni {north south east west} ||
+        ![string is integer -strict [lindex $line 3]] ||
+        ![string is double -strict [lindex $line 4]] || ![string is double -strict [lindex $line 5]]} {
+      result 0 "pin order $pin_file line $number unreadable: $line"
+      continue
+    }
+    lassign $line name edge layer track x y
+    dict set pin_order $name [list $edge $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $source
+  if {![dict size $pin_order]} {
+    result 0 "pin order $pin_file names no pins"
+  }
+}
+
+# Mirrored edges of each orientation
+set mirror_edge {
+  R0 {north north south south east east west west}
+  MX {north south south north east east west west}
+  MY {north north south south east west west east}
+  R180 {north south south north east west west east}
+}
+
+proc on_top_track {layer_name centre_x centre_y} {
+  set layer [$::tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    return 0
+  }
+  set grid [$::block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set coordinate [expr {$horizontal ? $centre_y : $centre_x}]
+  set patterns [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+  for {set index 0} {$index < $patterns} {incr index} {
+    lassign [expr {$horizontal ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}] origin count step
+    set offset [expr {$coordinate - $origin}]
+    if {$offset == round($offset) && int($offset) % $step == 0 && $offset >= 0 && $offset / $step < $count} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[dict size $pin_order]} {
+  foreach lane $lanes {
+    set orientation [$lane getOrient]
+    set box [$lane getBBox]
+    set misplaced {}
+    set checked 0
+    if {![dict exists $mirror_edge $orientation]} {
+      result 0 "[$lane getName] $orientation: no pin order for this orientation"
+      continue
+    }
+    set seen {}
+    foreach iterm [$lane getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr checked
+      set name [[$iterm getMTerm] getName]
+      lappend seen $name
+      if {![dict exists $pin_order $name]} {
+        lappend misplaced "$name (not in the pin order)"
+        continue
+      }
+      lassign [dict get $pin_order $name] edge layer x y
+      switch $orientation {
+        R0 {set expected_x [expr {[$box xMin] + $x}]; set expected_y [expr {[$box yMin] + $y}]}
+        MX {set expected_x [expr {[$box xMin] + $x}]; set expected_y [expr {[$box yMax] - $y}]}
+        MY {set expected_x [expr {[$box xMax] - $x}]; set expected_y [expr {[$box yMin] + $y}]}
+        R180 {set expected_x [expr {[$box xMax] - $x}]; set expected_y [expr {[$box yMax] - $y}]}
+      }
+      set pin_box [$iterm getBBox]
+      set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+      set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+      set placed_edge [dict get [dict get $mirror_edge $orientation] $edge]
+      set on_edge [switch $placed_edge {
+        north {expr {[$pin_box yMax] == [$box yMax]}}
+        south {expr {[$pin_box yMin] == [$box yMin]}}
+        east {expr {[$pin_box xMax] == [$box xMax]}}
+        west {expr {[$pin_box xMin] == [$box xMin]}}
+      }]
+      set layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+      if {abs($centre_x - $expected_x) > 0.5 || abs($centre_y - $expected_y) > 0.5} {
+        lappend misplaced [format "%s (at %.3f %.3f um, expected %.3f %.3f)" $name \
+          [um $centre_x] [um $centre_y] [um $expected_x] [um $expected_y]]
+      } elseif {!$on_edge} {
+        lappend misplaced "$name (not on the $placed_edge edge)"
+      } elseif {[lsort -unique $layers] ne [list $layer]} {
+        lappend misplaced "$name (on [lsort -unique $layers], expected $layer)"
+      } elseif {![on_top_track $layer $centre_x $centre_y]} {
+        lappend misplaced "$name (between the top's $layer tracks)"
+      }
+    }
+    foreach name [dict keys $pin_order] {
+      if {$name ni $seen} {
+        lappend misplaced "$name (in the pin order, not on the lane)"
+      }
+    }
+    result [expr {$checked > 0 && ![llength $misplaced]}] \
+      "[$lane getName] $orientation: $checked pins against the pin order, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+  }
 }
 
 # Channels of at most 12 um; the spine is the top's own region

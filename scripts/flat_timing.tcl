@@ -8,10 +8,12 @@ proc setting {name default} {
 }
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER SS]
-set top_netlist [setting FLAT_TOP_NETLIST build/signoff/harq/layout/final.v]
-set lane_netlist [setting FLAT_LANE_NETLIST build/signoff/harq_lane/layout/final.v]
-set top_spef [setting FLAT_TOP_SPEF build/signoff/harq/parasitics/$corner.spef]
-set lane_spef [setting FLAT_LANE_SPEF build/signoff/harq_lane/parasitics/$corner.spef]
+set top_run [setting FLAT_TOP_RUN build/signoff/harq]
+set lane_run [setting FLAT_LANE_RUN build/signoff/harq_lane]
+set top_netlist [setting FLAT_TOP_NETLIST $top_run/layout/final.v]
+set lane_netlist [setting FLAT_LANE_NETLIST $lane_run/layout/final.v]
+set top_spef [setting FLAT_TOP_SPEF $top_run/parasitics/$corner.spef]
+set lane_spef [setting FLAT_LANE_SPEF $lane_run/parasitics/$corner.spef]
 set sdc [setting FLAT_SDC constraints/harq_$mode.sdc]
 set out_dir [setting FLAT_DIR build/flat_timing]
 set name ${mode}_$corner
@@ -150,45 +152,12 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics
 
 # Annotation
-# A driver without parasitics is accepted only where its net has no load (unused inputs, spare ties).
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "report_parasitic_annotation gave no counts"
-  set unannotated 0
-  set partial 0
+source scripts/annotation.tcl
+if {[catch {parasitic_annotation} annotation]} {
+  fail $annotation
+  set annotation {0 0 {}}
 }
-set loaded {}
-set section ""
-foreach line [split $annotation "\n"] {
-  if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
-    set section [expr {$part eq "" ? "whole" : "partial"}]
-    continue
-  }
-  set pin_name [string trim $line]
-  if {$section ne "whole" || $pin_name eq ""} {
-    continue
-  }
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [sta::get_port_pin_error pin [get_ports -quiet $pin_name]]
-  }
-  set loads 0
-  foreach vertex [$pin vertices] {
-    set edges [$vertex out_edge_iterator]
-    while {[$edges has_next]} {
-      if {[[$edges next] role] eq "wire"} {
-        incr loads
-      }
-    }
-    $edges finish
-  }
-  if {$loads} {
-    lappend loaded $pin_name
-  }
-}
+lassign $annotation unannotated partial loaded
 note "parasitics: $unannotated drivers without parasitics, [llength $loaded] of them with loads; $partial partially annotated"
 if {[llength $loaded]} {
   fail "[llength $loaded] loaded drivers without parasitics, such as [lrange $loaded 0 4]"

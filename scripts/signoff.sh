@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Full build and sign-off: every level to GDS, the signoff command at each level, and our own
-# checks across the hierarchy. Every step is counted, and the last line gives the totals.
+# Full build and sign-off of the frozen design or the ECO design: every level to GDS, the signoff
+# command at each level, and our own checks across the hierarchy. Every step is counted, and the
+# last line gives the totals. Usage: signoff.sh [frozen|eco]
 set -u
 cd "$(dirname "$0")/.."
 
+DESIGN=${1:-frozen}
 THREADS=${THREADS:-8}
-LOGS=build/signoff_logs
+LOGS=build/signoff_logs/$DESIGN
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
@@ -29,22 +31,52 @@ step() {
   fi
 }
 
-# The routed lane's views feed the top from its floorplan on
+# The routed lane's views feed the top from its floorplan on, in both designs
 LANE_VIEWS=(LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib)
 
-# Lane to GDS and views, then its sign-off
-step lane_layout make kit gds-lane views-lane THREADS="$THREADS"
-step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record
+case $DESIGN in
+frozen)
+  # Lane to GDS and views, then its sign-off
+  step lane_layout make kit gds-lane views-lane THREADS="$THREADS"
+  step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record
 
-# Top to GDS on the routed lane, then its sign-off
-step top_layout make gds-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
-step signoff_harq signoff run signoff/harq.toml -j 4 --record
+  # Top to GDS on the routed lane, then its sign-off
+  step top_layout make gds-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
+  step signoff_harq signoff run signoff/harq.toml -j 4 --record
 
-# Our own checks across the hierarchy and on the final netlists and layouts
-step hierarchy make check-hierarchy
-step clock_slew make check-clock-slew
-step scan_shift make scan-shift
-step reset_xcheck_netlist make reset-xcheck-netlist
+  # Our own checks across the hierarchy and on the final netlists and layouts
+  step hierarchy make check-hierarchy
+  step clock_slew make check-clock-slew
+  step scan_shift make scan-shift
+  step reset_xcheck_netlist make reset-xcheck-netlist
+  ;;
+eco)
+  # The late change's bench run fails on the frozen RTL and passes on the ECO RTL
+  step eco_bench_check make eco-bench-check
 
-echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+  # The patch on the frozen routed lane, its views, and the frozen top streamed with it. The
+  # frozen design is built first where it is missing.
+  step eco_layout make kit eco-lane eco-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
+  step signoff_harq_lane_eco signoff run signoff/harq_lane_eco.toml -j 4 --record
+  step signoff_harq_eco signoff run signoff/harq_eco.toml -j 4 --record
+
+  # Our own checks on the ECO design's sign-off outputs
+  ECO_RUNS=(FLAT_TOP_RUN=build/signoff/harq_eco FLAT_LANE_RUN=build/signoff/harq_lane_eco
+    FLAT_DIR=build/eco/flat_timing HIER_REPORT=build/eco/hierarchy/check_hierarchy.rpt
+    HIER_LANE_ODB=build/eco/harq_lane/final/harq_lane.odb HIER_TOP_ODB=build/eco/harq/final/harq.odb
+    CLOCK_SLEW_RUN_SUFFIX=_eco CLOCK_SLEW_OUT=build/eco/clock_slew_check CLOCK_SLEW_LANE_VIEWS=build/eco/harq_lane/views
+    LANE_NETLIST=$PWD/build/eco/harq_lane/final/harq_lane.v TOP_NETLIST=$PWD/build/eco/harq/final/harq.v
+    GATESIM_DIR=$PWD/build/eco/gatesim_own)
+  step hierarchy env "${ECO_RUNS[@]}" make check-hierarchy
+  step clock_slew env "${ECO_RUNS[@]}" make check-clock-slew
+  step scan_shift env "${ECO_RUNS[@]}" make scan-shift
+  step reset_xcheck_netlist env "${ECO_RUNS[@]}" make reset-xcheck-netlist
+  ;;
+*)
+  echo "signoff.sh: unknown design $DESIGN (frozen or eco)"
+  exit 2
+  ;;
+esac
+
+echo "signoff $DESIGN: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,356 @@
+Integration notes of newbridge-harq
+===================================
+
+newbridge-harq goes into the SoC as one hard block, the top level ``harq``
+(590.544 x 280.260 um), which holds the spine and four placements of the
+hardened partition ``harq_lane`` (274.320 x 131.016 um, eight
+``fakeram_256x128`` banks each). Its ports and registers are those of the
+interface document. It takes ``clk`` at 1.0625 GHz and ``pclk`` at 250 MHz,
+ends its power grid on M9 under the SoC's bumps, and routes signals up to M7.
+
+Figures in these notes come from the builds of commit 0ecc9aa: lane run 5 and
+top run 5 of the table of runs, the sign-off command on each, and our own
+checks (``make check-hierarchy``, ``make check-clock-slew``, ``make
+scan-shift``) on that pair. The lane is signed off in lane run 5. The top passes
+every check of the sign-off command in top run 5, but in separate runs and not
+yet in one, and flat timing has one miss (section Known limits). The ECO design
+is not signed off yet.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off folder. It has two subfolders of the same
+layout, ``frozen/`` for the design that was signed off and ``eco/`` for the
+design with the late change (section Late change). Each holds:
+
+==================  ==========================================================
+Item                Contents
+==================  ==========================================================
+GDS                 ``harq`` with the lanes merged in, and ``harq_lane`` alone
+Level netlists      ``harq`` with the four lanes as instances, and ``harq_lane``
+Flat netlist        ``harq`` and its four lanes in one netlist, with SPEF at
+                    SS, TT and FF
+Lane abstract       LEF of ``harq_lane``: outline, M4 signal pins, M6 supply
+                    pins and obstructions
+Lane timing         Liberty of ``harq_lane`` at SS, TT and FF, each written in
+                    an OpenROAD session of its own corner
+Constraints         SDC of each level in ``func`` and ``shift``, with the port
+                    budgets' reference register clock pin written out by name
+Partition budgets   the lane's port budgets, one set for all four placements
+Pin order           the lane's pins in order along each edge
+ECO database        in ``eco/`` only: the ECO lane's routed database and the
+                    list of changed instances
+``manifest.txt``    every file with its size and checksum, and the commit it
+                    was built from
+==================  ==========================================================
+
+Because the reference pin is resolved, the SDC reads in any STA session without
+the sign-off command's helper. The hand-off folder has not been built yet, so
+no size or checksum is quoted here, and the ``eco/`` half also waits on the ECO
+lane's route.
+
+Clocks and insertion
+--------------------
+
+=========  ======  =======  ====================================================
+Clock      func    shift    Reaches
+=========  ======  =======  ====================================================
+``clk``    941 ps  10 ns    spine and the four lanes
+``pclk``   4 ns    10 ns    APB bridge only, asynchronous to ``clk`` in both
+                            modes
+=========  ======  =======  ====================================================
+
+Both clock pins are on M5 at the north edge over the spine and are assumed to
+be driven like a BUFx8_ASAP7_75t_R output. The uncertainty is 30 ps for setup
+and 10 ps for hold, with 5% OCV. Every path between the two clocks ends in a
+two-flop synchronizer or carries data held stable while a toggle crosses, so it
+is bounded by 941 ps with clock latency ignored and has no hold check. The SoC
+can drive ``pclk`` from any source.
+
+Inside the top, the spine's registers hang on a tree of their own behind a
+chain of BUFx4 delay buffers, and a trunk runs from the ``clk`` pin down the
+spine to one BUFx16f next to the four lanes' clock pins. The spine's mean
+register arrival is tuned to the lanes' mean, so both levels share one mean,
+and every port budget counts from it.
+
+The demapper and the four decoders must therefore sit on the same clock root as
+our ``clk`` pin, with their registers' insertion matched to our mean register
+arrival. In top run 5 the reference register of ``clk`` (the register clock pin
+nearest the mean) is ``u_desc_skid.spare_data[38]``, whose clock arrives
+526.8 ps after the ``clk`` pin at SS. A neighbour's registers should see the
+edge about 527 ps (at SS) after our ``clk`` pin does. Inside a lane the mean is
+347.9 ps after the lane's clock pin (lane run 5).
+
+Figures are at SS unless a corner is named.
+
+===========================================  ========  ====================================  ======================
+Item                                         Target    Measured                              Run
+===========================================  ========  ====================================  ======================
+Lane clock pin to registers, lane alone      350 ps    270.5 to 420.3 ps, mean 347.9 ps      lane run 5
+Lane, flat from the top's trunk buffer       350 ps    425.0 ps (``u_lane0``, ``u_lane1``),  top run 5, flat
+                                                       425.5 ps (``u_lane2``, ``u_lane3``)
+``clk`` pin to any register                  600 ps    570.4 ps                              top run 5, flat
+Skew across the hierarchy                    100 ps    108.2 ps                              top run 5, flat
+Port registers against the mean              47.05 ps  lane 32.6 ps, top 34.8 ps             lane run 5, top run 5
+Register clock pin slew at TT                60 ps     lane 55.7 ps, top 52.5 ps             lane run 5, top run 5
+Slew at every clock-path pin, every corner   60 ps     top passes, lane 101.6 ps (63 pins)   lane run 5, top run 5
+===========================================  ========  ====================================  ======================
+
+The insertion into a lane, the skew and the lane's clock-path slew are open
+(section Known limits). The first two come from the depth of the lane's gated
+front branches, and the latest register is a gated ``u_front`` register in
+every lane.
+
+The budgets are written against the mean as ``set_input_delay -clock clk
+-reference_pin PIN``, with PIN the reference register's clock pin. For example,
+the 425 ps input budget of ``llr_data`` means that the data must be at our pin
+425 ps after the edge reaches our reference register, which is also when it
+reaches the demapper's registers. The demapper gets those 425 ps for its
+clock-to-output and wire, and we keep the rest of the period for the
+pin-to-register path.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+pins, so the SoC can assert and release them at any time. Inside, each passes a
+two-flop synchronizer that takes it on its data input, so assertion and release
+both act at a clock edge, and neighbours on the same clock root see a clean
+handshake when the core alone is reset (design review, row S3). Note that the
+clock must run while a reset is held, since nothing is reset without it. Both
+pins are timed with a bound of 941 ps, clock latency ignored, and no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Reset
+     - Minimum
+     - Ports
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Every ready and valid output on ``clk`` is 0 within 6 ``clk`` cycles of the falling edge, and still 0 at the first three ``clk`` edges after the rising edge. Traffic in flight is lost, and the words that in-flight codeblocks were writing are undefined. APB accesses from about two ``pclk`` cycles after the falling edge until about two after the rising edge end at once with ``pslverr``.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``pready`` and ``pslverr`` are 0 within 4 ``pclk`` cycles of the falling edge, until the first access after release, which waits up to eight wait states. The core and its traffic are untouched.
+
+A transfer accepted before a reset takes effect counts as transferred, and the
+first transfer after a reset may happen in the first cycle in which a ready or
+valid output is 1 again. The 16 cycles cover the five edges that a lane needs
+to enter reset, and are longer than three ``pclk`` periods, so the APB side
+always sees the core's reset. With ``test_mode`` at 1 the synchronizers are
+bypassed and a reset acts two ``clk`` cycles sooner at both edges.
+
+Port budgets
+------------
+
+Every budget counts from the mean register arrival of its clock, and the same
+number applies to the inputs and outputs of a group. Minimum delays are 0, so
+each side keeps its own hold margin. Inputs are assumed to be driven by a
+BUFx4_ASAP7_75t_R, and every output drives 10 fF. Every ready and valid output
+comes straight from a register.
+
+==========  ================================================  ========  ==============  ======
+Group       Ports                                             Clock     func, max       shift
+==========  ================================================  ========  ==============  ======
+LLR         ``llr_valid``, ``llr_data``, ``llr_ready``        ``clk``   425 ps          4 ns
+Descriptor  ``desc_valid``, ``desc_data``, ``desc_ready``     ``clk``   515 ps          4 ns
+Status      ``stat_valid``, ``stat_data``, ``stat_ready``     ``clk``   470 ps          4 ns
+Decoder     ``decN_valid``, ``decN_last``, ``decN_data``,     ``clk``   375 ps          4 ns
+            ``decN_ready`` (N = 0 to 3)
+APB         ``psel``, ``penable``, ``pwrite``, ``paddr``,     ``pclk``  2.0 ns          4 ns
+            ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+Scan        ``scan_in[38:0]``, ``scan_out[38:0]``             ``clk``   376.4 ps (40%)  4 ns
+Scan        ``scan_in[39]``, ``scan_out[39]``                 ``pclk``  1.6 ns (40%)    4 ns
+Test        ``test_mode``, ``scan_en``                        none      held at 0       at 1
+==========  ================================================  ========  ==============  ======
+
+``test_mode`` and ``scan_en`` are held constant in each mode, so no path from
+them is timed. The top's worst setup path at SS is a port path,
+``desc_data[66]`` into the descriptor skid register, at +12.7 ps (top run 5).
+
+The lane is hardened once, so one set of partition budgets holds in all four
+placements. The specification derives them in section Lane port budgets. The
+decoder budget is the top's 375 ps plus its port buffer and the edge channel.
+
+=========================================================  =========  ======  ===
+Lane ports                                                 func, max  shift   min
+=========================================================  =========  ======  ===
+``rst_n``, ``cmd_*``, ``beat_*``, ``stat_*``, ``busy``     300 ps     45%     0
+``dec_valid``, ``dec_last``, ``dec_data``, ``dec_ready``   440 ps     45%     0
+``scan_en``, ``scan_in``, ``scan_out``                     60%        60%     0
+=========================================================  =========  ======  ===
+
+Placements and pins
+-------------------
+
+===========  ===========  ==========  ====================  =====================
+Instance     Orientation  Quadrant    Lower-left (um)       Decoder port
+===========  ===========  ==========  ====================  =====================
+``u_lane0``  R0           north-west  (6.048, 143.040)      ``dec0_*``, west edge
+``u_lane1``  MX           south-west  (6.048, 6.000)        ``dec1_*``, west edge
+``u_lane2``  MY           north-east  (310.176, 143.040)    ``dec2_*``, east edge
+``u_lane3``  R180         south-east  (310.176, 6.000)      ``dec3_*``, east edge
+===========  ===========  ==========  ====================  =====================
+
+The corners are those of the top's database in top run 5. Every lane faces the
+spine with its command, beat, status, scan and clock pins, and the die edge with
+its banks and decoder pins. The top's decoder ports leave on M4 at the lane's
+outer edge, level with the lane's own pins, and their port buffers stand in the
+edge channel. Every other port of the top is on M5 at the north edge over the
+spine.
+
+The lane's 462 signal pins are on M4 only, and M4 tracks repeat every
+0.048 um. An upright copy (R0, MY) is placed with Y a multiple of 0.048 um, and
+a copy mirrored about the X axis (MX, R180) with Y + H = 0.024 um modulo
+0.048 um. The lane's height H = 131.016 um is 0.024 um above a multiple of the
+pitch, so ``u_lane1`` and ``u_lane3`` at Y = 6.000 um put every pin on a track.
+The hierarchy check of top run 5 finds no pin shape off M4 or off its tracks,
+and the top's abstract of the lane equal to the lane's database.
+
+The channels to the die edge are 6.0 to 6.2 um, and the one between the north
+and south lanes 6.0 um, against a limit of 12 um. The spine between the west
+and east lanes is about 30 um wide.
+
+Power
+-----
+
+The grid assumes the SoC's bump plan: one VDD and one VSS bump, 16 um across, in
+every 40 x 40 um cell counted from the die's lower-left corner, VDD at
+(10, 10) um and VSS at (30, 30) um within the cell. A bump feeds the grid at
+every crossing of its net's M8 and M9 straps under it, which makes 945 feed
+points for VDD and 798 for VSS. ``signoff/harq_power.toml`` lists them. The
+top's power grid stage generates that list, and sign-off compares it with the
+committed copy. A different bump plan needs a new grid and a new static drop
+run.
+
+=====  ======  ==========================================================
+Level  Layer   Supply metal
+=====  ======  ==========================================================
+Lane   M1, M2  rails on every row boundary
+Lane   M5, M6  straps every 2.7 um (M5) and 5.4 um (M6), supply pins on
+               M6, 24 of each net
+Top    M7      pairs of 0.544 um straps, one VDD and one VSS 0.1 um
+               apart, every 5.632 um, so that a pair sits on every
+               lane's centre line
+Top    M8      1.9 um straps that alternate between the nets every 3 um
+Top    M9      five 2 um straps of each net under every bump, the block's
+               supply pins
+=====  ======  ==========================================================
+
+The static drop limit is 2% of 0.7 V. The drop at a register is the top's drop
+to the lane's M6 pins plus the lane's own drop from there, so the limit is
+shared as 1.5% at the top and 0.5% in a lane.
+
+=====  =====  ==================================  ==================================
+Level  Limit  VDD                                 VSS
+=====  =====  ==================================  ==================================
+Lane   0.5%   0.29% (2 mV at ``delaybuf_7_clk``)  0.24% (1.71 mV)
+Top    1.5%   1.20% (8.4 mV at ``u_lane0``)       1.38% (9.68 mV at ``u_lane3``)
+=====  =====  ==================================  ==================================
+
+The lane figures are from lane run 5 with 72.84 mW at TT on the sustained
+workload, and the top figures from top run 5 with the four lanes at that power,
+295.4 mW in all (about 104 mA a lane). The sums, 1.49% on VDD and 1.63% on VSS,
+stay under 2%. The VSS drop at the top keeps 0.12 points of margin, which the
+east lanes set, since their nearest VSS bump edge is 9.3 um from their centre
+line.
+
+Scan and test
+-------------
+
+Full scan stitches every flip-flop except the reset synchronizers and the first
+stages of the crossing synchronizers. The top has 40 chains, each in one clock
+domain:
+
+============  ========  ==========================================================
+Chains        Clock     Runs through
+============  ========  ==========================================================
+8N to 8N + 7  ``clk``   ``u_laneN`` (N = 0 to 3), the lane's own eight chains of
+                        1,186 or 1,187 flip-flops
+32 to 38      ``clk``   the spine's ``clk`` registers
+39            ``pclk``  the APB bridge's ``pclk`` registers
+============  ========  ==========================================================
+
+In ``shift`` both clocks run at 10 ns with ``test_mode`` and ``scan_en`` at 1.
+``test_mode`` selects the raw reset pins instead of the reset synchronizers'
+outputs, so the tester controls reset, and it must be 0 in functional use.
+``scan_en`` forces every clock gate (ICGx1_ASAP7_75t_R, through its SE pin)
+open and selects the scan inputs. It reaches the flops through a buffer tree by
+region, placed before routing. The tester holds ``rst_n`` and ``presetn`` while
+the chains shift. Our scan shift simulation passes through all 8 lane chains
+and all 40 top chains of the final netlists of lane run 5 and top run 5.
+
+Late change
+-----------
+
+After sign-off the requirements changed what new data does with an erased LLR,
+and the change lands as an ECO beside the frozen design. The interface
+document, section Late change: erased LLRs of new data, gives the outcome at
+every position.
+
+=====================================  ====================  ====================================
+Item                                   Frozen design         ECO design
+=====================================  ====================  ====================================
+Ports, pins, pin order                 as in these notes     the same
+Outline, lane placements               as in these notes     the same
+Port and partition budgets             as in these notes     the same
+Erased LLR of new data, E at most N'   keeps the stored      is written as zero
+                                       value
+Every other case                       as in the interface   the same
+Lane netlist                           lane run 5            the frozen lane with 362 cells
+                                                             removed, 641 added, none resized
+                                                             (2.12% of the lane)
+Top layout                             top run 5             the frozen top, cell for cell and
+                                                             wire for wire, with the ECO lane's
+                                                             GDS
+=====================================  ====================  ====================================
+
+N' stands for Ncb - F. Nothing differs at the ports. The SoC sees the same
+pins, SDC and budgets, and only the GDS, the netlists, the parasitics and the
+lane's Liberty change. The netlist patch (``make eco-patch``) is proved against
+the synthesized ECO netlist. The ECO lane's route by the change stage has not finished yet, so its
+timing, its sign-off, the ECO top's sign-off and flat timing of the ECO design
+in the four placements are not measured. The ECO design will be signed off
+under its own configuration, with the frozen design's limits.
+
+Known limits
+------------
+
+Every miss stands in the pending list (``signoff/pending``) with its figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Figure and cause
+   * - ``flat_timing``
+     - ``func`` at SS: setup -29.0 ps (TNS -44.2 ps) on two paths from the top's ``scan_in`` ports to the first flop of a lane's chain (``scan_in[24]`` to ``u_lane3``'s ``u_front.u_beat_buffer.entry[2][26]``). The top's port buffer drives 140 um of wire to the lane pin, where the lane's own run assumed a BUFx4, so the lane's HB4 hold buffer behind the pin takes 314 ps. Hold passes in all six sessions (+10.3 ps at FF), and setup passes at TT, at FF and in ``shift``.
+   * - ``insertion_delay``
+     - A lane 425.0 ps at SS against 350 ps, flat from the top's trunk buffer to the front's gated registers, and 270.5 to 420.3 ps in the lane alone. 570.4 ps from ``clk`` passes 600 ps. Three attempts missed it.
+   * - ``skew``
+     - 108.2 ps at SS across the hierarchy against 100 ps, a lane's gated front registers against the earliest combine registers of another lane.
+   * - ``clock_pin_slew``
+     - Flat, every clock-path pin against the SDC's 60 ps: 101.6 ps at SS at a lane's bank 5 clock feed, 98.2 ps at TT and 102.3 ps at FF at a leaf buffer input. The top's own pins pass.
+   * - ``clock_slew``
+     - The lane alone: 101.6 ps at SS with 63 pins over (41 at TT, 39 at FF), all at inputs of leaf buffers and bank clock feeds at the end of long branch wires. Register, gate and bank clock pins stay under 60 ps (55.7 ps at TT).
+
+Beyond these rows:
+
+- The top is not yet signed off in one run. Its ``levels``, ``power`` and
+  ``ir`` checks passed in a run of their own after the lane's passing run, DRC
+  and LVS in a run of the decks alone, and ``record`` waits on a run with
+  ``--record``. ``make signoff`` has not yet run as one command from a clean
+  checkout.
+- ``fakeram_256x128`` has a typical view only, so its timing arcs are derated
+  by 10% each way at every corner. Every timing figure on a path into or out of
+  a bank at SS or FF is therefore an estimate, and so are the power and static
+  drop figures, which take each bank at 5 mW.
+- Our SDCs have no capture mode with ``test_mode`` at 1 (``func`` holds it at
+  0), and our scan simulation shifts without capturing.
+- The HARQ manager must clear a region when it assigns it to a new HARQ process
+  (design review, row R2), and in fact before the first transmission of every
+  transport block whose E is below N' (row S1), because new data leaves the
+  positions that it does not reach unchanged. This holds for both designs. A
+  clear is a descriptor with both flags set, and it takes no beats.
