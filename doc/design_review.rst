@@ -117,7 +117,7 @@ column gives what that run measured.
      - Changes after routing could not be routed. The incremental route stopped on DRT-1231 at unchanged SE pins three times, and flavour swaps left five nets open in the database. This blocks closure and the late-change ECO alike.
      - serious
      - One scripted stage (``flow/change_route.tcl``) places and routes a change on the routed database with every unchanged cell locked, destroys the wires of every net whose pins changed or whose cells moved, and routes again with a bounded retry.
-     - Closed at the lane. The change stage (``flow/change_route.tcl``) now lands the lane's last fixes after its repair (``make fix-lane``): 17 delay cells and 104 cells swapped in flavour, 33 changed nets and 22 tile-edge nets routed again, 0 router violations, no moved cell, no open net, 78 minutes and 26 GB on 8 threads (``runs/harq_lane_fix_1.rst``). Sign-off's routing, LVS and parasitics checks pass on its result. DRT-1231 came from old wires that met an SE pin exactly on a router tile edge; the stage removes such wires too. The top's repair now swaps flavours in the database only, and its ``clk`` open is gone (``runs/harq_route_4.rst``); the change stage has not run at the top.
+     - Closed at the lane. The change stage (``flow/change_route.tcl``) now lands the lane's last fixes after its repair (``make fix-lane``): 17 delay cells and 104 cells swapped in flavour, 33 changed nets and 22 tile-edge nets routed again, 0 router violations, no moved cell, no open net, 78 minutes and 26 GB on 8 threads (``runs/harq_lane_fix_1.rst``). Sign-off's routing, LVS and parasitics checks pass on its result. DRT-1231 came from old wires that met an SE pin exactly on a router tile edge; the stage removes such wires too. The top's repair now swaps flavours in the database only, and its ``clk`` open is gone (``runs/harq_route_4.rst``); the change stage has not run at the top. The same stage placed and routed the late change's patch on the frozen lane: 641 cells added and 362 removed, 1,184 nets routed again, 0 router violations, no moved cell, 70 minutes (``runs/harq_lane_eco_1.rst``).
    * - F2
      - The worst setup path (-63.3 ps) decoded the bank from the C4 word address and then gated all 128 write-data bits of a bank through buffer trees of fan-out 42 and 63, behind three hold buffers.
      - serious
@@ -142,4 +142,4 @@ column gives what that run measured.
      - The top's M7 supply straps were 1.088 um wide against the deck's 0.64 um (102 markers), and its clock tree and routing read lane views written before the lane's last stage.
      - moderate
      - M7 straps of 0.544 um every 5.4 um, the same metal as before. The top is built only from the final lane's views.
-     - Closed. The top is built only from the final lane's views, and sign-off's DRC passes on the 0.544 um straps, in the first closure run and again on the new grid (top run 5, a run of the decks alone). The drop of 3.3% came from sign-off's model of a lane, which joins its current to each M6 pin on the lane's centre line, 2.4 um from the nearest VDD strap. M7 straps now stand in VDD and VSS pairs on every lane's centre line, with a dense M8 layer and five M9 straps a bump; sign-off's IR check passes (1.20% and 1.38% on the trial, ``runs/harq_route_4.rst``). ``levels`` waits on a run of the lane with its figures recorded.
+     - Closed. The top is built only from the final lane's views, and sign-off's DRC passes on the 0.544 um straps, in the first closure run and again on the new grid (top run 5, a run of the decks alone). The drop of 3.3% came from sign-off's model of a lane, which joins its current to each M6 pin on the lane's centre line, 2.4 um from the nearest VDD strap. M7 straps now stand in VDD and VSS pairs on every lane's centre line, with a dense M8 layer and five M9 straps a bump; sign-off's IR check passes (1.20% and 1.38%, ``runs/harq_route_4.rst``). In top run 6 the top passes one whole sign-off run with ``--record``, ``levels`` and the decks included, after the lane's passing run (``runs/excerpts/harq_signoff_4.txt``).

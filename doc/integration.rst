@@ -8,13 +8,13 @@ hardened partition ``harq_lane`` (274.320 x 131.016 um, eight
 interface document. It takes ``clk`` at 1.0625 GHz and ``pclk`` at 250 MHz,
 ends its power grid on M9 under the SoC's bumps, and routes signals up to M7.
 
-Figures in these notes come from the builds of commit 0ecc9aa: lane run 5 and
-top run 5 of the table of runs, the sign-off command on each, and our own
-checks (``make check-hierarchy``, ``make check-clock-slew``, ``make
-scan-shift``) on that pair. The lane is signed off in lane run 5. The top passes
-every check of the sign-off command in top run 5, but in separate runs and not
-yet in one, and flat timing has one miss (section Known limits). The ECO design
-is not signed off yet.
+Figures in these notes come from the builds of commit 677330e: the lane of
+lane run 5 and top run 6 of the table of runs, the sign-off command on each,
+and our own checks (``make check-hierarchy``, ``make check-clock-slew``,
+``make scan-shift``) on that pair. Both levels pass a whole sign-off run, and
+flat timing passes in both modes at SS, TT and FF. These builds were made stage
+by stage, not yet by one ``make signoff`` from a clean checkout. The open
+targets are listed in section Known limits.
 
 Hand-off
 --------
@@ -75,10 +75,10 @@ and every port budget counts from it.
 
 The demapper and the four decoders must therefore sit on the same clock root as
 our ``clk`` pin, with their registers' insertion matched to our mean register
-arrival. In top run 5 the reference register of ``clk`` (the register clock pin
-nearest the mean) is ``u_desc_skid.spare_data[38]``, whose clock arrives
-526.8 ps after the ``clk`` pin at SS. A neighbour's registers should see the
-edge about 527 ps (at SS) after our ``clk`` pin does. Inside a lane the mean is
+arrival. In top run 6 that mean is 495.5 ps after the ``clk`` pin at SS
+(367.0 ps at TT, 292.8 ps at FF), so a neighbour's registers should see the
+edge about 496 ps (at SS) after our ``clk`` pin does. The standalone SDC of the
+hand-off names the register clock pin nearest the mean. Inside a lane the mean is
 347.9 ps after the lane's clock pin (lane run 5).
 
 Figures are at SS unless a corner is named.
@@ -87,13 +87,13 @@ Figures are at SS unless a corner is named.
 Item                                         Target    Measured                              Run
 ===========================================  ========  ====================================  ======================
 Lane clock pin to registers, lane alone      350 ps    270.5 to 420.3 ps, mean 347.9 ps      lane run 5
-Lane, flat from the top's trunk buffer       350 ps    425.0 ps (``u_lane0``, ``u_lane1``),  top run 5, flat
+Lane, flat from the top's trunk buffer       350 ps    425.1 ps (``u_lane0``, ``u_lane1``),  top run 6, flat
                                                        425.5 ps (``u_lane2``, ``u_lane3``)
-``clk`` pin to any register                  600 ps    570.4 ps                              top run 5, flat
-Skew across the hierarchy                    100 ps    108.2 ps                              top run 5, flat
-Port registers against the mean              47.05 ps  lane 32.6 ps, top 34.8 ps             lane run 5, top run 5
-Register clock pin slew at TT                60 ps     lane 55.7 ps, top 52.5 ps             lane run 5, top run 5
-Slew at every clock-path pin, every corner   60 ps     top passes, lane 101.6 ps (63 pins)   lane run 5, top run 5
+``clk`` pin to any register                  600 ps    568.2 ps                              top run 6, flat
+Skew across the hierarchy                    100 ps    108.1 ps                              top run 6, flat
+Port registers against the mean              47.05 ps  lane 32.6 ps, top 33.3 ps             lane run 5, top run 6
+Register clock pin slew at TT                60 ps     lane 55.7 ps, top 43.9 ps             lane run 5, top run 6
+Slew at every clock-path pin, every corner   60 ps     top passes, lane 101.6 ps (63 pins)   lane run 5, top run 6
 ===========================================  ========  ====================================  ======================
 
 The insertion into a lane, the skew and the lane's clock-path slew are open
@@ -167,7 +167,7 @@ Test        ``test_mode``, ``scan_en``                        none      held at 
 
 ``test_mode`` and ``scan_en`` are held constant in each mode, so no path from
 them is timed. The top's worst setup path at SS is a port path,
-``desc_data[66]`` into the descriptor skid register, at +12.7 ps (top run 5).
+``desc_data[66]`` into the descriptor skid register, at +13.5 ps (top run 6).
 
 The lane is hardened once, so one set of partition budgets holds in all four
 placements. The specification derives them in section Lane port budgets. The
@@ -193,7 +193,7 @@ Instance     Orientation  Quadrant    Lower-left (um)       Decoder port
 ``u_lane3``  R180         south-east  (310.176, 6.000)      ``dec3_*``, east edge
 ===========  ===========  ==========  ====================  =====================
 
-The corners are those of the top's database in top run 5. Every lane faces the
+The corners are those of the top's database in top run 6. Every lane faces the
 spine with its command, beat, status, scan and clock pins, and the die edge with
 its banks and decoder pins. The top's decoder ports leave on M4 at the lane's
 outer edge, level with the lane's own pins, and their port buffers stand in the
@@ -205,7 +205,7 @@ The lane's 462 signal pins are on M4 only, and M4 tracks repeat every
 a copy mirrored about the X axis (MX, R180) with Y + H = 0.024 um modulo
 0.048 um. The lane's height H = 131.016 um is 0.024 um above a multiple of the
 pitch, so ``u_lane1`` and ``u_lane3`` at Y = 6.000 um put every pin on a track.
-The hierarchy check of top run 5 finds no pin shape off M4 or off its tracks,
+The hierarchy check of top run 6 finds no pin shape off M4 or off its tracks,
 and the top's abstract of the lane equal to the lane's database.
 
 The channels to the die edge are 6.0 to 6.2 um, and the one between the north
@@ -250,7 +250,7 @@ Top    1.5%   1.20% (8.4 mV at ``u_lane0``)       1.38% (9.68 mV at ``u_lane3``)
 =====  =====  ==================================  ==================================
 
 The lane figures are from lane run 5 with 72.84 mW at TT on the sustained
-workload, and the top figures from top run 5 with the four lanes at that power,
+workload, and the top figures from top run 6 with the four lanes at that power,
 295.4 mW in all (about 104 mA a lane). The sums, 1.49% on VDD and 1.63% on VSS,
 stay under 2%. The VSS drop at the top keeps 0.12 points of margin, which the
 east lanes set, since their nearest VSS bump edge is 9.3 um from their centre
@@ -279,7 +279,7 @@ outputs, so the tester controls reset, and it must be 0 in functional use.
 open and selects the scan inputs. It reaches the flops through a buffer tree by
 region, placed before routing. The tester holds ``rst_n`` and ``presetn`` while
 the chains shift. Our scan shift simulation passes through all 8 lane chains
-and all 40 top chains of the final netlists of lane run 5 and top run 5.
+and all 40 top chains of the final netlists of lane run 5 and top run 6.
 
 Late change
 -----------
@@ -301,7 +301,7 @@ Every other case                       as in the interface   the same
 Lane netlist                           lane run 5            the frozen lane with 362 cells
                                                              removed, 641 added, none resized
                                                              (2.12% of the lane)
-Top layout                             top run 5             the frozen top, cell for cell and
+Top layout                             top run 6             the frozen top, cell for cell and
                                                              wire for wire, with the ECO lane's
                                                              GDS
 =====================================  ====================  ====================================
@@ -325,12 +325,10 @@ Every miss stands in the pending list (``signoff/pending``) with its figure:
 
    * - Row
      - Figure and cause
-   * - ``flat_timing``
-     - ``func`` at SS: setup -29.0 ps (TNS -44.2 ps) on two paths from the top's ``scan_in`` ports to the first flop of a lane's chain (``scan_in[24]`` to ``u_lane3``'s ``u_front.u_beat_buffer.entry[2][26]``). The top's port buffer drives 140 um of wire to the lane pin, where the lane's own run assumed a BUFx4, so the lane's HB4 hold buffer behind the pin takes 314 ps. Hold passes in all six sessions (+10.3 ps at FF), and setup passes at TT, at FF and in ``shift``.
    * - ``insertion_delay``
-     - A lane 425.0 ps at SS against 350 ps, flat from the top's trunk buffer to the front's gated registers, and 270.5 to 420.3 ps in the lane alone. 570.4 ps from ``clk`` passes 600 ps. Three attempts missed it.
+     - A lane 425.1 to 425.5 ps at SS against 350 ps, flat from the top's trunk buffer to the front's gated registers, and 270.5 to 420.3 ps in the lane alone. 568.2 ps from ``clk`` passes 600 ps. Three attempts missed it.
    * - ``skew``
-     - 108.2 ps at SS across the hierarchy against 100 ps, a lane's gated front registers against the earliest combine registers of another lane.
+     - 108.1 ps at SS across the hierarchy against 100 ps, a lane's gated front registers against the earliest combine registers of another lane.
    * - ``clock_pin_slew``
      - Flat, every clock-path pin against the SDC's 60 ps: 101.6 ps at SS at a lane's bank 5 clock feed, 98.2 ps at TT and 102.3 ps at FF at a leaf buffer input. The top's own pins pass.
    * - ``clock_slew``
@@ -338,11 +336,9 @@ Every miss stands in the pending list (``signoff/pending``) with its figure:
 
 Beyond these rows:
 
-- The top is not yet signed off in one run. Its ``levels``, ``power`` and
-  ``ir`` checks passed in a run of their own after the lane's passing run, DRC
-  and LVS in a run of the decks alone, and ``record`` waits on a run with
-  ``--record``. ``make signoff`` has not yet run as one command from a clean
-  checkout.
+- ``make signoff`` and ``make signoff-eco`` have not yet run as one command
+  each from a clean checkout, and ``signoff run --release`` has not run at any
+  level.
 - ``fakeram_256x128`` has a typical view only, so its timing arcs are derated
   by 10% each way at every corner. Every timing figure on a path into or out of
   a bank at SS or FF is therefore an estimate, and so are the power and static

@@ -113,20 +113,32 @@ eco-patch-check: $(ECO_PATCH_DIR)/lane_patch_data.tcl eco/lane_patch.tcl eco/lan
 	OPENROAD="$(OPENROAD)" YOSYS="$(YOSYS)" eco/patch_check.sh $(ECO_PATCH_DIR) $(ECO_SYNTH_NETLIST) $(ECO_CHECK_DIR)
 
 # The ECO lane: the patch placed and routed on the frozen routed lane by the change stage, with
-# every unchanged cell locked. About 75 minutes and 26 GB on 8 threads: never beside a lane route.
+# every unchanged cell locked. About 75 minutes and 26 GB on 8 threads: never beside a lane route
+# or two sign-off runs.
 .PHONY: eco-lane
 ECO_LANE_INPUTS := $(LANE_DIR)/final/$(LANE).odb $(ECO_PATCH_DIR)/lane_patch_data.tcl eco/lane_patch.tcl \
   flow/change_route.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl constraints/$(LANE)_func.sdc
 $(ECO_LANE_DIR)/stamp/change: $(ECO_LANE_INPUTS) FORCE
 	$(call stamp,$(ECO_LANE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
-$(ECO_LANE_DIR)/final/$(LANE).odb: $(ECO_LANE_DIR)/stamp/change
-	@mkdir -p $(@D) $(ECO_LANE_DIR)/change
+$(ECO_LANE_DIR)/change/$(LANE).odb: $(ECO_LANE_DIR)/stamp/change
+	@mkdir -p $(@D)
 	DESIGN=$(LANE) CHANGE_DB=$(LANE_DIR)/final/$(LANE).odb CHANGE_EDITS=eco/lane_patch.tcl \
-	  ECO_PATCH_DATA=$(ECO_PATCH_DIR)/lane_patch_data.tcl CHANGE_DIR=$(ECO_LANE_DIR)/change \
+	  ECO_PATCH_DATA=$(ECO_PATCH_DIR)/lane_patch_data.tcl CHANGE_DIR=$(@D) \
 	  CHANGE_SDC=constraints/$(LANE)_func.sdc SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
-	  $(call run_openroad,flow/change_route.tcl,$(ECO_LANE_DIR)/change/change.log)
-	for kind in def v spef odb; do cp $(ECO_LANE_DIR)/change/$(LANE).$$kind $(@D)/$(LANE).$$kind.tmp; done
+	  $(call run_openroad,flow/change_route.tcl,$(@D)/change.log)
+
+# Setup margin of the routed patch by flavour swaps, which change no wire. A few minutes.
+ECO_TIMING_INPUTS := $(ECO_LANE_DIR)/change/$(LANE).odb eco/lane_timing.tcl flow/flavour.tcl flow/corners.tcl \
+  constraints/$(LANE)_func.sdc
+$(ECO_LANE_DIR)/stamp/timing: $(ECO_LANE_DIR)/change/$(LANE).odb FORCE
+	$(call stamp,$(ECO_TIMING_INPUTS),$(THREADS) $(VTS) $(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/final/$(LANE).odb: $(ECO_LANE_DIR)/stamp/timing
+	@mkdir -p $(@D) $(ECO_LANE_DIR)/timing
+	ECO_TIMING_IN=$(ECO_LANE_DIR)/change ECO_TIMING_DIR=$(ECO_LANE_DIR)/timing \
+	  $(call run_openroad,eco/lane_timing.tcl,$(ECO_LANE_DIR)/timing/timing.log)
+	for kind in def v spef odb; do cp $(ECO_LANE_DIR)/timing/$(LANE).$$kind $(@D)/$(LANE).$$kind.tmp; done
 	for kind in def v spef odb; do mv $(@D)/$(LANE).$$kind.tmp $(@D)/$(LANE).$$kind; done
 
 eco-lane: $(ECO_LANE_DIR)/final/$(LANE).odb

@@ -130,3 +130,25 @@ standard-cell area without the SRAMs.
      - 0 (router); LVS passes
      - 2,390 (spine)
      - ``harq_route_4.rst``
+   * - 6
+     - ``harq``
+     - 677330e
+     - drivers and repeaters at the lane pins, placement to GDS, full sign-off
+     - +13.5 (sign-off)
+     - 0.0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 2,403 (spine)
+     - ``harq_route_5.rst``
+   * - ECO 1
+     - ``harq_lane``
+     - 677330e
+     - ECO patch placed and routed on the frozen lane, sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 (router)
+     - see record
+     - ``harq_lane_eco_1.rst``

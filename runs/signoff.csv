@@ -2,18 +2,19 @@ name,figure,value
 harq,bench_cycles,57070
 harq,bench_llr_rate_pct,99
 harq,bench_readout_rate_pct,99
-harq,cell_area_um2,2378.09
+harq,cell_area_um2,2403.47
 harq,core_area_um2,164265
 harq,die_area_um2,165506
 harq,excepted_endpoints,968
 harq,exceptions,16
-harq,hold_slack_ns,0.010494
+harq,hold_slack_ns,0.008504
 harq,max_delays_ns,0.941
 harq,period_ns,0.941
-harq,power_mw,295.305
-harq,setup_slack_ns,0.024814
+harq,power_mw,295.426
+harq,setup_slack_ns,0.013511
+harq,synth_cells,12970
 harq,timed_endpoints,16392
-harq,wire_length_um,144819
+harq,wire_length_um,147426
 harq_lane,bench_cycles,57070
 harq_lane,bench_llr_rate_pct,99
 harq_lane,bench_readout_rate_pct,99
