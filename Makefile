@@ -230,11 +230,11 @@ include eco/eco.mk
 # Hand-off views of both designs
 include flow/handoff.mk
 
-# Layout picture of the README, drawn from the routed top and lane
+# Layout picture of the README, drawn from the ECO top and the ECO lane
 .PHONY: picture
-picture: build/harq/final/harq.odb build/harq_lane/final/harq_lane.odb scripts/layout_picture.py
-	$(OPENROAD) -python -no_splash -exit scripts/layout_picture.py build/harq/final/harq.odb \
-	  build/harq_lane/final/harq_lane.odb doc/harq_layout.png > build/picture.log 2>&1
+picture: $(ECO_TOP_DIR)/final/$(TOP).gds $(ECO_LANE_DIR)/final/$(LANE).odb scripts/layout_picture.py
+	$(OPENROAD) -python -no_splash -exit scripts/layout_picture.py $(ECO_TOP_DIR)/final/$(TOP).odb \
+	  $(ECO_LANE_DIR)/final/$(LANE).odb doc/harq_layout.png > build/picture.log 2>&1
 
 # Continuous integration, the test command of the README
 .PHONY: ci

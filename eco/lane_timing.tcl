@@ -53,13 +53,25 @@ if {$hold_after < 10.0 && $hold_after < $hold_before} {
 # Changed cells of the whole ECO
 # The patch's counts come from the change stage's list; the swaps here are counted as resized.
 set counts [dict create added 0 removed 0 resized 0 swapped 0]
+set added_cells [dict create]
 set listing [open $in_dir/changed_cells.txt]
 foreach line [split [read $listing] "\n"] {
   if {[llength $line] == 2} {
     dict incr counts [lindex $line 0]
+    if {[lindex $line 0] eq "added"} {
+      dict set added_cells [lindex $line 1] 1
+    }
   }
 }
 close $listing
+
+# A swapped cell that the patch added is counted once, as added
+set swapped_frozen 0
+foreach name $swapped_cells {
+  if {![dict exists $added_cells $name]} {
+    incr swapped_frozen
+  }
+}
 set frozen_cells [expr {[llength [[ord::get_db_block] getInsts]] - [dict get $counts added] + [dict get $counts removed]}]
 # Taps, fill and the SRAMs are not counted, as in the patch's report
 set physical 0
@@ -71,7 +83,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set frozen_cells [expr {$frozen_cells - $physical}]
 set changed [expr {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized] \
-  + [dict get $counts swapped] + [llength $swapped_cells]}]
+  + [dict get $counts swapped] + $swapped_frozen}]
 
 set report [open $out_dir/lane_timing.rpt w]
 puts $report "Setup margin of the routed ECO lane"
@@ -83,7 +95,7 @@ puts $report "cells of the frozen lane          $frozen_cells"
 puts $report "added by the patch                [dict get $counts added]"
 puts $report "removed by the patch              [dict get $counts removed]"
 puts $report "resized by the patch              [dict get $counts resized]"
-puts $report "swapped in flavour here           [llength $swapped_cells]"
+puts $report "frozen cells swapped in flavour   $swapped_frozen"
 puts $report [format "changed in all                    %d (%.2f%%)" $changed [expr {100.0 * $changed / $frozen_cells}]]
 puts $report ""
 foreach name $swapped_cells {

@@ -92,7 +92,10 @@ nets unrouted, so it saw no miss. The routed patch's own extraction gave the
 same -18.8 ps, so the last step works on it directly: ``eco/lane_timing.tcl``
 swaps the cells of every path under 10 ps at SS to SLVT in the database, which
 keeps every footprint, pin and wire, and copies the change stage's parasitics.
-It took about two minutes.
+It took about two minutes. Twenty of the 60 swapped cells are the patch's
+own new cells, so 40 frozen cells changed flavour, which is also what sign-off's
+frozen check counts as resized. The stage's report in this build still counted
+all 60 (1,063 cells); the script now counts a new cell once.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +114,7 @@ It took about two minutes.
      - 60
    * - cells changed, with the patch
      - 1,003 (2.12%)
-     - 1,063 (2.24% of 47,364)
+     - 1,043 (2.20% of 47,364)
 
 Sign-off
 --------
@@ -125,3 +128,39 @@ configuration's [[rebuilt]] entry holds the committed copy equal to it. The ECO
 top (``signoff/harq_eco.toml``) is the frozen top's database copied unchanged
 and streamed with the ECO lane's GDS. Sign-off refuses a [frozen] table whose
 start equals the final database, so the ECO top has none.
+
+``signoff run signoff/harq_lane_eco.toml --record`` on the ECO lane ended with
+``SIGNOFF PASS harq_lane_eco``, DRC, LVS, equivalence with the ECO synthesis,
+the bench, coverage and mutants of the ECO design included
+(``runs/excerpts/harq_lane_eco_signoff_1.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Frozen lane
+     - ECO lane
+   * - setup WNS at SS
+     - +11.4 ps
+     - +12.0 ps
+   * - hold WNS at FF
+     - +10.3 ps
+     - +9.2 ps
+   * - power at TT on the workload
+     - 72.84 mW
+     - 71.88 mW
+   * - static drop, VDD and VSS
+     - 0.285%, 0.244%
+     - 0.284%, 0.244%
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - not judged
+     - 0 changes each
+   * - frozen: cells added, removed, resized, moved
+     - not judged
+     - 641, 362, 40, 0
+   * - frozen: nets routed again
+     - not judged
+     - 2,316
+
+The ECO design's directed run ``erased_new_data`` fails on the frozen RTL with
+20 wrong decoder words and passes on the ECO RTL (``make eco-bench-check``).

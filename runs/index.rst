@@ -143,12 +143,12 @@ standard-cell area without the SRAMs.
      - ``harq_route_5.rst``
    * - ECO 1
      - ``harq_lane``
-     - 677330e
-     - ECO patch placed and routed on the frozen lane, sign-off
-     - see record
-     - see record
-     - see record
+     - 68659a6
+     - ECO patch placed and routed on the frozen lane, flavour swaps, full sign-off
+     - +12.0 (sign-off)
+     - 0.0
+     - +9.2 (sign-off, FF)
      - 0
-     - 0 (router)
-     - see record
+     - 0 (router and sign-off)
+     - 7,643
      - ``harq_lane_eco_1.rst``

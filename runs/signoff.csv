@@ -15,6 +15,22 @@ harq,setup_slack_ns,0.013511
 harq,synth_cells,12970
 harq,timed_endpoints,16392
 harq,wire_length_um,147426
+harq_eco,bench_cycles,60381
+harq_eco,bench_llr_rate_pct,99
+harq_eco,bench_readout_rate_pct,99
+harq_eco,cell_area_um2,2403.47
+harq_eco,core_area_um2,164265
+harq_eco,die_area_um2,165506
+harq_eco,excepted_endpoints,968
+harq_eco,exceptions,16
+harq_eco,hold_slack_ns,0.008504
+harq_eco,max_delays_ns,0.941
+harq_eco,period_ns,0.941
+harq_eco,power_mw,4.04504
+harq_eco,setup_slack_ns,0.013511
+harq_eco,synth_cells,12970
+harq_eco,timed_endpoints,16392
+harq_eco,wire_length_um,147426
 harq_lane,bench_cycles,57070
 harq_lane,bench_llr_rate_pct,99
 harq_lane,bench_readout_rate_pct,99
@@ -30,3 +46,18 @@ harq_lane,setup_slack_ns,0.011364
 harq_lane,synth_cells,42343
 harq_lane,timed_endpoints,40900
 harq_lane,wire_length_um,453850
+harq_lane_eco,bench_cycles,60381
+harq_lane_eco,bench_llr_rate_pct,99
+harq_lane_eco,bench_readout_rate_pct,99
+harq_lane_eco,cell_area_um2,7642.57
+harq_lane_eco,core_area_um2,35345.4
+harq_lane_eco,die_area_um2,35940.3
+harq_lane_eco,excepted_endpoints,0
+harq_lane_eco,exceptions,2
+harq_lane_eco,hold_slack_ns,0.009193
+harq_lane_eco,period_ns,0.941
+harq_lane_eco,power_mw,71.8842
+harq_lane_eco,setup_slack_ns,0.012046
+harq_lane_eco,synth_cells,42511
+harq_lane_eco,timed_endpoints,40900
+harq_lane_eco,wire_length_um,461533

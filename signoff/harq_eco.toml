@@ -13,10 +13,12 @@ synth = "build/harq/synth/harq.v"
 odb = "build/eco/harq/final/harq.odb"
 gds = "build/eco/harq/final/harq.gds"
 
+# The ECO lane's own passing run, which sign-off would otherwise look for under the lane's name
 [[macro]]
 name = "harq_lane"
 lef = "$lane_lef"
 gds = "build/eco/harq_lane/final/harq_lane.gds"
+report = "build/signoff/harq_lane_eco/report.json"
 lib = { slow = "$lane_views/harq_lane_SS.lib", typical = "$lane_views/harq_lane_TT.lib", fast = "$lane_views/harq_lane_FF.lib" }
 
 # The top's layout is the frozen top's: make eco-top copies the frozen top's database, DEF,
