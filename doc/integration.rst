@@ -299,8 +299,8 @@ Erased LLR of new data, E at most N'   keeps the stored      is written as zero
                                        value
 Every other case                       as in the interface   the same
 Lane netlist                           lane run 5            the frozen lane with 362 cells
-                                                             removed, 641 added, none resized
-                                                             (2.12% of the lane)
+                                                             removed, 641 added and 40 swapped
+                                                             in flavour (2.20% of the lane)
 Top layout                             top run 6             the frozen top, cell for cell and
                                                              wire for wire, with the ECO lane's
                                                              GDS
@@ -309,10 +309,15 @@ Top layout                             top run 6             the frozen top, cel
 N' stands for Ncb - F. Nothing differs at the ports. The SoC sees the same
 pins, SDC and budgets, and only the GDS, the netlists, the parasitics and the
 lane's Liberty change. The netlist patch (``make eco-patch``) is proved against
-the synthesized ECO netlist. The ECO lane's route by the change stage has not finished yet, so its
-timing, its sign-off, the ECO top's sign-off and flat timing of the ECO design
-in the four placements are not measured. The ECO design will be signed off
-under its own configuration, with the frozen design's limits.
+the synthesized ECO netlist, placed and routed on the frozen lane with every
+frozen cell locked, and given its setup margin by flavour swaps
+(``runs/harq_lane_eco_1.rst``). Sign-off passes on the ECO lane with setup
++12.0 ps at SS and hold +9.2 ps at FF, and its [frozen] check finds ports,
+pins, pin order, outline, placement and clock tree unchanged. The ECO top is
+the frozen top's database with the ECO lane's GDS and views, and sign-off
+passes on it with setup +13.5 ps at SS, hold +8.5 ps at FF and 291.6 mW. Flat
+timing of the ECO design passes in both modes at SS, TT and FF (setup +11.9 ps
+at SS in ``func``, hold +8.5 ps at FF).
 
 Known limits
 ------------

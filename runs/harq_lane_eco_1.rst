@@ -164,3 +164,15 @@ the bench, coverage and mutants of the ECO design included
 
 The ECO design's directed run ``erased_new_data`` fails on the frozen RTL with
 20 wrong decoder words and passes on the ECO RTL (``make eco-bench-check``).
+
+The ECO top, the frozen top's database streamed with the ECO lane, passed
+``signoff run signoff/harq_eco.toml --record`` with setup +13.5 ps at SS, hold
++8.5 ps at FF and a static drop of 1.18% and 1.36% at 291.6 mW
+(``runs/excerpts/harq_eco_signoff_1.txt``). Its first run failed ``levels``
+alone, since sign-off looked for a passing run of the lane under the lane's own
+name, which is the frozen lane's. The ECO top's [[macro]] entry now names the
+ECO lane's report. Flat timing of the ECO design passes in ``func`` and
+``shift`` at SS, TT and FF, with setup +11.9 ps at SS and hold +8.5 ps at FF
+(``runs/excerpts/check_hierarchy_eco.txt``). Insertion into a lane (427.4 ps),
+the skew (108.6 ps) and the lane's clock-path slew (103.6 ps) read about 2 ps
+worse than in the frozen design and stay open with it.

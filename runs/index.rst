@@ -152,3 +152,14 @@ standard-cell area without the SRAMs.
      - 0 (router and sign-off)
      - 7,643
      - ``harq_lane_eco_1.rst``
+   * - ECO 1
+     - ``harq``
+     - d19c427
+     - the frozen top's database with the ECO lane, full sign-off
+     - +13.5 (sign-off)
+     - 0.0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,403 (spine)
+     - ``harq_lane_eco_1.rst``

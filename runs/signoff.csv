@@ -26,7 +26,7 @@ harq_eco,exceptions,16
 harq_eco,hold_slack_ns,0.008504
 harq_eco,max_delays_ns,0.941
 harq_eco,period_ns,0.941
-harq_eco,power_mw,4.04504
+harq_eco,power_mw,291.582
 harq_eco,setup_slack_ns,0.013511
 harq_eco,synth_cells,12970
 harq_eco,timed_endpoints,16392

@@ -9,64 +9,79 @@ ASAP7 at 1.0625 GHz as a top level `harq` that holds a spine and four mirrored
 placements of one hardened partition, `harq_lane`, with eight 256x128 SRAM
 banks in each lane (32 SRAMs, 1 Mbit).
 
-![Routed top level](doc/harq_layout.png)
+![Routed ECO top level](doc/harq_layout.png)
 
-The picture shows the routed top (590.5 x 280.3 um) with the routed lane drawn
-into each of its four placements: SRAM banks in blue along the die edges,
-flip-flops red, logic green, buffers blue, clock gates orange, and the spine's
-cells in the middle. It is drawn by `scripts/layout_picture.py`.
+The picture shows the routed top of the ECO design (590.5 x 280.3 um) with the
+routed ECO lane drawn into each of its four placements: SRAM banks in blue
+along the die edges, flip-flops red, logic green, buffers blue, clock gates
+orange, and the spine's cells in the middle. `make picture` draws it with
+`scripts/layout_picture.py`.
 
 ## Status
 
-This is the closure pass. Both levels were built with the changes that the
-review of the first full pass asked for (`doc/design_review.rst`, rows F1 to
-F6), routed, streamed and run through `signoff run`. Figures come from the
-builds of commit 0ecc9aa on 8 threads: the lane's route of lane run 4 with the
-last fixes of lane run 5 (`runs/harq_lane_fix_1.rst`), the top of top run 5
-built on that lane's final views (`runs/harq_route_4.rst`), `signoff run` at
-each level on those builds, and our own checks on them. The stages ran through
-make one by one; `make signoff` has not yet run as one command from a clean
-checkout.
+This is the closure pass with the late change added as an ECO. Figures come
+from builds made on 8 threads with the scripts of commit 68659a6: the lane of
+lane run 5, rebuilt from its repair stage with the same figures, top run 6
+(`runs/harq_route_5.rst`) on that lane's final views, the ECO lane placed and
+routed on the frozen lane (`runs/harq_lane_eco_1.rst`), the ECO top streamed
+from the frozen top with the ECO lane, `signoff run --record` at each of the
+four levels, and our own checks on them. Commit d19c427 then changed only the
+count line of `eco/lane_timing.tcl`'s report, the ECO top's pointer to its
+lane's sign-off report (the ECO top's passing run used it), and the picture
+target. The stages ran through make one by one in a build folder that already
+held earlier stages. Neither `make signoff` nor `make signoff-eco` has yet run
+as one command from a clean checkout, `signoff run --release` has run at the
+frozen design's two levels only, and the hand-off folder has not been built
+whole. Release 1.0 is therefore not marked.
 
-The lane is signed off: `signoff run --record` on it ended with `SIGNOFF PASS
-harq_lane`, with DRC, LVS, timing in both modes at SS, TT and FF (setup +11.4 ps
-at SS, hold +10.3 ps at FF), clocks, electrical, equivalence, power, IR drop,
-bench, coverage and mutants (`runs/excerpts/harq_lane_signoff_5.txt`). The top
-passes every check of its run without the decks, and DRC and LVS in a run of
-the decks alone (`runs/excerpts/harq_signoff_3.txt`); it is not yet signed off
-in one run: after the lane's passing run, `levels`, `power` and `ir` passed
-in a run of their own (1.20% and 1.38% of static drop with the lanes' 295.4 mW),
-and its `record` check waits on a run with `--record`. Against our own checks,
-flat timing over the four placements is clean for hold in every session and
-for setup in five of six, but fails setup in `func` at SS by 29.0 ps on two scan
-input paths, since the top's port buffers now stand at the north edge (see Open
-items). A lane's insertion (425.0 ps flat against 350 ps), the skew across the
-hierarchy (108.2 ps against 100 ps) and the SDC's 60 ps at the lane's leaf
-buffer inputs (about 100 ps) stay open with their attempts in
-`signoff/pending`.
+The frozen design is signed off at both levels in this build: `signoff run
+--record` ended with `SIGNOFF PASS harq_lane` and `SIGNOFF PASS harq`, with
+DRC, LVS, timing in both modes at SS, TT and FF, clocks, electrical,
+equivalence, power, IR drop, `levels`, bench, coverage and mutants
+(`runs/excerpts/harq_lane_signoff_6.txt`, `runs/excerpts/harq_signoff_4.txt`).
+Flat timing of the top with its four lanes passes in `func` and `shift` at SS,
+TT and FF, after the top put a driver beside every lane pin that a north-edge
+port buffer serves (`runs/excerpts/check_hierarchy.txt`).
+
+The ECO design is signed off at both levels in the same build, with
+`SIGNOFF PASS harq_lane_eco` and `SIGNOFF PASS harq_eco`
+(`runs/excerpts/harq_lane_eco_signoff_1.txt`, `runs/excerpts/harq_eco_signoff_1.txt`).
+The patch changes 2.20% of the lane's cells, sign-off's [frozen] check finds
+the lane's ports, pins, pin order, outline, placement and clock tree unchanged,
+the top's database is the frozen one, and flat timing passes again in both
+modes at SS, TT and FF (`runs/excerpts/check_hierarchy_eco.txt`). `signoff run
+--release` passes at both levels of the frozen design
+(`runs/excerpts/harq_lane_release_1.txt`, `runs/excerpts/harq_release_1.txt`).
+
+A lane's insertion (425.5 ps flat against 350 ps, 427.4 ps in the ECO design),
+the skew across the hierarchy (108.1 ps and 108.6 ps against 100 ps) and the
+SDC's 60 ps at the lane's leaf buffer inputs (about 100 ps) stay open with their
+attempts in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +11.4 ps at SS; hold +10.5 ps at SS, +10.3 ps at FF | `signoff run signoff/harq_lane.toml` (lane run 5) |
-| Core clock, top | same | setup +12.7 ps at SS, hold +10.7 ps at FF, on the lane's Liberty views | `signoff run signoff/harq.toml` (top run 5) |
-| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | hold clean in all six sessions (+10.3 ps at FF); setup clean at TT and FF and in `shift`, -29.0 ps in `func` at SS on two paths from the top's `scan_in` ports to a lane's first chain flop | `make check-hierarchy` |
+| Core clock, top | same | setup +13.5 ps at SS, hold +8.5 ps at FF, on the lane's Liberty views | `signoff run signoff/harq.toml` (top run 6) |
+| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | frozen: setup +11.2 ps at SS in `func`, hold +8.5 ps at FF; all six sessions pass. ECO: setup +11.9 ps at SS, hold +8.5 ps at FF; all six sessions pass | `make check-hierarchy` |
+| ECO lane | the frozen lane's limits; fewer than 3% of instances changed; outline, pins and budgets frozen | `SIGNOFF PASS harq_lane_eco`: setup +12.0 ps at SS, hold +9.2 ps at FF; 641 cells added, 362 removed and 40 swapped in flavour, 2.20% of 47,364; ports, pins, pin order, outline, placement and clock tree unchanged by sign-off's [frozen] check | `signoff run signoff/harq_lane_eco.toml` (ECO run 1) |
+| ECO top | the frozen top's limits, layout unchanged | `SIGNOFF PASS harq_eco` on the frozen top's database with the ECO lane's views: setup +13.5 ps at SS, hold +8.5 ps at FF; static drop 1.18% on VDD and 1.36% on VSS with 291.6 mW | `signoff run signoff/harq_eco.toml` (ECO run 1) |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | bench `test=workload` in the lane's sign-off run |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
-| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 270.5 to 420.3 ps, mean 347.9 ps (lane alone); 425.0 ps flat from the top's trunk buffer, latest at the front's gated registers | `build/harq_lane/final/final.rpt`, `make check-hierarchy` |
-| Insertion from `clk` | at most 600 ps at SS | 570.4 ps latest, flat | `make check-hierarchy` |
-| Skew across the hierarchy | at most 100 ps at SS | 108.2 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
-| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT, top 52.5 ps; every clock-path pin: top passes at every corner, lane 101.6 ps at SS at the input of bank 5's clock feed, 63 pins over | sign-off `clocks`, `make check-clock-slew` |
-| Port skew | port registers within 5% of the period of the mean arrival | lane 32.6 ps at SS against 47.05 ps; top 34.8 ps | sign-off `clocks` |
-| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 1.20% on VDD and 1.38% on VSS with the four lanes' 295.4 mW | sign-off `ir` (top run 5, run of `levels`, `power`, `ir`) |
+| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 270.5 to 420.3 ps, mean 347.9 ps (lane alone); 425.1 to 425.5 ps flat from the top's trunk buffer, latest at the front's gated registers | `build/harq_lane/final/final.rpt`, `make check-hierarchy` |
+| Insertion from `clk` | at most 600 ps at SS | 568.2 ps latest, flat | `make check-hierarchy` |
+| Skew across the hierarchy | at most 100 ps at SS | 108.1 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
+| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT, top 43.9 ps; every clock-path pin: top passes at every corner (59.4 ps at SS), lane 101.6 ps at SS at the input of bank 5's clock feed, 63 pins over | sign-off `clocks`, `make check-clock-slew` |
+| Port skew | port registers within 5% of the period of the mean arrival | lane 32.6 ps at SS against 47.05 ps; top 33.3 ps | sign-off `clocks` |
+| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 1.20% on VDD and 1.38% on VSS with the four lanes' 295.4 mW | sign-off `ir` |
 | Power | none given | lane 72.8 mW at TT on the workload; top 295.4 mW with the four lanes | sign-off `power` |
-| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,364 routed (4,336 hold buffers and 17 delay cells); top 15,563 (2,390 um2) | sign-off `size`, `scripts/cell_report.tcl` |
+| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,364 routed (4,336 hold buffers and 17 delay cells); top 15,690 (2,403 um2) | sign-off `size`, `scripts/cell_report.tcl` |
 | Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um) | sign-off `goals` |
 | Utilization | 54% a partition | lane 53.8% (cells, taps and banks over the core) | `make check-hierarchy` |
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
 | SLVT share | at most 32% of cells | lane 0.6%, top 0.0% | `make check-hierarchy` |
-| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 | `make scan-shift` |
-| DRC, LVS | no class of error beyond a stock block's | lane: DRC and LVS pass; top: DRC and LVS pass in a run of the decks alone (66 minutes) | both sign-off runs |
+| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 chains of both designs, and the four-state reset simulation on both designs' final netlists | `make scan-shift` |
+| DRC, LVS | no class of error beyond a stock block's | pass at both levels of both designs | the four sign-off runs |
 
 ## RTL freeze
 
@@ -91,8 +106,8 @@ design.
 | `scripts/` | own checks (floorplan and scan targets, constraints, cell report, reset and scan simulations, flat timing, hierarchy targets) and the CI and sign-off drivers |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits, the generated bump feed points, and `pending` |
 | `designs/` | design files of both levels for the sign-off command |
-| `doc/` | specification, interface, design review |
-| `eco/` | the late change as patches to a copy of the RTL and bench, with its make fragment |
+| `doc/` | specification, interface, integration notes, design review |
+| `eco/` | the late change as patches to a copy of the RTL and bench, the netlist patch scripts, and their make fragment |
 | `tests/cases/` | inputs that our own checks and stages use in their tests |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -109,10 +124,13 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make gds-lane`, `make views-lane` | the lane's GDS, abstract LEF, and Liberty of each corner written in a session of its own |
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib` | the top on the routed lane, to GDS |
-| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; it takes about three hours on 8 threads |
+| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; about six hours on 8 threads from an empty build folder |
+| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; about two and a half hours once the frozen design is built |
+| `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs |
 | `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
 | `make eco-src`, `make eco-bench-check` | the ECO design's patched sources, and its directed test, which must fail on the frozen RTL and pass on the ECO's |
 | `make eco-synth`, `make eco-patch`, `make eco-patch-check`, `make eco-lane` | the ECO lane's synthesis, the netlist patch on the frozen lane (changed registers found by proof, their cones, the patch proved against the ECO netlist), its check without routing, and the ECO lane placed and routed by the change stage |
+| `make eco-lane-views`, `make eco-top` | the ECO lane's GDS, views and [frozen] table, and the frozen top streamed with the ECO lane |
 | `make ci` | the test command: everything that CI runs, ending with a pass and fail count |
 
 Each stage reruns when the content of its inputs or settings changes, not their
@@ -128,7 +146,7 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 0ecc9aa, with an
+The whole of `make ci` last ran in a clean clone of commit 677330e, with an
 empty home folder, where it took 12 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
@@ -170,30 +188,45 @@ by lane. The picture shows an empty stretch of the lane's logic strip between
 the readout at the west end and the combine logic in the middle; the lane's
 utilization is at its limit, so it stays until the next outline review.
 
+The ECO top has no [frozen] table, because sign-off refuses a start database
+equal to the final one; that its layout is the frozen top's rests on `make
+eco-top` copying the database unchanged. The sign-off runs write one
+extraction for SS, TT and FF (one set of RC rules serves every corner), so the
+hand-off's three flat SPEF files differ only in their date line. The top's
+setup margin at SS is 13.5 ps, on `desc_data` inputs behind two hold buffers,
+and its worst electrical slew is 318.8 ps against 320 ps.
+
+## Hand-off
+
+`make handoff` writes `build/handoff/` with two subfolders of the same layout,
+`frozen/` and `eco/`, and `manifest.txt` (the commit and whether the tree was
+clean, then every file with its size and SHA-256). Each subfolder holds the
+GDS of both levels, the level netlists from sign-off, the flat netlist of the
+top with its four lanes and its SPEF at SS, TT and FF (checked against our
+hierarchical flat timing within 0.5 ps), the lane's LEF and its Liberty at SS,
+TT and FF (each written in a session of its own corner, which the script checks
+in the views' logs), the SDC of each level by mode with the port budgets'
+reference register written out, the lane's port budgets and the clock latency
+that they count from, the pin order file, and the sign-off verdicts. `eco/` also
+holds the routed ECO lane and the top on it (odb and DEF) with the list of
+changed instances. The folder is replaced only when every item passes.
+`doc/integration.rst` describes how the block is integrated.
+
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and reason. For the next
 pass:
 
-- Flat timing in `func` at SS: two paths from the top's `scan_in` ports reach a
-  lane's first chain flop 29.0 ps late. The top's port buffers were moved back
-  beside their pins after global placement (three port wires had broken 320 ps
-  of slew), so a BUFx4 now drives 140 um to the lane pin, and the lane's HB4
-  hold buffer behind that pin takes 314 ps on the slow edge, where the lane's
-  own run assumes a BUFx4 at the pin. Either the top buffers that wire halfway
-  or the lane's SDC gives its scan inputs the slew that the top delivers.
-- The lane's register insertion (425 ps flat against 350 ps), the skew across
-  the hierarchy (108.2 ps) and the 60 ps clock-path slew at SS at the inputs of
+- One `make signoff` and one `make signoff-eco` from a clean checkout with an
+  empty build folder and `--record`, then `make handoff`, then `signoff run
+  --release` at each level of both designs and whatever it finds open. The
+  frozen run takes about six hours on 8 threads, so it needs a session of its
+  own, started first; the ECO run can follow in the same build folder.
+- The lane's register insertion (425.5 ps flat against 350 ps), the skew across
+  the hierarchy (108.1 ps) and the 60 ps clock-path slew at SS at the inputs of
   the lane's leaf buffers, which three attempts have not met
   (`runs/harq_lane_cts_2.rst`).
-- One `make signoff` from a clean checkout with `--record`, which also closes
-  `record` at both levels and `levels` at the top.
 - `flow/report_final.tcl` repeats the eight lines with which `flow/repair.tcl`
-  reads a database and the lane's views. The flavour swap procedures of the
-  repair and last-fix stages moved into `flow/flavour.tcl` in commit 269cdf8,
-  after the builds that this README's figures come from; both stages gave the
-  same swaps on the routed lane after the move.
-- The late change: the netlist patch (`make eco-patch`, 641 cells added and 362
-  removed, 2.12% of the lane) is proved against the ECO netlist, and `make
-  eco-lane` places and routes it on the frozen lane; that route has not run to
-  its end yet. Hand-off views and release follow.
+  reads a database and the lane's views. Changing `flow/repair.tcl` reruns the
+  lane's repair and last fixes, so it waits for the next rebuild.
+- Release 1.0, once the runs above have passed.
