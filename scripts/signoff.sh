@@ -11,22 +11,17 @@ LOGS=build/signoff_logs/$DESIGN
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
-passed=0
-failed=0
-failures=()
-
-# One step, run in the foreground, with its log
+# One step with its log. Its result goes into a file, so that steps can run in the background.
 step() {
   local name=$1
   shift
   echo "start $name ($(date -u +%H:%M))"
   if "$@" > "$LOGS/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name"
+    echo pass > "$LOGS/$name.result"
+    echo "pass  $name ($(date -u +%H:%M))"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name (log $LOGS/$name.log)"
+    echo fail > "$LOGS/$name.result"
+    echo "FAIL  $name ($(date -u +%H:%M), log $LOGS/$name.log)"
     tail -n 20 "$LOGS/$name.log" | sed 's/^/      /'
   fi
 }
@@ -38,25 +33,31 @@ case $DESIGN in
 frozen)
   # Lane to GDS and views, then its sign-off
   step lane_layout make kit gds-lane views-lane THREADS="$THREADS"
-  step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record
 
-  # Top to GDS on the routed lane, then its sign-off
+  # The lane's sign-off runs beside the top's layout, which reads only the lane's views. The top's
+  # sign-off reads the lane's report, so it waits for both.
+  step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record &
   step top_layout make gds-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
-  step signoff_harq signoff run signoff/harq.toml -j 4 --record
+  wait
 
-  # Our own checks across the hierarchy and on the final netlists and layouts
+  # The netlist simulations need only the final netlists
+  step scan_shift make scan-shift &
+  step reset_xcheck_netlist make reset-xcheck-netlist &
+  step signoff_harq signoff run signoff/harq.toml -j 4 --record
+  wait
+
+  # Checks on both levels' sign-off outputs
   step hierarchy make check-hierarchy
   step clock_slew make check-clock-slew
-  step scan_shift make scan-shift
-  step reset_xcheck_netlist make reset-xcheck-netlist
   ;;
 eco)
   # The late change's bench run fails on the frozen RTL and passes on the ECO RTL
-  step eco_bench_check make eco-bench-check
+  step eco_bench_check make eco-bench-check &
 
   # The patch on the frozen routed lane, its views, and the frozen top streamed with it. The
   # frozen design is built first where it is missing.
   step eco_layout make kit eco-lane eco-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
+  wait
   step signoff_harq_lane_eco signoff run signoff/harq_lane_eco.toml -j 4 --record
   step signoff_harq_eco signoff run signoff/harq_eco.toml -j 4 --record
 
@@ -69,8 +70,9 @@ eco)
     GATESIM_DIR=$PWD/build/eco/gatesim_own)
   step hierarchy env "${ECO_RUNS[@]}" make check-hierarchy
   step clock_slew env "${ECO_RUNS[@]}" make check-clock-slew
-  step scan_shift env "${ECO_RUNS[@]}" make scan-shift
+  step scan_shift env "${ECO_RUNS[@]}" make scan-shift &
   step reset_xcheck_netlist env "${ECO_RUNS[@]}" make reset-xcheck-netlist
+  wait
   ;;
 *)
   echo "signoff.sh: unknown design $DESIGN (frozen or eco)"
@@ -78,5 +80,9 @@ eco)
   ;;
 esac
 
-echo "signoff $DESIGN: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+# Totals from the steps' result files
+passed=$(grep -lx pass "$LOGS"/*.result | wc -l)
+failures=$(grep -Lx pass "$LOGS"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
+failed=$(grep -Lx pass "$LOGS"/*.result | wc -l)
+echo "signoff $DESIGN: $passed passed, $failed failed${failures:+ ($failures)}"
 [ "$failed" -eq 0 ]
