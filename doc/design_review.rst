@@ -7,87 +7,105 @@ and reported each fault with a case that fails. A second set of cases came from
 a later reading of the plan and the requirements. The table keeps every fault
 that held for the plan, the fix that the specification and interface documents
 now carry, and the bench run or flow check that covers it. Bench runs are named
-by their plusargs (``+test=NAME``) in the testbench ``harq_tb``.
+by their plusargs (``+test=NAME``) in the testbench ``harq_tb``. The outcome
+is that of the sign-off runs of the frozen design (lane run 5, top run 6) and
+of the ECO design (ECO run 1), where every bench run passes on the RTL, on the
+synthesized netlist and on the final netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 30 26
+   :widths: 5 26 8 26 18 17
 
    * - Row
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome
    * - R1
      - New data with repetition (BG2, Zc = 64, Ncb = 3,200, Qm = 2, E = 6,400) writes instead of adding, so one of two copies of every bit is lost. Splitting first copies from repeats by e-index fails too, since rows reach a position out of e-order (Qm = 4, E = 8,000).
      - serious
-     - New data with E above Ncb - F clears the region first and then adds every copy. The late change will apply only to new data without repetition.
+     - New data with E above Ncb - F clears the region first and then adds every copy. The late change applies only to new data without repetition.
      - ``directed``: both descriptors, checked word by word against the model.
+     - Passes in every sign-off run. The ECO's ``erased_new_data`` adds both cases with erasures: it fails on the frozen RTL and passes on the ECO's (``make eco-bench-check``).
    * - R2
      - A new-data codeblock (E = 10,240) in a reused region of Ncb = 25,344 leaves the old process's LLRs in positions 10,240 onwards, and readout sends them to the decoder.
      - serious
      - A clear kind (both flags set) zeroes a region without beats. The interface states that new data leaves unreached positions unchanged and that the manager clears a region first.
      - ``directed``: clear then new data into a dirty region.
+     - Passes.
    * - R3
      - In-order readout locks behind the combine's bank walk and falls to 2.4 LLRs a cycle for Qm = 4 with all rows in one bank.
      - serious
      - Readout fetches out of order from a window of its next words whose banks are free, into a reorder queue. The window is 24 words after case S4 below.
      - ``workload``: ``FIGURE readout_rate_pct``, goal at least 95.
+     - ``FIGURE readout_rate_pct`` 99.
    * - R4
      - A restore was read out and held up the next retransmission, and it wrote 6-bit values, so a saved +45 came back as +31.
      - serious
      - A restore carries seven 8-bit values a beat, is written from position 0 with Qm = 1, and starts no readout.
      - ``restore``: +45 and -127 read back exactly; restore then retransmission at once.
+     - Passes.
    * - R5
      - With both toggles of the register crossing at 1, a core reset alone clears the acknowledge, so an APB write completes without being done. An APB reset alone makes the core repeat the previous access.
      - serious
      - Either reset clears both ends of the handshake, each side taking the other's reset through a synchronizer. Accesses while the core is in reset end with ``pslverr``.
      - ``reset_core``, ``reset_apb``, ``reset_both``: each reset alone mid-access and at every ``pclk`` cycle of a crossing transfer.
+     - All three pass.
    * - R6
      - ``rst_n`` falls just before an edge during a transfer. The source counts a beat that the synchronously reset skid register drops.
      - serious
      - Every ready and valid output is a register on the synchronized reset, which now also asserts synchronously (case S3), so a transfer either completes before the reset takes effect or is not offered. The synchronizers stay out of the scan chains and are bypassed in ``test_mode``.
      - ``reset_core``: reset just before an edge in mid-transfer; the four-state reset simulation.
+     - Passes; the four-state reset simulation passes on the final netlists of both designs, and the top's scan insertion keeps its 9 synchronizer flops out of the chains.
    * - R7
      - Ncb = 16 with 16 fillers leaves nothing to walk. Ncb = 38, fillers at 4 to 19, E = 72 puts a wrap and a jump into one beat.
      - moderate
      - Descriptor rules: Ncb - F at least 16, and at least 8 non-filler positions before and after a filler range.
      - ``errors`` and ``directed``: both descriptors rejected, memory unchanged.
+     - Both pass.
    * - R8
      - M4 tracks repeat every 0.048 um and M6 every 0.064 um, so in the MX and R180 copies one pin layer lands off track whatever the lane height.
      - moderate
      - Lane signal pins on M4 only. The MX and R180 copies are placed with Y + H = 0.024 um modulo 0.048 um.
      - Floorplan check in CI: pin layer and track alignment in all four placements.
+     - Passes in CI; the hierarchy check finds every lane pin on an M4 track in all four placements.
    * - S1
      - A HARQ process's second transport block (new data, E = 600 in a region of Ncb - F = 1,024) leaves positions 600 to 1,023 holding the first block's LLRs, because the plan asks for a clear only when a region changes process.
      - serious
      - The interface requires a clear before the first transmission of every transport block whose E is below Ncb - F.
      - ``directed``: two transport blocks on one process, with the clear.
+     - Passes.
    * - S2
      - A combines into words 0 to 999 and starts its readout. B clears other words. C, new data for words 0 to 999, compares only with B and overwrites A while it is read out.
      - serious
      - A command waits for every readout of its lane that is running or pending and overlaps its region, not only the previous codeblock's.
      - ``directed``: A, B and C with a stalling decoder.
+     - Passes.
    * - S3
      - The core alone is reset while the neighbours run. Asynchronous assertion gates ``llr_ready`` and ``decN_valid`` low inside the neighbours' setup window, on an untimed path.
      - serious
      - The reset synchronizer takes ``rst_n`` on its data input, so assertion is synchronous as well as release, and the registered reset drives both the port registers and the internal synchronous resets. The minimum reset length allows for the added cycles.
      - ``reset_core``; port paths timed from registers in ``func``.
+     - ``reset_core`` passes, and the port paths meet setup in ``func`` at both levels.
    * - S4
      - While a lane reads out 900 words it combines Qm = 8, E = 16,384, Ncb = 16,896 with all rows in one bank, which stays busy for 14 of every 16 cycles. An eight-word window gains 9 words per 16 cycles.
      - serious
      - The readout window and reorder queue hold 24 words, which covers 16 busy cycles plus the read latency.
      - ``readout_bank``: its own readout rate check, at least 95.
+     - Passes, readout rate above 95.
    * - S5
      - A clear of 1,024 words takes all eight banks for 128 cycles after the earlier writes, which stalls the input at 94% for that codeblock and idles the previous readout for about 120 cycles.
      - moderate
      - The clear engine starts when the command starts, while the previous codeblock's beats may still flow, and uses only bank cycles that the combine and the readout leave free.
      - ``clear_overlap``: input rate at least 98 and readout rate at least 95 over that stretch.
+     - Passes.
    * - S6
      - Qm = 2, Ncb - F = 1,024, E = 2,048. Both rows start at one position and their words for one address stage in the same cycle. With +120 stored and copies +31 and -31 the result is 96 or 120 depending on order.
      - moderate
      - Words flushed in the same step issue in ascending row order, and each add saturates. The reference model adds in that order.
      - ``directed``: stored +120, result 96.
+     - Passes.
 
 The reviewers found these parts sound after working them: the forwarding window
 (requests to one word one and two cycles apart are forwarded, three apart are
