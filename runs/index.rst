@@ -163,3 +163,25 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 2,403 (spine)
      - ``harq_lane_eco_1.rst``
+   * - clean 1
+     - ``harq_lane``
+     - b131b29
+     - ``make signoff`` from an empty build folder: every stage to GDS, full sign-off, outputs equal to lane run 5
+     - +11.4 (sign-off)
+     - 0.0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,628
+     - ``harq_signoff_clean_1.rst``
+   * - clean 1
+     - ``harq``
+     - b131b29
+     - the same run: top to GDS on that lane, full sign-off, outputs equal to top run 6
+     - +13.5 (sign-off)
+     - 0.0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,403 (spine)
+     - ``harq_signoff_clean_1.rst``

@@ -82,7 +82,7 @@ esac
 
 # Totals from the steps' result files
 passed=$(grep -lx pass "$LOGS"/*.result | wc -l)
-failures=$(grep -Lx pass "$LOGS"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
+failures=$(grep -Lx pass "$LOGS"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | paste -sd ' ')
 failed=$(grep -Lx pass "$LOGS"/*.result | wc -l)
 echo "signoff $DESIGN: $passed passed, $failed failed${failures:+ ($failures)}"
 [ "$failed" -eq 0 ]

@@ -19,49 +19,49 @@ orange, and the spine's cells in the middle. `make picture` draws it with
 
 ## Status
 
-This is the closure pass with the late change added as an ECO. Figures come
-from builds made on 8 threads with the scripts of commit 68659a6: the lane of
-lane run 5, rebuilt from its repair stage with the same figures, top run 6
-(`runs/harq_route_5.rst`) on that lane's final views, the ECO lane placed and
-routed on the frozen lane (`runs/harq_lane_eco_1.rst`), the ECO top streamed
-from the frozen top with the ECO lane, `signoff run --record` at each of the
-four levels, and our own checks on them. Commit d19c427 then changed only the
-count line of `eco/lane_timing.tcl`'s report, the ECO top's pointer to its
-lane's sign-off report (the ECO top's passing run used it), and the picture
-target. The stages ran through make one by one in a build folder that already
-held earlier stages. Neither `make signoff` nor `make signoff-eco` has yet run
-as one command from a clean checkout, `signoff run --release` has run at the
-frozen design's two levels only, and the hand-off folder has not been built
-whole. Release 1.0 is therefore not marked.
+This is the closure pass with the late change added as an ECO. The frozen
+design's figures come from one `make signoff` in a fresh clone of commit
+b131b29 with an empty build folder, on 8 threads, which rebuilt both levels
+from their sources to GDS, ran the sign-off command at both and our own checks
+in 5 h 16 min, with `SIGNOFF PASS harq_lane` and `SIGNOFF PASS harq` under
+`--record` (`runs/harq_signoff_clean_1.rst`). Every stage's output matched the earlier
+stage-by-stage build byte for byte, apart from dates, so the frozen figures are
+those of lane run 5 and top run 6. The ECO design's figures come from that
+earlier build, made with the scripts of commit 68659a6 (`runs/harq_lane_eco_1.rst`);
+`make signoff-eco` has not yet run as one command from a clean checkout.
+`signoff run --release` passes at all four levels in the earlier build and at
+the lane in the clean one. The hand-off folder has not been built whole by `make handoff`, and release 1.0 is
+therefore not marked.
 
-The frozen design is signed off at both levels in this build: `signoff run
---record` ended with `SIGNOFF PASS harq_lane` and `SIGNOFF PASS harq`, with
-DRC, LVS, timing in both modes at SS, TT and FF, clocks, electrical,
-equivalence, power, IR drop, `levels`, bench, coverage and mutants
-(`runs/excerpts/harq_lane_signoff_6.txt`, `runs/excerpts/harq_signoff_4.txt`).
-Flat timing of the top with its four lanes passes in `func` and `shift` at SS,
-TT and FF, after the top put a driver beside every lane pin that a north-edge
-port buffer serves (`runs/excerpts/check_hierarchy.txt`).
+The frozen design is signed off at both levels, with DRC, LVS, timing in both
+modes at SS, TT and FF, clocks, electrical, equivalence, power, IR drop,
+`levels`, bench, coverage and mutants (`runs/excerpts/harq_lane_signoff_6.txt`,
+`runs/excerpts/harq_signoff_4.txt`). Flat timing of the top with its four lanes
+passes in `func` and `shift` at SS, TT and FF, after the top put a driver
+beside every lane pin that a north-edge port buffer serves
+(`runs/excerpts/check_hierarchy.txt`).
 
-The ECO design is signed off at both levels in the same build, with
-`SIGNOFF PASS harq_lane_eco` and `SIGNOFF PASS harq_eco`
-(`runs/excerpts/harq_lane_eco_signoff_1.txt`, `runs/excerpts/harq_eco_signoff_1.txt`).
-The patch changes 2.20% of the lane's cells, sign-off's [frozen] check finds
-the lane's ports, pins, pin order, outline, placement and clock tree unchanged,
-the top's database is the frozen one, and flat timing passes again in both
-modes at SS, TT and FF (`runs/excerpts/check_hierarchy_eco.txt`). `signoff run
---release` passes at both levels of the frozen design
-(`runs/excerpts/harq_lane_release_1.txt`, `runs/excerpts/harq_release_1.txt`).
+The ECO design is signed off at both levels, with `SIGNOFF PASS harq_lane_eco`
+and `SIGNOFF PASS harq_eco` (`runs/excerpts/harq_lane_eco_signoff_1.txt`,
+`runs/excerpts/harq_eco_signoff_1.txt`). The patch changes 2.20% of the lane's
+cells, sign-off's [frozen] check finds the lane's ports, pins, pin order,
+outline, placement and clock tree unchanged, the top's database is the frozen
+one, and flat timing passes again in both modes at SS, TT and FF
+(`runs/excerpts/check_hierarchy_eco.txt`). `signoff run --release` passes at
+the four levels (`runs/excerpts/harq_lane_release_1.txt`,
+`runs/excerpts/harq_release_1.txt`, `runs/excerpts/harq_lane_eco_release_1.txt`,
+`runs/excerpts/harq_eco_release_1.txt`).
 
 A lane's insertion (425.5 ps flat against 350 ps, 427.4 ps in the ECO design),
 the skew across the hierarchy (108.1 ps and 108.6 ps against 100 ps) and the
 SDC's 60 ps at the lane's leaf buffer inputs (about 100 ps) stay open with their
-attempts in `signoff/pending`.
+attempts in `signoff/pending`, so `make signoff` ends with our hierarchy and
+clock-slew checks failing on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +11.4 ps at SS; hold +10.5 ps at SS, +10.3 ps at FF | `signoff run signoff/harq_lane.toml` (lane run 5) |
-| Core clock, top | same | setup +13.5 ps at SS, hold +8.5 ps at FF, on the lane's Liberty views | `signoff run signoff/harq.toml` (top run 6) |
+| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +11.4 ps at SS; hold +10.5 ps at SS, +10.3 ps at FF | `signoff run signoff/harq_lane.toml` (lane run 5, equal in clean run 1) |
+| Core clock, top | same | setup +13.5 ps at SS, hold +8.5 ps at FF, on the lane's Liberty views | `signoff run signoff/harq.toml` (top run 6, equal in clean run 1) |
 | Flat timing, four placements | no negative slack in either mode at SS, TT or FF | frozen: setup +11.2 ps at SS in `func`, hold +8.5 ps at FF; all six sessions pass. ECO: setup +11.9 ps at SS, hold +8.5 ps at FF; all six sessions pass | `make check-hierarchy` |
 | ECO lane | the frozen lane's limits; fewer than 3% of instances changed; outline, pins and budgets frozen | `SIGNOFF PASS harq_lane_eco`: setup +12.0 ps at SS, hold +9.2 ps at FF; 641 cells added, 362 removed and 40 swapped in flavour, 2.20% of 47,364; ports, pins, pin order, outline, placement and clock tree unchanged by sign-off's [frozen] check | `signoff run signoff/harq_lane_eco.toml` (ECO run 1) |
 | ECO top | the frozen top's limits, layout unchanged | `SIGNOFF PASS harq_eco` on the frozen top's database with the ECO lane's views: setup +13.5 ps at SS, hold +8.5 ps at FF; static drop 1.18% on VDD and 1.36% on VSS with 291.6 mW | `signoff run signoff/harq_eco.toml` (ECO run 1) |
@@ -124,7 +124,7 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make gds-lane`, `make views-lane` | the lane's GDS, abstract LEF, and Liberty of each corner written in a session of its own |
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib` | the top on the routed lane, to GDS |
-| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; about six hours on 8 threads from an empty build folder |
+| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 5 h 16 min on 8 threads from an empty build folder |
 | `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; about two and a half hours once the frozen design is built |
 | `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs |
 | `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
@@ -146,8 +146,9 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 65da2cc, with an
-empty home folder, where it took 13 minutes and ended with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 2b216f5, with an
+empty home folder, where it took 15 minutes beside other runs and ended with
+`9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
@@ -217,11 +218,11 @@ changed instances. The folder is replaced only when every item passes.
 Every miss stands in `signoff/pending` with its figure and reason. For the next
 pass:
 
-- One `make signoff` and one `make signoff-eco` from a clean checkout with an
-  empty build folder and `--record`, then `make handoff`, then `signoff run
-  --release` at each level of both designs and whatever it finds open. The
-  frozen run takes about six hours on 8 threads, so it needs a session of its
-  own, started first; the ECO run can follow in the same build folder.
+- One `make signoff-eco` in the clean build folder of the frozen run, with
+  `--record`, then `make handoff` there, then `signoff run --release` at each
+  level of both designs on that build and whatever it finds open. A change to
+  any input of a frozen stage would rebuild it, so until then the flow scripts
+  stay as they are at commit b131b29.
 - The lane's register insertion (425.5 ps flat against 350 ps), the skew across
   the hierarchy (108.1 ps) and the 60 ps clock-path slew at SS at the inputs of
   the lane's leaf buffers, which three attempts have not met
