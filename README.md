@@ -146,9 +146,8 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 2b216f5, with an
-empty home folder, where it took 15 minutes beside other runs and ended with
-`9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 16d0a52, with an
+empty home folder, where it took 13 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
