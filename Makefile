@@ -170,7 +170,11 @@ $(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/fix
 fix-lane: $(LANE_DIR)/final/$(LANE).odb
 
 # Clock tree and slack figures of the final lane, whose mean register arrival the top's tree reads
-$(LANE_DIR)/final/final.rpt: $(LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+FINAL_REPORT_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+$(LANE_DIR)/stamp/final_report: $(FINAL_REPORT_INPUTS) FORCE
+	$(call stamp,$(FINAL_REPORT_INPUTS),$(TOOL_VERSIONS))
+
+$(LANE_DIR)/final/final.rpt: $(LANE_DIR)/stamp/final_report
 	DESIGN=$(LANE) DESIGN_DIR=$(LANE_DIR) \
 	  $(call run_openroad,flow/report_final.tcl,$(LANE_DIR)/final/final_report.log)
 

@@ -169,7 +169,11 @@ eco-lane-views: $(ECO_LANE_DIR)/final/$(LANE).gds $(foreach corner,SS TT FF,$(EC
 
 # The [frozen] table of the ECO lane's sign-off, from the change stage's list. signoff compares it
 # with the committed copy that its configuration includes.
-$(ECO_LANE_DIR)/final/frozen.toml: $(ECO_LANE_DIR)/final/$(LANE).odb eco/frozen_table.py
+FROZEN_TABLE_INPUTS := $(ECO_LANE_DIR)/final/$(LANE).odb $(LANE_DIR)/final/$(LANE).odb eco/frozen_table.py
+$(ECO_LANE_DIR)/stamp/frozen_table: $(FROZEN_TABLE_INPUTS) FORCE
+	$(call stamp,$(FROZEN_TABLE_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/final/frozen.toml: $(ECO_LANE_DIR)/stamp/frozen_table
 	$(PYTHON) eco/frozen_table.py $(ECO_LANE_DIR)/change/changed_cells.txt $@.tmp --start $(LANE_DIR)/final/$(LANE).odb
 	mv $@.tmp $@
 

@@ -4,15 +4,20 @@
 
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_DIR := build/signoff
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 FLAT_VIEWS ?= scripts/flat_views.sh
 
 # Lane pin order
 # Pins are placed at the lane's floorplan and frozen from there, so the file is written from the
 # floorplan database. The top's floorplan check reads it, in CI too, where only the placed lane exists.
 export LANE_PIN_ORDER ?= $(LANE_DIR)/floorplan/pin_order.txt
-$(LANE_PIN_ORDER): $(LANE_DIR)/floorplan/$(LANE).odb scripts/pin_order.tcl
+PIN_ORDER_INPUTS := $(LANE_DIR)/floorplan/$(LANE).odb scripts/pin_order.tcl
+$(LANE_DIR)/stamp/pin_order: $(PIN_ORDER_INPUTS) FORCE
+	$(call stamp,$(PIN_ORDER_INPUTS),$(TOOL_VERSIONS))
+
+$(LANE_PIN_ORDER): $(LANE_DIR)/stamp/pin_order
 	@mkdir -p $(@D)
-	PIN_ODB=$< PIN_FILE=$@.tmp $(call run_openroad,scripts/pin_order.tcl,$(@D)/pin_order.log)
+	PIN_ODB=$(LANE_DIR)/floorplan/$(LANE).odb PIN_FILE=$@.tmp $(call run_openroad,scripts/pin_order.tcl,$(@D)/pin_order.log)
 	mv $@.tmp $@
 
 pin-order: $(LANE_PIN_ORDER)
@@ -28,19 +33,25 @@ check-hierarchy: $(LANE_PIN_ORDER)
 signoff_exports = $(SIGNOFF_DIR)/$(1)/layout/final.v $(SIGNOFF_DIR)/$(1)/report.json \
   $(foreach corner,SS TT FF,$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef)
 
-$(call signoff_exports,$(LANE)) &: $(LANE_DIR)/final/$(LANE).odb $(LANE_DIR)/final/$(LANE).gds signoff/$(LANE).toml
+# A configuration with the files that it includes
+signoff_config = signoff/$(1).toml $(shell sed -n 's/^include = \[\(.*\)\]/\1/p' signoff/$(1).toml | tr -d '",')
+
+$(SIGNOFF_DIR)/stamp/%: FORCE
+	$(call stamp,$(call signoff_config,$*),$(SIGNOFF_VERSION))
+
+$(call signoff_exports,$(LANE)) &: $(LANE_DIR)/final/$(LANE).odb $(LANE_DIR)/final/$(LANE).gds $(SIGNOFF_DIR)/stamp/$(LANE)
 	signoff run signoff/$(LANE).toml -j 4 --record; test -f $(SIGNOFF_DIR)/$(LANE)/report.json
 
 $(call signoff_exports,$(TOP)) &: $(TOP_DIR)/final/$(TOP).odb $(TOP_DIR)/final/$(TOP).gds \
-  $(LANE_DIR)/views/$(LANE).lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/$(LANE)_$(corner).lib) signoff/$(TOP).toml
+  $(LANE_DIR)/views/$(LANE).lef $(foreach corner,SS TT FF,$(LANE_DIR)/views/$(LANE)_$(corner).lib) $(SIGNOFF_DIR)/stamp/$(TOP)
 	signoff run signoff/$(TOP).toml -j 4 --record; test -f $(SIGNOFF_DIR)/$(TOP)/report.json
 
 $(call signoff_exports,$(LANE)_eco) &: $(ECO_LANE_DIR)/final/$(LANE).odb $(ECO_LANE_DIR)/final/$(LANE).gds \
-  $(ECO_LANE_DIR)/final/frozen.toml signoff/$(LANE)_eco.toml
+  $(ECO_LANE_DIR)/final/frozen.toml $(SIGNOFF_DIR)/stamp/$(LANE)_eco
 	signoff run signoff/$(LANE)_eco.toml -j 4 --record; test -f $(SIGNOFF_DIR)/$(LANE)_eco/report.json
 
 $(call signoff_exports,$(TOP)_eco) &: $(ECO_TOP_DIR)/final/$(TOP).gds $(ECO_LANE_DIR)/views/$(LANE).lef \
-  $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/views/$(LANE)_$(corner).lib) signoff/$(TOP)_eco.toml
+  $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/views/$(LANE)_$(corner).lib) $(SIGNOFF_DIR)/stamp/$(TOP)_eco
 	signoff run signoff/$(TOP)_eco.toml -j 4 --record; test -f $(SIGNOFF_DIR)/$(TOP)_eco/report.json
 
 # ECO files that the ECO's rules write beside their targets
@@ -52,7 +63,11 @@ $(ECO_TOP_DIR)/final/$(TOP).odb $(ECO_TOP_DIR)/final/$(TOP).def: | $(ECO_TOP_DIR
 	test -f $@
 
 # Clock figures of the ECO lane, by the frozen lane's report
-$(ECO_LANE_DIR)/final/final.rpt: $(ECO_LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+ECO_FINAL_REPORT_INPUTS := $(ECO_LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+$(ECO_LANE_DIR)/stamp/final_report: $(ECO_FINAL_REPORT_INPUTS) FORCE
+	$(call stamp,$(ECO_FINAL_REPORT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO_LANE_DIR)/final/final.rpt: $(ECO_LANE_DIR)/stamp/final_report
 	DESIGN=$(LANE) DESIGN_DIR=$(ECO_LANE_DIR) \
 	  $(call run_openroad,flow/report_final.tcl,$(ECO_LANE_DIR)/final/final_report.log)
 
@@ -70,8 +85,11 @@ HANDOFF_SCRIPTS := scripts/handoff.sh scripts/pin_order.tcl scripts/standalone_s
   $(FLAT_VIEWS)
 
 # The folder is replaced only when every item passes
-$(HANDOFF_DIR)/manifest.txt: $(FROZEN_HANDOFF_INPUTS) $(ECO_HANDOFF_INPUTS) $(LANE_SDC) $(TOP_SDC) $(LANE_PIN_ORDER) \
-  $(HANDOFF_SCRIPTS)
+HANDOFF_SOURCES := $(LANE_SDC) $(TOP_SDC) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR).stamp: $(HANDOFF_SOURCES) FORCE
+	$(call stamp,$(HANDOFF_SOURCES),$(TOOL_VERSIONS))
+
+$(HANDOFF_DIR)/manifest.txt: $(FROZEN_HANDOFF_INPUTS) $(ECO_HANDOFF_INPUTS) $(LANE_PIN_ORDER) $(HANDOFF_DIR).stamp
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) ECO_LANE_DIR=$(ECO_LANE_DIR) ECO_TOP_DIR=$(ECO_TOP_DIR) \
 	  SIGNOFF_DIR=$(SIGNOFF_DIR) FLAT_VIEWS=$(FLAT_VIEWS) OPENROAD="$(OPENROAD)" PYTHON=$(PYTHON) \
 	  scripts/handoff.sh $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR).log

@@ -76,7 +76,7 @@ TOP_PLACE_INPUTS := $(TOP_DIR)/pdn/$(TOP).odb $(LANE_LEF) $(LANE_LIB_SLOW) flow/
 $(TOP_DIR)/stamp/place: $(TOP_PLACE_INPUTS) FORCE
 	$(call stamp,$(TOP_PLACE_INPUTS),$(THREADS) $(DONT_USE) $(TOOL_VERSIONS))
 
-$(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/stamp/place scripts/cell_report.tcl
+$(TOP_DIR)/place/$(TOP).odb: $(TOP_DIR)/stamp/place
 	@mkdir -p $(@D)
 	$(call run_openroad,flow/place_top.tcl,$(@D)/place.log)
 	REPORT_ODB=$@ REPORT_FILE=$(@D)/cell_report.txt \
