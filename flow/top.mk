@@ -14,9 +14,11 @@ export TOP_RTL
 
 TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 
-# Lane views: the abstract at the planned outline, and Liberty written from the placed lane
-export LANE_LEF ?= $(LANE_DIR)/abstract/$(LANE).lef
-export LANE_LIB_SLOW ?= $(TOP_DIR)/lane_views/$(LANE)_SS.lib
+# Lane views from floorplan to placement: the routed lane's abstract and slow Liberty. CI, which
+# places only the lane, names the early abstract and the placed lane's Liberty instead.
+export LANE_LEF ?= $(LANE_DIR)/views/$(LANE).lef
+export LANE_LIB_SLOW ?= $(LANE_DIR)/views/$(LANE)_SS.lib
+EARLY_LANE_VIEWS := LANE_LEF=$(LANE_DIR)/abstract/$(LANE).lef LANE_LIB_SLOW=$(TOP_DIR)/lane_views/$(LANE)_SS.lib
 
 # Floorplan settings: channels beside the lanes and the spine's width, all in um
 export TOP_EDGE_CHANNEL ?= 6.0
@@ -154,7 +156,8 @@ $(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/stamp/gds
 gds-top: $(TOP_DIR)/final/$(TOP).gds
 
 # CI: the top through global placement on the lane's early views, with its floorplan checks
-ci-top: lane-views place-top check-top
+ci-top:
+	$(MAKE) lane-views place-top check-top $(EARLY_LANE_VIEWS)
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -26,9 +26,6 @@ step() {
   fi
 }
 
-# The routed lane's views feed the top from its floorplan on, in both designs
-LANE_VIEWS=(LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib)
-
 case $DESIGN in
 frozen)
   # Lane to GDS and views, then its sign-off
@@ -37,7 +34,7 @@ frozen)
   # The lane's sign-off runs beside the top's layout, which reads only the lane's views. The top's
   # sign-off reads the lane's report, so it waits for both.
   step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record &
-  step top_layout make gds-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
+  step top_layout make gds-top THREADS="$THREADS"
   wait
 
   # The netlist simulations need only the final netlists
@@ -56,7 +53,7 @@ eco)
 
   # The patch on the frozen routed lane, its views, and the frozen top streamed with it. The
   # frozen design is built first where it is missing.
-  step eco_layout make kit eco-lane eco-top "${LANE_VIEWS[@]}" THREADS="$THREADS"
+  step eco_layout make kit eco-lane eco-top THREADS="$THREADS"
   wait
   step signoff_harq_lane_eco signoff run signoff/harq_lane_eco.toml -j 4 --record
   step signoff_harq_eco signoff run signoff/harq_eco.toml -j 4 --record

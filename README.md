@@ -123,7 +123,7 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make place-lane`, `make cts-lane`, `make route-lane`, `make repair-lane`, `make fix-lane` | lane synthesis, floorplan with grid, placement with scan chains, clock tree, routing, repair on the extracted wires, and the last fixes placed and routed by the change stage with fill (the final lane) |
 | `make gds-lane`, `make views-lane` | the lane's GDS, abstract LEF, and Liberty of each corner written in a session of its own |
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
-| `make gds-top LANE_LEF=build/harq_lane/views/harq_lane.lef LANE_LIB_SLOW=build/harq_lane/views/harq_lane_SS.lib` | the top on the routed lane, to GDS |
+| `make gds-top` | the top on the routed lane's views, to GDS (`make ci-top` places it on the lane's early abstract instead) |
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 5 h 16 min on 8 threads from an empty build folder |
 | `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; about two and a half hours once the frozen design is built |
 | `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs |
