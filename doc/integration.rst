@@ -8,13 +8,13 @@ hardened partition ``harq_lane`` (274.320 x 131.016 um, eight
 interface document. It takes ``clk`` at 1.0625 GHz and ``pclk`` at 250 MHz,
 ends its power grid on M9 under the SoC's bumps, and routes signals up to M7.
 
-Figures in these notes come from the builds of commit 677330e: the lane of
-lane run 5 and top run 6 of the table of runs, the sign-off command on each,
-and our own checks (``make check-hierarchy``, ``make check-clock-slew``,
-``make scan-shift``) on that pair. Both levels pass a whole sign-off run, and
-flat timing passes in both modes at SS, TT and FF. These builds were made stage
-by stage, not yet by one ``make signoff`` from a clean checkout. The open
-targets are listed in section Known limits.
+Figures in these notes come from the lane of lane run 5 and the top of top
+run 6 of the table of runs, which one ``make signoff`` from a clean checkout of
+commit b131b29 rebuilt byte for byte, and from the ECO design of one ``make
+signoff-eco`` on that build (commit 9e08d79). The sign-off command passes at
+both levels of both designs, and flat timing passes in both modes at SS, TT and
+FF. Release 1.0 is commit 5892f51. The open targets are listed in section
+Known limits.
 
 Hand-off
 --------
@@ -45,9 +45,10 @@ ECO database        in ``eco/`` only: the ECO lane's routed database and the
 ==================  ==========================================================
 
 Because the reference pin is resolved, the SDC reads in any STA session without
-the sign-off command's helper. The hand-off folder has not been built yet, so
-no size or checksum is quoted here, and the ``eco/`` half also waits on the ECO
-lane's route.
+the sign-off command's helper. ``make handoff`` built the folder
+from commit 5892f51 with every item passing, 48 files, 1.5 GB in ``frozen/``
+and 1.8 GB in ``eco/``, and the manifest of that build is kept with the run
+records.
 
 Clocks and insertion
 --------------------
@@ -341,9 +342,9 @@ Every miss stands in the pending list (``signoff/pending``) with its figure:
 
 Beyond these rows:
 
-- ``make signoff`` and ``make signoff-eco`` have not yet run as one command
-  each from a clean checkout, and ``signoff run --release`` has not run at any
-  level.
+- By the requirements' definition the design is not signed off, because our
+  hierarchy and clock-slew checks fail on the rows above in both designs, while
+  the sign-off command passes at every level, ``--release`` included.
 - ``fakeram_256x128`` has a typical view only, so its timing arcs are derated
   by 10% each way at every corner. Every timing figure on a path into or out of
   a bank at SS or FF is therefore an estimate, and so are the power and static

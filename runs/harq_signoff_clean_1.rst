@@ -140,4 +140,5 @@ What was not run
 
 ``make signoff-eco`` has not run in this build folder yet, so the ECO design's
 figures still come from the stage-by-stage build (ECO run 1). ``signoff run
---release`` at the top and ``make handoff`` were not run on this build.
+--release`` at the top and ``make handoff`` were not run on this build. They
+ran next, in clean ECO run 1 (``harq_eco_clean_1.rst``).

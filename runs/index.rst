@@ -185,3 +185,25 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 2,403 (spine)
      - ``harq_signoff_clean_1.rst``
+   * - clean ECO 1
+     - ``harq_lane_eco``
+     - 9e08d79
+     - ``make signoff-eco`` on the build of clean run 1: the patch placed and routed by the change stage, full sign-off, outputs equal to ECO run 1
+     - +12.0 (sign-off)
+     - 0.0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,643
+     - ``harq_eco_clean_1.rst``
+   * - clean ECO 1
+     - ``harq_eco``
+     - 9e08d79
+     - the same run: the frozen top's database with the ECO lane, full sign-off
+     - +13.5 (sign-off)
+     - 0.0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,403 (spine)
+     - ``harq_eco_clean_1.rst``

@@ -19,68 +19,78 @@ orange, and the spine's cells in the middle. `make picture` draws it with
 
 ## Status
 
-This is the closure pass with the late change added as an ECO. The frozen
-design's figures come from one `make signoff` in a fresh clone of commit
-b131b29 with an empty build folder, on 8 threads, which rebuilt both levels
-from their sources to GDS, ran the sign-off command at both and our own checks
-in 5 h 16 min, with `SIGNOFF PASS harq_lane` and `SIGNOFF PASS harq` under
-`--record` (`runs/harq_signoff_clean_1.rst`). Every stage's output matched the earlier
-stage-by-stage build byte for byte, apart from dates, so the frozen figures are
-those of lane run 5 and top run 6. The ECO design's figures come from that
-earlier build, made with the scripts of commit 68659a6 (`runs/harq_lane_eco_1.rst`);
-`make signoff-eco` has not yet run as one command from a clean checkout.
-`signoff run --release` passes at all four levels in the earlier build and at
-the lane in the clean one. The hand-off folder has not been built whole by `make handoff`, and release 1.0 is
-therefore not marked.
+Release 1.0 is commit 5892f51: its RTL, scripts and the hand-off folder that
+`make handoff` built from it. Later commits change only documents and run
+records. The release carries three open clock targets (below), so by the
+requirements' definition the design is not signed off: the sign-off command
+passes at every level of both designs, but our own hierarchy and clock-slew
+checks fail on those targets.
 
-The frozen design is signed off at both levels, with DRC, LVS, timing in both
-modes at SS, TT and FF, clocks, electrical, equivalence, power, IR drop,
-`levels`, bench, coverage and mutants (`runs/excerpts/harq_lane_signoff_6.txt`,
-`runs/excerpts/harq_signoff_4.txt`). Flat timing of the top with its four lanes
-passes in `func` and `shift` at SS, TT and FF, after the top put a driver
-beside every lane pin that a north-edge port buffer serves
-(`runs/excerpts/check_hierarchy.txt`).
+The frozen design comes from one `make signoff` in a fresh clone of commit
+b131b29 with an empty build folder, on 8 threads. It rebuilt both levels from
+their sources to GDS and ran the sign-off command at both and our own checks in
+5 h 16 min, ending with `SIGNOFF PASS harq_lane` and `SIGNOFF PASS harq` under
+`--record` (`runs/harq_signoff_clean_1.rst`). The ECO design comes from one
+`make signoff-eco` in a fresh clone of commit 9e08d79 on that build folder, in
+3 h 20 min, ending with `SIGNOFF PASS harq_lane_eco` and `SIGNOFF PASS
+harq_eco` under `--record` (`runs/harq_eco_clean_1.rst`). Both runs ended with
+`6 passed, 2 failed (clock_slew hierarchy)`. The outputs of both runs
+matched the earlier stage-by-stage builds byte for byte apart from dates, so
+the frozen figures are those of lane run 5 and top run 6, and the ECO figures
+those of ECO run 1. Commits 5c0a0f7 and 5892f51 changed only make rules, the
+sign-off driver and the README, none of them an input of a stage.
 
-The ECO design is signed off at both levels, with `SIGNOFF PASS harq_lane_eco`
-and `SIGNOFF PASS harq_eco` (`runs/excerpts/harq_lane_eco_signoff_1.txt`,
-`runs/excerpts/harq_eco_signoff_1.txt`). The patch changes 2.20% of the lane's
-cells, sign-off's [frozen] check finds the lane's ports, pins, pin order,
-outline, placement and clock tree unchanged, the top's database is the frozen
-one, and flat timing passes again in both modes at SS, TT and FF
-(`runs/excerpts/check_hierarchy_eco.txt`). `signoff run --release` passes at
-the four levels (`runs/excerpts/harq_lane_release_1.txt`,
-`runs/excerpts/harq_release_1.txt`, `runs/excerpts/harq_lane_eco_release_1.txt`,
-`runs/excerpts/harq_eco_release_1.txt`).
+`signoff run --release` then passed at all four levels on that build folder
+(`runs/excerpts/harq_lane_release_clean_1.txt`,
+`runs/excerpts/harq_release_clean_1.txt`,
+`runs/excerpts/harq_lane_eco_release_clean_1.txt`,
+`runs/excerpts/harq_eco_release_clean_1.txt`), and `make handoff` built the
+hand-off folder there with every item passing (section Hand-off).
+
+Both designs pass DRC, LVS, timing in both modes at SS, TT and FF, clocks,
+electrical, equivalence, power, IR drop, `levels`, bench, coverage and mutants
+at both levels (`runs/excerpts/harq_lane_signoff_clean_1.txt`,
+`runs/excerpts/harq_signoff_clean_1.txt`,
+`runs/excerpts/harq_lane_eco_signoff_clean_1.txt`,
+`runs/excerpts/harq_eco_signoff_clean_1.txt`). Flat timing of the top with its
+four lanes passes in `func` and `shift` at SS, TT and FF in both designs
+(`runs/excerpts/check_hierarchy.txt`,
+`runs/excerpts/check_hierarchy_eco_clean_1.txt`). The ECO patch changes 2.20%
+of the lane's cells, sign-off's [frozen] check finds the lane's ports, pins,
+pin order, outline, placement and clock tree unchanged, and the ECO top's
+database is the frozen one.
 
 A lane's insertion (425.5 ps flat against 350 ps, 427.4 ps in the ECO design),
 the skew across the hierarchy (108.1 ps and 108.6 ps against 100 ps) and the
-SDC's 60 ps at the lane's leaf buffer inputs (about 100 ps) stay open with their
-attempts in `signoff/pending`, so `make signoff` ends with our hierarchy and
-clock-slew checks failing on them.
+SDC's 60 ps at the lane's leaf buffer and bank clock feed inputs (101.6 ps and
+103.6 ps at SS) stay open with three attempts each in `signoff/pending`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | setup +11.4 ps at SS; hold +10.5 ps at SS, +10.3 ps at FF | `signoff run signoff/harq_lane.toml` (lane run 5, equal in clean run 1) |
-| Core clock, top | same | setup +13.5 ps at SS, hold +8.5 ps at FF, on the lane's Liberty views | `signoff run signoff/harq.toml` (top run 6, equal in clean run 1) |
-| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | frozen: setup +11.2 ps at SS in `func`, hold +8.5 ps at FF; all six sessions pass. ECO: setup +11.9 ps at SS, hold +8.5 ps at FF; all six sessions pass | `make check-hierarchy` |
-| ECO lane | the frozen lane's limits; fewer than 3% of instances changed; outline, pins and budgets frozen | `SIGNOFF PASS harq_lane_eco`: setup +12.0 ps at SS, hold +9.2 ps at FF; 641 cells added, 362 removed and 40 swapped in flavour, 2.20% of 47,364; ports, pins, pin order, outline, placement and clock tree unchanged by sign-off's [frozen] check | `signoff run signoff/harq_lane_eco.toml` (ECO run 1) |
-| ECO top | the frozen top's limits, layout unchanged | `SIGNOFF PASS harq_eco` on the frozen top's database with the ECO lane's views: setup +13.5 ps at SS, hold +8.5 ps at FF; static drop 1.18% on VDD and 1.36% on VSS with 291.6 mW | `signoff run signoff/harq_eco.toml` (ECO run 1) |
-| LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) | bench `test=workload` in the lane's sign-off run |
-| Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) | same run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 16 of 16 runs, coverage and mutants pass | both sign-off runs |
-| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 270.5 to 420.3 ps, mean 347.9 ps (lane alone); 425.1 to 425.5 ps flat from the top's trunk buffer, latest at the front's gated registers | `build/harq_lane/final/final.rpt`, `make check-hierarchy` |
-| Insertion from `clk` | at most 600 ps at SS | 568.2 ps latest, flat | `make check-hierarchy` |
-| Skew across the hierarchy | at most 100 ps at SS | 108.1 ps (latest minus earliest late arrival over every `clk` sink) | `make check-hierarchy` |
-| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT, top 43.9 ps; every clock-path pin: top passes at every corner (59.4 ps at SS), lane 101.6 ps at SS at the input of bank 5's clock feed, 63 pins over | sign-off `clocks`, `make check-clock-slew` |
-| Port skew | port registers within 5% of the period of the mean arrival | lane 32.6 ps at SS against 47.05 ps; top 33.3 ps | sign-off `clocks` |
-| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 1.20% on VDD and 1.38% on VSS with the four lanes' 295.4 mW | sign-off `ir` |
-| Power | none given | lane 72.8 mW at TT on the workload; top 295.4 mW with the four lanes | sign-off `power` |
-| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,364 routed (4,336 hold buffers and 17 delay cells); top 15,690 (2,403 um2) | sign-off `size`, `scripts/cell_report.tcl` |
+| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | frozen: setup +11.4 ps at SS, hold +10.5 ps at SS and +10.3 ps at FF. ECO: setup +12.0 ps at SS, hold +9.2 ps at FF | `signoff run` at `harq_lane` (clean run 1, b131b29) and `harq_lane_eco` (clean ECO run 1, 9e08d79) |
+| Core clock, top | same | setup +13.5 ps at SS, hold +8.5 ps at FF on the lane's Liberty views, in both designs | `signoff run` at `harq` (clean run 1, b131b29) and `harq_eco` (clean ECO run 1, 9e08d79) |
+| Modes | `func`; `shift` at 100 MHz; `pclk` 250 MHz asynchronous | both modes pass setup and hold at SS, TT and FF at both levels of both designs; every crossing passes sign-off's `crossings` | the four sign-off runs |
+| Port budgets | LLR 425 ps, descriptor 515 ps, decoder 375 ps, status 470 ps, APB 2.0 ns | in both levels' SDCs as given, counted from the mean register arrival; the lane's own budgets hold in all four placements | sign-off `sdc`, `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | frozen: setup +11.2 ps at SS in `func`, hold +8.5 ps at FF. ECO: setup +11.9 ps at SS, hold +8.5 ps at FF. All six sessions pass in each design | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Late change | new data without repetition writes erased positions as zero | the directed run `erased_new_data` fails on the frozen RTL (20 wrong decoder words) and passes on the ECO RTL; the ECO bench, coverage and mutants pass at both levels | `make eco-bench-check` and the ECO sign-off runs (clean ECO run 1, 9e08d79) |
+| ECO lane | the frozen lane's limits; fewer than 3% of instances changed; outline, pins and budgets frozen | 641 cells added, 362 removed and 40 swapped in flavour, 2.20% of 47,364; ports, pins, pin order, outline, placement and clock tree unchanged by sign-off's [frozen] check | `signoff run signoff/harq_lane_eco.toml` (clean ECO run 1, 9e08d79) |
+| ECO top | the frozen top's limits, layout unchanged | the frozen top's database with the ECO lane's views and GDS; static drop 1.18% on VDD and 1.36% on VSS with 291.6 mW | `signoff run signoff/harq_eco.toml` (clean ECO run 1, 9e08d79) |
+| LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) in both designs | bench `test=workload` in each sign-off run |
+| Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) in both designs | same runs |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 16 of 16 runs, coverage and mutants pass; the same in the ECO design | the four sign-off runs |
+| Insertion a lane | at most 350 ps from the lane's clock pin at SS | **open.** 270.5 to 420.3 ps, mean 347.9 ps, in the lane alone; flat from the top's trunk buffer 425.1 to 425.5 ps (ECO 427.0 to 427.4 ps), latest at the front's gated registers | `build/harq_lane/final/final.rpt`, `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Insertion from `clk` | at most 600 ps at SS | 568.2 ps latest, flat (ECO 570.1 ps) | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Skew across the hierarchy | at most 100 ps at SS | **open.** 108.1 ps (ECO 108.6 ps), latest minus earliest late arrival over every `clk` sink | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT at register clock pins, top 43.9 ps. Every clock-path pin: the top passes at every corner (59.4 ps at SS); **open** in the lane, 101.6 ps at SS (ECO 103.6 ps) at the input of bank 5's clock feed, 63 pins over | sign-off `clocks`, `make check-clock-slew` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Port skew | port registers within 5% of the period of the mean arrival | lane 32.6 ps at SS against 47.05 ps; top 33.3 ps | sign-off `clocks`, both designs |
+| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 1.20% on VDD and 1.38% on VSS with the four lanes' 295.4 mW (ECO 1.18% and 1.36% with 291.6 mW) | sign-off `ir`, both designs |
+| Power | none given | lane 72.8 mW at TT on the workload (ECO 71.9 mW); top 295.4 mW with the four lanes (ECO 291.6 mW) | sign-off `power`, both designs |
+| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,364 routed (4,336 hold buffers and 17 delay cells); top 15,690 (2,403 um2) | sign-off `size`, `scripts/cell_report.tcl` (clean run 1, b131b29) |
 | Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um) | sign-off `goals` |
-| Utilization | 54% a partition | lane 53.8% (cells, taps and banks over the core) | `make check-hierarchy` |
-| Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
-| SLVT share | at most 32% of cells | lane 0.6%, top 0.0% | `make check-hierarchy` |
-| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 chains of both designs, and the four-state reset simulation on both designs' final netlists | `make scan-shift` |
+| Utilization | 54% a partition | lane 53.8% (cells, taps and banks over the core) | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| SLVT share | at most 32% of cells | lane 0.6% (ECO 0.7%), top 0.0% | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 chains, and the four-state reset simulation on the final netlists, in both designs | `make scan-shift`, `make reset-xcheck-netlist` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels of both designs | the four sign-off runs |
 
 ## RTL freeze
@@ -125,8 +135,8 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top` | the top on the routed lane's views, to GDS (`make ci-top` places it on the lane's early abstract instead) |
 | `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 5 h 16 min on 8 threads from an empty build folder |
-| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; about two and a half hours once the frozen design is built |
-| `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs |
+| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; 3 h 20 min on 8 threads once the frozen design is built |
+| `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs; 38 minutes once both sign-off runs of each design exist |
 | `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
 | `make eco-src`, `make eco-bench-check` | the ECO design's patched sources, and its directed test, which must fail on the frozen RTL and pass on the ECO's |
 | `make eco-synth`, `make eco-patch`, `make eco-patch-check`, `make eco-lane` | the ECO lane's synthesis, the netlist patch on the frozen lane (changed registers found by proof, their cones, the patch proved against the ECO netlist), its check without routing, and the ECO lane placed and routed by the change stage |
@@ -146,8 +156,8 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 16d0a52, with an
-empty home folder, where it took 13 minutes and ended with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 5892f51, with an
+empty home folder, where it took 16 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
@@ -212,21 +222,21 @@ holds the routed ECO lane and the top on it (odb and DEF) with the list of
 changed instances. The folder is replaced only when every item passes.
 `doc/integration.rst` describes how the block is integrated.
 
+The release's folder was built by `make handoff` in a clean checkout of commit
+5892f51 on the build folder of the two clean runs: every item passed, and it
+holds 48 files, 1.5 GB in `frozen/` and 1.8 GB in `eco/`
+(`runs/excerpts/handoff_clean_1.txt`, `runs/excerpts/handoff_manifest_clean_1.txt`).
+
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and reason. For the next
-pass:
+Every miss stands in `signoff/pending` with its figure and reason:
 
-- One `make signoff-eco` in the clean build folder of the frozen run, with
-  `--record`, then `make handoff` there, then `signoff run --release` at each
-  level of both designs on that build and whatever it finds open. A change to
-  any input of a frozen stage would rebuild it, so until then the flow scripts
-  stay as they are at commit b131b29.
-- The lane's register insertion (425.5 ps flat against 350 ps), the skew across
-  the hierarchy (108.1 ps) and the 60 ps clock-path slew at SS at the inputs of
-  the lane's leaf buffers, which three attempts have not met
-  (`runs/harq_lane_cts_2.rst`).
+- The lane's register insertion (425.5 ps flat against 350 ps, 427.4 ps in the
+  ECO design), the skew across the hierarchy (108.1 ps and 108.6 ps against
+  100 ps) and the 60 ps clock-path slew at SS at the inputs of the lane's leaf
+  buffers and bank clock feeds (101.6 ps and 103.6 ps), which three attempts
+  have not met (`runs/harq_lane_cts_2.rst`). Both `make signoff` and
+  `make signoff-eco` fail our hierarchy and clock-slew checks on them alone.
 - `flow/report_final.tcl` repeats the eight lines with which `flow/repair.tcl`
   reads a database and the lane's views. Changing `flow/repair.tcl` reruns the
   lane's repair and last fixes, so it waits for the next rebuild.
-- Release 1.0, once the runs above have passed.
