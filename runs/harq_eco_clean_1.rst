@@ -183,4 +183,6 @@ Not done here
 
 The run reused the frozen design of clean run 1 instead of building it again,
 as ``make signoff-eco`` does whenever the frozen stamps match. The two runs
-together took 8 h 36 min of wall time, in two sessions on one build folder.
+together took 8 h 36 min of wall time, on one build folder. ``make handoff`` has
+not run from an empty build folder, where it would also build both designs and
+run their four sign-off runs; here it found them built and judged.
