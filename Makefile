@@ -24,6 +24,8 @@ export LANE_HEIGHT ?= 131.016
 export LANE_UTILIZATION ?= 0.54
 export LANE_CHANNEL ?= 15.0
 export LANE_HALO ?= 2.0
+# The clock pin's x on the south edge, at the centroid of the lane's clock sinks
+export LANE_CLOCK_X ?= 156.6
 
 # Synthesis maps logic in LVT alone, with Kogge-Stone carry lookahead for adders and
 # comparators. SLVT is left to timing repair, where our cell report holds it to 32% of cells.
@@ -57,7 +59,7 @@ synth-lane: $(LANE_DIR)/synth/$(LANE).v
 FLOORPLAN_INPUTS := $(LANE_DIR)/synth/$(LANE).v flow/floorplan_lane.tcl flow/scan_replace.tcl \
   flow/pdn_lane.tcl $(KIT_TCL)
 $(LANE_DIR)/stamp/floorplan: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_CHANNEL) $(LANE_HALO) $(LANE_UTILIZATION) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_CHANNEL) $(LANE_HALO) $(LANE_CLOCK_X) $(LANE_UTILIZATION) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
 $(LANE_DIR)/floorplan/$(LANE).odb: $(LANE_DIR)/stamp/floorplan
 	@mkdir -p $(@D)

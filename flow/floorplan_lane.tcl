@@ -107,8 +107,8 @@ tapcell -distance 25 \
 
 # Pins
 # Signal pins are on M4 alone, centred on its tracks (0.012 um plus a multiple of 0.048 um).
-# The spine's pins are on the east edge, with clk lowest, so that the clock pins of a
-# mirrored pair meet at the die's centre line. Decoder pins are on the west edge.
+# The spine's pins are on the east edge and decoder pins on the west edge. clk is the one
+# exception, on the south edge (below).
 set pin_length 0.240
 set pin_width 0.024
 set track_offset 0.012
@@ -143,13 +143,54 @@ proc place_edge_pins {block edge first_track spacing patterns} {
   }
 }
 
-# Clock on its own, with ten free tracks each side
-place_edge_pins $block east 41 1 {clk}
 place_edge_pins $block east 62 5 {
   scan_en scan_in scan_out rst_n beat_valid beat_data beat_credit
   cmd_valid cmd_data cmd_credit stat_valid stat_data stat_credit busy
 }
 place_edge_pins $block west 160 5 {dec_ready dec_valid dec_last dec_data}
+
+# Power grid
+source flow/pdn_lane.tcl
+
+# Clock pin
+# clk sits on the south edge at the x of the lane's clock sinks' centroid (156.6 um in release
+# 1.0), where the logic strip is, so the longest branch inside the lane is short. In a mirrored
+# pair the two pins face each other across the middle channel, where one top buffer feeds both.
+# A pin on a horizontal edge is on M5. The east copies (MY, R180) put the lane's M5 tracks half a
+# pitch off the top's, so the pin is 0.12 um wide and covers a whole top track in both phases.
+# It is centred on the lane track nearest the middle of the gap between two M5 strap pairs.
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend straps [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 -unique $straps]
+set target $::env(LANE_CLOCK_X)
+set clock_x ""
+for {set index 1} {$index < [llength $straps]} {incr index} {
+  set gap_left [lindex $straps [expr {$index - 1}] 1]
+  set gap_right [lindex $straps $index 0]
+  if {$gap_right - $gap_left < 1.0} {
+    continue
+  }
+  set middle [expr {($gap_left + $gap_right) / 2.0}]
+  if {$clock_x eq "" || abs($middle - $target) < abs($clock_x - $target)} {
+    set clock_x $middle
+  }
+}
+if {$clock_x eq ""} {
+  error "floorplan: no M5 strap gap for the clock pin"
+}
+set clock_x [expr {$track_offset + $track_pitch * round(($clock_x - $track_offset) / $track_pitch)}]
+set clock_width 0.120
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_length / 2.0}]] \
+  -pin_size [list $clock_width $pin_length] -placed_status
+puts [format "clock pin: M5 at x = %.3f um on the south edge" $clock_x]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -161,8 +202,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Power grid
-source flow/pdn_lane.tcl
 
 # Legal banks
 # Each bank must lie inside the core, on the manufacturing grid, and apart from the others.
