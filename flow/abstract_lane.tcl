@@ -1,4 +1,4 @@
-# Early abstract of the lane for the top: planned outline, signal pins on M4, supply pins on M6
+# Early abstract of the lane for the top: planned outline, signal pins on M4, clk on M5, supply pins on M6
 set lane_dir $::env(LANE_DIR)
 read_db $lane_dir/floorplan/harq_lane.odb
 

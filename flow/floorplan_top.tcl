@@ -83,30 +83,56 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every lane signal pin on M4 and on an M4 track of the top
+# Lane pins on the top's tracks
+# Every lane signal pin but clk is on M4 and on an M4 track of the top. clk is on M5 at the lane's
+# south edge. In the MY and R180 copies the lane's M5 tracks fall half a pitch off the top's, so
+# the check asks for a whole top M5 track wire inside the pin rather than a centred pin.
 set track_dbu [expr {round($track_pitch * $dbu)}]
 set offset_dbu [expr {round($track_offset * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_pitch
+set m5_half_wire [expr {[$m5 getWidth] / 2.0}]
 foreach lane $lanes {
   set off_track {}
+  set box [$lane getBBox]
   foreach iterm [$lane getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set name [[$iterm getMTerm] getName]
+    set layers {}
     foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] ne "M4"} {
-          lappend off_track "$name (not on M4)"
-        }
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
       }
     }
-    set box [$iterm getBBox]
-    if {(([$box yMin] + [$box yMax]) / 2 - $offset_dbu) % $track_dbu != 0} {
+    set pin_box [$iterm getBBox]
+
+    if {$name eq "clk"} {
+      set flipped [expr {[$lane getOrient] in {MX R180}}]
+      set edge_y [expr {$flipped ? [$box yMax] : [$box yMin]}]
+      set on_edge [expr {($flipped ? [$pin_box yMax] : [$pin_box yMin]) == $edge_y}]
+      set first [expr {int(ceil(([$pin_box xMin] + $m5_half_wire - $m5_origin) / double($m5_pitch)))}]
+      set last [expr {int(floor(([$pin_box xMax] - $m5_half_wire - $m5_origin) / double($m5_pitch)))}]
+      set covered [expr {max(0, $last - $first + 1)}]
+      if {[lsort -unique $layers] ne "M5" || !$on_edge || !$covered} {
+        lappend off_track "clk (on $layers, covers $covered top M5 tracks)"
+      }
+      puts [format "floorplan: %s clk on %s from x = %.3f to %.3f um at y = %.3f um, %d whole top M5 tracks" \
+        [$lane getName] [lsort -unique $layers] [expr {[$pin_box xMin] / double($dbu)}] \
+        [expr {[$pin_box xMax] / double($dbu)}] [expr {$edge_y / double($dbu)}] $covered]
+      continue
+    }
+
+    if {[lsort -unique $layers] ne "M4"} {
+      lappend off_track "$name (not on M4)"
+    }
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $offset_dbu) % $track_dbu != 0} {
       lappend off_track $name
     }
   }
   if {[llength $off_track]} {
-    error "floorplan: [$lane getName] has pins off the M4 tracks: [lrange $off_track 0 9]"
+    error "floorplan: [$lane getName] has pins off the top's tracks: [lrange $off_track 0 9]"
   }
 }
 

@@ -70,7 +70,33 @@ for {set first 0} {$first < [llength $names]} {incr first} {
 # Mirrored pins on track (design review R8)
 # A lane pin at y lands at Y + y in the R0 and MY copies and at Y + H - y in the MX and R180
 # copies, so with pins on M4 tracks in the lane, Y must be 0 (upright) or Y + H must be 0.024
-# (mirrored) modulo 0.048 um. Each pin is checked where it lands.
+# (mirrored) modulo 0.048 um. Each pin is checked where it lands. clk is on M5 at the lane's
+# south edge, and since the MY and R180 copies put the lane's M5 tracks half a pitch off the
+# top's, it must cover a whole M5 track wire of the top rather than sit centred on one.
+proc top_track_wires {layer_name pin_box} {
+  set layer [$::tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    return 0
+  }
+  set grid [$::block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    return 0
+  }
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set low [expr {$horizontal ? [$pin_box yMin] : [$pin_box xMin]}]
+  set high [expr {$horizontal ? [$pin_box yMax] : [$pin_box xMax]}]
+  set half_wire [expr {[$layer getWidth] / 2.0}]
+  set patterns [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+  set wires 0
+  for {set index 0} {$index < $patterns} {incr index} {
+    lassign [expr {$horizontal ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}] origin count step
+    set first [expr {max(0, int(ceil(($low + $half_wire - $origin) / double($step))))}]
+    set last [expr {min($count - 1, int(floor(($high - $half_wire - $origin) / double($step))))}]
+    incr wires [expr {max(0, $last - $first + 1)}]
+  }
+  return $wires
+}
+
 foreach lane $lanes {
   set box [$lane getBBox]
   set mirrored [expr {[$lane getOrient] in {MX R180}}]
@@ -81,31 +107,51 @@ foreach lane $lanes {
   set off_track 0
   set off_layer 0
   set signal_pins 0
+  set clock_ok 0
+  set clock_text "no clk pin"
   foreach iterm [$lane getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
-    incr signal_pins
+    set layers {}
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne "M4"} {
-          incr off_layer
-        }
+        lappend layers [[$shape getTechLayer] getName]
       }
     }
     set pin_box [$iterm getBBox]
+
+    if {[[$iterm getMTerm] getName] eq "clk"} {
+      set edge_y [expr {$mirrored ? [$box yMax] : [$box yMin]}]
+      set on_edge [expr {($mirrored ? [$pin_box yMax] : [$pin_box yMin]) == $edge_y}]
+      set wires [top_track_wires M5 $pin_box]
+      set clock_ok [expr {[lsort -unique $layers] eq "M5" && $on_edge && $wires > 0}]
+      set clock_text [format "clk on %s %s the lane's south edge at y = %.3f um, x = %.3f to %.3f um, %d whole top M5 track wires" \
+        [lsort -unique $layers] [expr {$on_edge ? "at" : "off"}] [um $edge_y] \
+        [um [$pin_box xMin]] [um [$pin_box xMax]] $wires]
+      continue
+    }
+
+    incr signal_pins
+    foreach layer $layers {
+      if {$layer ne "M4"} {
+        incr off_layer
+      }
+    }
     if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - 12) % 48 != 0} {
       incr off_track
     }
   }
-  result [expr {$off_layer == 0}] "[$lane getName]: $signal_pins signal pins, $off_layer shapes off M4"
+  result [expr {$off_layer == 0}] "[$lane getName]: $signal_pins signal pins besides clk, $off_layer shapes off M4"
   result [expr {$off_track == 0}] "[$lane getName]: $off_track signal pins off the top's M4 tracks"
+  result $clock_ok "[$lane getName] [$lane getOrient]: $clock_text"
 }
 
 # Lane pins against the pin order
 # The file is written from the lane's floorplan by scripts/pin_order.tcl and gives each pin in R0.
 # Every copy must carry each pin at that place mirrored by its orientation, on the same layer and
-# on one of the top's tracks of that layer.
+# over a whole wire of one of the top's tracks of that layer, which for a pin one wire wide means
+# centred on the track.
 set pin_file [expr {[info exists ::env(LANE_PIN_ORDER)] ? $::env(LANE_PIN_ORDER) : "build/harq_lane/floorplan/pin_order.txt"}]
 set pin_order [dict create]
 if {![file readable $pin_file]} {
@@ -139,28 +185,6 @@ set mirror_edge {
   MX {north south south north east east west west}
   MY {north north south south east west west east}
   R180 {north south south north east west west east}
-}
-
-proc on_top_track {layer_name centre_x centre_y} {
-  set layer [$::tech findLayer $layer_name]
-  if {$layer eq "NULL"} {
-    return 0
-  }
-  set grid [$::block findTrackGrid $layer]
-  if {$grid eq "NULL"} {
-    return 0
-  }
-  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  set coordinate [expr {$horizontal ? $centre_y : $centre_x}]
-  set patterns [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
-  for {set index 0} {$index < $patterns} {incr index} {
-    lassign [expr {$horizontal ? [$grid getGridPatternY $index] : [$grid getGridPatternX $index]}] origin count step
-    set offset [expr {$coordinate - $origin}]
-    if {$offset == round($offset) && int($offset) % $step == 0 && $offset >= 0 && $offset / $step < $count} {
-      return 1
-    }
-  }
-  return 0
 }
 
 if {[dict size $pin_order]} {
@@ -215,8 +239,8 @@ if {[dict size $pin_order]} {
         lappend misplaced "$name (not on the $placed_edge edge)"
       } elseif {[lsort -unique $layers] ne [list $layer]} {
         lappend misplaced "$name (on [lsort -unique $layers], expected $layer)"
-      } elseif {![on_top_track $layer $centre_x $centre_y]} {
-        lappend misplaced "$name (between the top's $layer tracks)"
+      } elseif {![top_track_wires $layer $pin_box]} {
+        lappend misplaced "$name (covers no whole $layer track wire of the top)"
       }
     }
     foreach name [dict keys $pin_order] {
