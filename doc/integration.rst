@@ -30,8 +30,8 @@ GDS                 ``harq`` with the lanes merged in, and ``harq_lane`` alone
 Level netlists      ``harq`` with the four lanes as instances, and ``harq_lane``
 Flat netlist        ``harq`` and its four lanes in one netlist, with SPEF at
                     SS, TT and FF
-Lane abstract       LEF of ``harq_lane``: outline, M4 signal pins, M6 supply
-                    pins and obstructions
+Lane abstract       LEF of ``harq_lane``: outline, M4 signal pins, the M5
+                    clock pin, M6 supply pins and obstructions
 Lane timing         Liberty of ``harq_lane`` at SS, TT and FF, each written in
                     an OpenROAD session of its own corner
 Constraints         SDC of each level in ``func`` and ``shift``, with the port
@@ -72,7 +72,11 @@ Inside the top, the spine's registers hang on a tree of their own behind a
 chain of BUFx4 delay buffers, and a trunk runs from the ``clk`` pin down the
 spine to one BUFx16f next to the four lanes' clock pins. The spine's mean
 register arrival is tuned to the lanes' mean, so both levels share one mean,
-and every port budget counts from it.
+and every port budget counts from it. This tree and the figures below are those
+of release 1.0, in which each lane's clock pin was on its east edge near the
+south-east corner. The pin has since moved to the lane's south edge (section
+Placements and pins), and nothing after global placement has been built with
+it yet.
 
 The demapper and the four decoders must therefore sit on the same clock root as
 our ``clk`` pin, with their registers' insertion matched to our mean register
@@ -195,19 +199,48 @@ Instance     Orientation  Quadrant    Lower-left (um)       Decoder port
 ===========  ===========  ==========  ====================  =====================
 
 The corners are those of the top's database in top run 6. Every lane faces the
-spine with its command, beat, status, scan and clock pins, and the die edge with
-its banks and decoder pins. The top's decoder ports leave on M4 at the lane's
-outer edge, level with the lane's own pins, and their port buffers stand in the
-edge channel. Every other port of the top is on M5 at the north edge over the
-spine.
+spine with its command, beat, status and scan pins, and the die edge with its
+banks and decoder pins. Its clock pin is on its south edge, which faces the
+middle channel in every placement. The top's decoder ports leave on M4 at the
+lane's outer edge, level with the lane's own pins, and their port buffers stand
+in the edge channel. Every other port of the top is on M5 at the north edge over
+the spine.
 
-The lane's 462 signal pins are on M4 only, and M4 tracks repeat every
-0.048 um. An upright copy (R0, MY) is placed with Y a multiple of 0.048 um, and
-a copy mirrored about the X axis (MX, R180) with Y + H = 0.024 um modulo
-0.048 um. The lane's height H = 131.016 um is 0.024 um above a multiple of the
-pitch, so ``u_lane1`` and ``u_lane3`` at Y = 6.000 um put every pin on a track.
-The hierarchy check of top run 6 finds no pin shape off M4 or off its tracks,
-and the top's abstract of the lane equal to the lane's database.
+==========  =====  =====  ==================================================
+Lane edge   Layer  Pins   Ports
+==========  =====  =====  ==================================================
+east        M4     330    ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
+                          ``cmd_*``, ``beat_*``, ``stat_*``, ``busy``
+west        M4     131    ``dec_*``
+south       M5     1      ``clk``, 0.120 um wide and 0.240 um long, centred
+                          at x = 156.732 um
+==========  =====  =====  ==================================================
+
+M4 tracks repeat every 0.048 um. An upright copy (R0, MY) is placed with Y a
+multiple of 0.048 um, and a copy mirrored about the X axis (MX, R180) with
+Y + H = 0.024 um modulo 0.048 um. The lane's height H = 131.016 um is 0.024 um
+above a multiple of the pitch, so ``u_lane1`` and ``u_lane3`` at Y = 6.000 um
+put every M4 pin on a track.
+
+The ``clk`` pin sits on a lane M5 track, but the MY and R180 copies put the
+lane's M5 tracks half a pitch (0.024 um) off the top's, so the pin is wide
+enough to cover a whole top M5 track wire in either case. A route to it ends on
+one of those tracks:
+
+===========  ===========  ==================  ================  ===================
+Instance     Orientation  ``clk`` x (um)      Lane edge y (um)  Whole top M5 tracks
+===========  ===========  ==================  ================  ===================
+``u_lane0``  R0           162.720 to 162.840  143.040           3
+``u_lane1``  MX           162.720 to 162.840  137.016           3
+``u_lane2``  MY           427.704 to 427.824  143.040           2
+``u_lane3``  R180         427.704 to 427.824  137.016           2
+===========  ===========  ==================  ================  ===================
+
+The hierarchy check of top run 6 (release 1.0, every lane pin on M4) found no
+pin shape off M4 or off its tracks, and the top's abstract of the lane equal to
+the lane's database. With the clock pin moved, the floorplan checks of the lane
+and of the top on the lane's early abstract pass in all four placements
+(``runs/harq_clock_pin_1.rst``).
 
 The channels to the die edge are 6.0 to 6.2 um, and the one between the north
 and south lanes 6.0 um, against a limit of 12 um. The spine between the west

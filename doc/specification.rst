@@ -418,19 +418,49 @@ inverters that ASAP7's QN-only flip-flops need. The lane outline follows from
 top from two lanes on each side of the spine with channels of about 6 um.
 
 Every lane faces the spine with its command, beat, status and scan pins, and
-faces the die edge with its decoder pins and its banks. The channels to the die
-edge are 6.0 to 6.2 um, and the channel between the north and south lanes is
-6.0 um. The LLR, descriptor, status, APB, clock, reset, test and scan ports enter
-on M5 at the north edge over the spine. Each lane's decoder ports leave on M4 at
-the lane's outer edge, level with the lane's own pins, and their port buffers
-stand in the edge channel.
+faces the die edge with its decoder pins and its banks. Its clock pin is on its
+south edge, which faces the middle channel in all four placements, so the clock
+pins of a mirrored pair face each other across that channel. The channels to
+the die edge are 6.0 to 6.2 um, and the channel between the north and south
+lanes is 6.0 um. The LLR, descriptor, status, APB, clock, reset, test and scan
+ports enter on M5 at the north edge over the spine. Each lane's decoder ports
+leave on M4 at the lane's outer edge, level with the lane's own pins, and their
+port buffers stand in the edge channel.
 
-Lane signal pins are on M4 only. M4 tracks repeat every 0.048 um, so an upright
-copy is placed with Y a multiple of 0.048 um and a mirrored copy with
-Y + H = 0.024 um modulo 0.048 um. With H = 131.016 um = 2,729 x 0.048 + 0.024 um,
-``u_lane1`` at Y = 6.000 um puts a pin that sits 0.012 + 0.048k um above the lane's
-base at 137.016 - 0.012 - 0.048k = 0.012 + 0.048 (2,854 - k) um, which is on a
-track.
+Lane signal pins other than ``clk`` are on M4. M4 tracks repeat every
+0.048 um, so an upright copy is placed with Y a multiple of 0.048 um and a
+mirrored copy with Y + H = 0.024 um modulo 0.048 um. With
+H = 131.016 um = 2,729 x 0.048 + 0.024 um, ``u_lane1`` at Y = 6.000 um puts a
+pin that sits 0.012 + 0.048k um above the lane's base at
+137.016 - 0.012 - 0.048k = 0.012 + 0.048 (2,854 - k) um, which is on a track.
+
+The lane's ``clk`` pin is an M5 shape 0.120 um wide and 0.240 um long on the
+lane's south edge, centred at x = 156.732 um from its west edge. The floorplan
+places it at the x of the centroid of the lane's clock sinks (156.6 um), where
+the logic strip is, and then on the lane M5 track nearest the middle of the gap
+between two M5 strap pairs. From there the lane's tree starts among its
+registers, and its longest branch is shorter than from a corner. In release 1.0
+the pin was on the east edge near the south-east corner, about 200 um from the
+middle of the registers.
+
+A pin on a horizontal edge must be on a vertical layer, and M5 has the same
+0.048 um pitch as M4. Its x is mirrored in the east copies, though. The lane is
+274.320 um (5,715 pitches) wide and the east lanes stand at X = 310.176 um
+(6,462 pitches). An MY or R180 copy puts a lane x at X + W - x, so the lane
+track at 0.012 + 0.048k um lands at 584.484 - 0.048k um, which is 0.036 um
+modulo 0.048 um and half a pitch off the top's M5 tracks at 0.012 + 0.048m um.
+The east lanes can't move by 0.024 um to fix it, because their x stays on the
+0.432 um grid and the top's M7 strap pairs, 5.632 um apart, must land on every
+lane's centre line, which needs the 304.128 um between the centres to stay a
+multiple of that pitch.
+
+The pin is therefore wide enough to cover a whole top track wire in both
+phases. A top M5 wire is 0.024 um wide, and the rule checked in all four
+placements is that [t - 0.012, t + 0.012] lies inside the pin for some track
+t. Centred on a top track, a pin needs 0.024 um for that, and centred half a
+pitch off it needs 0.072 um. At 0.120 um the pin covers three whole top tracks
+in the west lanes and two in the east lanes. The integration notes give its
+place in each copy.
 
 A lane's grid is made of M1 and M2 rails on every row boundary, M5 straps every
 2.7 um, M6 straps every 5.4 um and supply pins on M6. The rails are narrow (about
@@ -470,14 +500,17 @@ read data held stable while its toggle crosses. Such paths are bounded by one
 ``clk`` period with clock latency ignored, and have no hold check. ``rst_n`` and
 ``presetn`` are asynchronous inputs with the same bound.
 
-The lanes' clock pins sit at the same point of each spine edge, near the die's
-horizontal centre line, so the top's trunk runs from the north ``clk`` pin down
-the spine and reaches all four lanes alike. Insertion is at most 350 ps from a
-lane's clock pin to its registers and SRAM clock pins, and at most 600 ps from
-``clk`` at the block edge to any register. Skew across the hierarchy is at most
-100 ps, so the spine's registers are balanced to the lanes' register latency.
-Port budgets count from the mean clock arrival at our registers, because the
-demapper and the decoders sit on the same clock root with matched insertion.
+The lanes' clock pins sit on their south edges, at the middle channels near the
+die's horizontal centre line. The pins of ``u_lane0`` and ``u_lane1`` face each
+other across the west middle channel at x = 162.780 um, and those of
+``u_lane2`` and ``u_lane3`` across the east middle channel at x = 427.764 um, so
+each pair can be fed from one point between its two pins. Insertion is at most
+350 ps from a lane's clock pin to its registers and SRAM clock pins, and at most
+600 ps from ``clk`` at the block edge to any register. Skew across the hierarchy
+is at most 100 ps, so the spine's registers are balanced to the lanes' register
+latency. Port budgets count from the mean clock arrival at our registers,
+because the demapper and the decoders sit on the same clock root with matched
+insertion.
 
 Clock trees
 ~~~~~~~~~~~
@@ -501,7 +534,10 @@ the trunk and the lane's own tree, about 460 ps after ``clk`` at SS. The
 spine's tree root is moved behind a chain of BUFx4 cells, one at a time, until
 the spine registers' mean arrival at SS is within 15 ps of the lane pins'
 arrival plus the lane's own mean latency. Both sides then share one mean,
-which is what the port budgets of both levels count from.
+which is what the port budgets of both levels count from. This top tree was
+built for release 1.0, when the four lane pins sat on the spine edges, and the
+top's clock tree stage has not yet been changed for the pins on the south
+edges.
 
 The SDC of each level and mode limits the slew on the clock paths of ``clk``
 and ``pclk`` to 60 ps (``set_max_transition -clock_path``). The limit covers

@@ -207,3 +207,25 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 2,403 (spine)
      - ``harq_eco_clean_1.rst``
+   * - clock pin 1
+     - ``harq_lane``
+     - f98d7c8
+     - global placement (``make ci-lane``) with ``clk`` on the south edge, pin checks
+     - +30.8
+     - 0.0
+     - not built (no tree)
+     - not routed
+     - not run
+     - 6,611
+     - ``harq_clock_pin_1.rst``
+   * - clock pin 1
+     - ``harq``
+     - f98d7c8
+     - global placement on the early abstract (``make ci-top``), pin checks
+     - +50.3
+     - 0.0
+     - not built (no tree)
+     - not routed
+     - not run
+     - 2,122 (spine)
+     - ``harq_clock_pin_1.rst``
