@@ -27,6 +27,9 @@ export LANE_HALO ?= 2.0
 # The clock pin's x on the south edge, at the centroid of the lane's clock sinks
 export LANE_CLOCK_X ?= 156.6
 
+# Levels of the lane's clock trunk: 128 taps of about nine leaves each
+export LANE_TRUNK_LEVELS ?= 7
+
 # Synthesis maps logic in LVT alone, with Kogge-Stone carry lookahead for adders and
 # comparators. SLVT is left to timing repair, where our cell report holds it to 32% of cells.
 export SYNTH_VTS ?= LVT
@@ -109,11 +112,12 @@ $(LANE_DIR)/place/check_floorplan.rpt: $(LANE_DIR)/stamp/check
 check-lane: $(LANE_DIR)/place/check_floorplan.rpt
 
 # Clock tree, detailed placement and timing repair against the built tree
-CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/corners.tcl flow/clock_slew.tcl \
+CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/clock_trunk.tcl flow/clock_gates.tcl \
+  flow/corners.tcl flow/clock_slew.tcl \
   flow/bank_clocks.tcl flow/scan_restitch.tcl flow/scan_enable_tree.tcl \
   flow/report_lane.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl
 $(LANE_DIR)/stamp/cts: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),$(LANE_CHAINS) $(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
+	$(call stamp,$(CTS_INPUTS),$(LANE_CHAINS) $(LANE_TRUNK_LEVELS) $(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))
 
 $(LANE_DIR)/cts/$(LANE).odb: $(LANE_DIR)/stamp/cts
 	@mkdir -p $(@D)

@@ -28,9 +28,13 @@ proc clock_loads {block scope} {
   set pins {}
   foreach net [dict keys $nets] {
     if {$net ne "NULL"} {
-      set name [string map {\[ \\\[ \] \\\]} [$net getName]]
+      # Names from the netlist carry escaped brackets already, names of new nets may not
+      set sta_net [get_nets -quiet [$net getName]]
+      if {![llength $sta_net]} {
+        set sta_net [get_nets [string map {\[ \\\[ \] \\\]} [$net getName]]]
+      }
       set filter [expr {$scope eq "sinks" ? "direction==input&&is_clock==1" : "direction==input"}]
-      lappend pins {*}[get_pins -quiet -of [get_nets $name] -filter $filter]
+      lappend pins {*}[get_pins -quiet -of $sta_net -filter $filter]
     }
   }
   return $pins

@@ -41,8 +41,8 @@ detailed_placement
 check_placement -verbose
 
 # Clock tree
-# The banks' clock pins are taken off the clock net, so that the tree builder does not give
-# them a macro tree of their own. Each is hung on the register tree afterwards.
+# The banks' clock pins are taken off the clock net, so that the trunk is built over the
+# registers alone. Each bank is hung on the trunk afterwards.
 set bank_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -52,98 +52,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Root buffer at the clock pin
-# The pin is at the lane's south-east corner, 200 um from the middle of its registers. Driven
-# from the port alone, that wire gave 68 ps of slew at the first branch at SS. A BUFx16f beside
-# the pin drives it instead, and the tree is built from that buffer's output.
-set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
-set root_net [odb::dbNet_create $block clk_root]
-$root_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $root_net
-}
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt] clkbuf_root]
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $root_net
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-$root setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [$pin_box yMin]
-$root setPlacementStatus PLACED
-global_connect
-detailed_placement
-
-# Clock gates
-# The wrapper's ICGx1 in RVT drives a whole subtree slowly. Every gate is upsized to ICGx4 in
-# the first flavour, which saves about 30 ps of insertion.
-foreach inst [$block getInsts] {
-  if {[string match "ICGx*" [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
-  }
-}
-
-# The tree builder takes the 198 clock gates as macro sinks. Clustering them in groups of 16
-# within 60 um, and registers in groups of 30, gave the lowest insertion of the settings tried.
-configure_cts_characterization -max_slew 45
-clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_$vt \
-  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 16 \
-  -macro_clustering_max_diameter 60 \
-  -repair_clock_nets \
-  -dont_use_dummy_load
-
-# Leaf buffers beside their loads
-# The tree builder puts a leaf buffer where its branch point falls, often over a bank, and
-# legalization then takes it to the nearer channel, which can be a bank away from its
-# registers (139 ps of clock slew after the first route). Each leaf buffer more than 10 um
-# from the mean position of its loads is moved there before legalization.
-set moved 0
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {![string match "BUF*" [[$inst getMaster] getName]] || $output eq "NULL"} {
-    continue
-  }
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  set leaf [expr {[llength $loads] > 0}]
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    if {[string match "BUF*" [[$load getMaster] getName]]} {
-      set leaf 0
-    }
-    set box [$load getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
-  }
-  if {!$leaf} {
-    continue
-  }
-  set box [$inst getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
-  if {$distance > 10 * $dbu} {
-    $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
-    incr moved
-  }
-}
-puts "leaf clock buffers moved to their loads: $moved"
-
-# Clock buffers apart
-# Two large clock buffers side by side draw about 100 uA from one stretch of rail, twice the
-# drop that the lane's share of the IR-drop limit allows. They keep 20 sites clear each side.
-set_placement_padding -masters [list BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] -left 20 -right 20
+source flow/clock_gates.tcl
+set trunk_port clk
+set trunk_levels $::env(LANE_TRUNK_LEVELS)
+source flow/clock_trunk.tcl
 
 source flow/bank_clocks.tcl
 global_connect
@@ -152,8 +64,7 @@ check_placement -verbose
 
 # Clock pin slew
 # Register, gate and bank clock pins are held to 50 ps at TT on the estimate, 10 ps inside
-# sign-off's 60 ps. Holding every clock-path pin to 50 ps at SS instead put 73 to 134 buffers
-# into the balanced tree and raised the registers' mean arrival by 30 to 100 ps.
+# sign-off's 60 ps. The tree is built to stay under it, so this catches outliers only.
 source flow/clock_slew.tcl
 set_propagated_clock [all_clocks]
 repair_clock_slew 50.0 TT sinks 3 {estimate_parasitics -placement} clkbuf_slew

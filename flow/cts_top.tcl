@@ -24,19 +24,6 @@ foreach pattern $::env(DONT_USE) {
 unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Lane latency
-# The lanes' registers sit behind the lane's own tree, whose mean arrival at SS the lane's final
-# report gives.
-set lane_latency ""
-set report [open $::env(LANE_CLOCK_REPORT)]
-foreach line [split [read $report] "\n"] {
-  regexp {^clock SS: .* mean ([0-9.]+) ps at the registers} $line -> lane_latency
-}
-close $report
-if {$lane_latency eq ""} {
-  error "cts_top: no SS mean arrival in $::env(LANE_CLOCK_REPORT)"
-}
-
 # Scan enable tree
 # scan_en is released from its case analysis so that its loads, the lanes' scan_en pins among
 # them, get the tree by region that the lane uses. The SDC is read again after the tree. The
@@ -55,8 +42,8 @@ unset_dont_touch $clock_port_nets
 detailed_placement
 
 # Spine trees
-# The lanes' clock pins are taken off the clock net, so that the tree builder balances the
-# spine's registers alone. The lanes hang on a trunk of their own afterwards.
+# The lanes' clock pins are taken off the clock net, so that the spine's tree holds the spine's
+# registers alone. The lanes hang on a trunk of their own afterwards.
 set clock_net [[$block findBTerm clk] getNet]
 set lane_pins {}
 foreach inst [$block getInsts] {
@@ -67,49 +54,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-configure_cts_characterization -max_slew 45
-clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_$vt \
-  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
-  -repair_clock_nets \
-  -dont_use_dummy_load
-set_placement_padding -masters [list BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] -left 20 -right 20
-detailed_placement
+# Clock gates split to their registers and a tree by script from each clock port, as in the
+# lane. In release 1.0 the tree builder put two buffer levels below the gates, and the spine's
+# registers arrived over 94 ps.
+source flow/clock_gates.tcl
+foreach {trunk_port trunk_levels} {clk 5 pclk 1} {
+  source flow/clock_trunk.tcl
+}
 
 # Lane trunk
-# One buffer beside the clk pin drives the trunk down the spine to a second buffer at the mean of
-# the four lane clock pins, which sit at the same point of each spine edge, so the four branches
-# are alike.
+# Each lane's clock pin is on its edge toward the middle channel, so the two pins of a mirrored
+# pair face each other across it at the same x. clkbuf_trunk_north beside clk drives down the
+# spine to clkbuf_trunk_lanes where the spine meets the middle channel. From there a branch
+# runs west and one east along the channel, each through a repeater halfway, to one buffer
+# between the two pins of its pair.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [$pin_box yMin]
-set lane_x 0.0
-set lane_y 0.0
+set pairs [dict create]
 foreach iterm $lane_pins {
   set box [$iterm getBBox]
-  set lane_x [expr {$lane_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $lane_pins]}]
-  set lane_y [expr {$lane_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $lane_pins]}]
+  dict lappend pairs [expr {([$box xMin] + [$box xMax]) / 2}] $iterm
 }
-set trunk_top [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt] clkbuf_trunk_north]
-set trunk_net [odb::dbNet_create $block clknet_trunk]
-$trunk_net setSigType CLOCK
-[$trunk_top findITerm A] connect $clock_net
-[$trunk_top findITerm Y] connect $trunk_net
-$trunk_top setLocation [expr {$pin_x - 2 * $dbu}] [expr {$pin_y - 6 * $dbu}]
-$trunk_top setPlacementStatus PLACED
-
-set trunk_end [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt] clkbuf_trunk_lanes]
-set lanes_net [odb::dbNet_create $block clknet_lanes]
-$lanes_net setSigType CLOCK
-[$trunk_end findITerm A] connect $trunk_net
-[$trunk_end findITerm Y] connect $lanes_net
-$trunk_end setLocation [expr {round($lane_x) - 1 * $dbu}] [expr {round($lane_y)}]
-$trunk_end setPlacementStatus PLACED
+set channel_y 0
 foreach iterm $lane_pins {
-  $iterm connect $lanes_net
+  set box [$iterm getBBox]
+  set channel_y [expr {$channel_y + ([$box yMin] + [$box yMax]) / 2 / [llength $lane_pins]}]
+}
+
+proc trunk_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  set box [$buffer getBBox]
+  $buffer setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set trunk_net [trunk_buffer clkbuf_trunk_north BUFx16f_ASAP7_75t_$vt $clock_net $pin_x [expr {$pin_y - 6 * $dbu}]]
+set lanes_net [trunk_buffer clkbuf_trunk_lanes BUFx16f_ASAP7_75t_$vt $trunk_net $pin_x $channel_y]
+dict for {pair_x iterms} $pairs {
+  set side [expr {$pair_x < $pin_x ? "west" : "east"}]
+  set repeater_net [trunk_buffer clkbuf_trunk_$side BUFx16f_ASAP7_75t_$vt $lanes_net \
+    [expr {($pin_x + $pair_x) / 2}] $channel_y]
+  set pair_net [trunk_buffer clkbuf_trunk_pair_$side BUFx16f_ASAP7_75t_$vt $repeater_net $pair_x $channel_y]
+  foreach iterm $iterms {
+    $iterm connect $pair_net
+  }
 }
 global_connect
 detailed_placement
@@ -126,18 +121,59 @@ repair_clock_slew 55.0 SS all 3 {estimate_parasitics -placement} clkbuf_path_sle
 detailed_placement
 
 # Spine delayed to the lanes
-# The spine's root moves behind a chain of buffers until the spine registers' mean arrival at SS
-# reaches the lanes' pin arrival plus the lane's own latency.
+# The skew across the hierarchy is the spread of late arrivals over every register of the spine
+# and the lanes. A lane's registers arrive between its pin's arrival plus the lane's earliest and
+# latest late insertion at SS, from the lane's final report. The spine's root moves behind a
+# chain of delay cells until the middle of the spine's own spread meets the middle of the lanes',
+# which gives the smallest spread of the two together. In release 1.0 the means were matched in
+# BUFx4 steps of about 26 ps, which left 108 ps. Here BUFx4 steps come first, and the last cell
+# of the chain is then chosen among smaller steps by its measured result.
 set_propagated_clock [all_clocks]
-proc lane_target {lane_pins lane_latency} {
-  estimate_parasitics -placement
-  set arrival 0.0
-  foreach iterm $lane_pins {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
-  }
-  return [expr {$arrival + $lane_latency}]
+set lane_early ""
+set report [open $::env(LANE_CLOCK_REPORT)]
+foreach line [split [read $report] "\n"] {
+  regexp {^clock SS late: ([0-9.]+) to ([0-9.]+) ps} $line -> lane_early lane_late
 }
+close $report
+if {$lane_early eq ""} {
+  error "cts_top: no SS late arrivals in $::env(LANE_CLOCK_REPORT)"
+}
+
+proc spine_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -of [all_registers -clock clk] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of $pin] ref_name] ne "harq_lane"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set spine_pins [spine_clock_pins]
+
+# Middle of the lanes' window and of the spine's, late arrivals at SS
+proc balance_error {} {
+  global lane_pins lane_early lane_late spine_pins
+  estimate_parasitics -placement
+  set lane_low 1e9
+  set lane_high 0.0
+  foreach iterm $lane_pins {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]
+    set lane_low [expr {min($lane_low, $arrival + $lane_early)}]
+    set lane_high [expr {max($lane_high, $arrival + $lane_late)}]
+  }
+  set spine_low 1e9
+  set spine_high 0.0
+  foreach pin $spine_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set spine_low [expr {min($spine_low, $arrival)}]
+    set spine_high [expr {max($spine_high, $arrival)}]
+  }
+  set spread [expr {max($lane_high, $spine_high) - min($lane_low, $spine_low)}]
+  puts [format "spine balance: spine %.1f to %.1f ps, lanes %.1f to %.1f ps, spread %.1f ps" \
+    $spine_low $spine_high $lane_low $lane_high $spread]
+  return [list [expr {($lane_low + $lane_high - $spine_low - $spine_high) / 2.0}] $spread]
+}
+
 # Every load of the clk net but the trunk hangs on the tail of the chain. The slew repair may
 # have put a repeater ahead of the trunk's first buffer, so the trunk is found by walking down
 # the buffers to the lanes' net.
@@ -165,41 +201,93 @@ foreach iterm [$clock_net getITerms] {
     lappend spine_loads $iterm
   }
 }
-set box [[[lindex $spine_loads 0] getInst] getBBox]
-set chain_x [$box xMin]
-set chain_y [$box yMin]
-set tail $clock_net
-set delay_count 0
-while 1 {
-  set target [lane_target $lane_pins $lane_latency]
-  set spine [mean_clock_arrival clk SS]
-  puts [format "spine balance: spine mean %.1f ps, lanes' registers %.1f ps, %d delay buffers" \
-    $spine $target $delay_count]
-  if {$spine >= $target - 15.0 || $delay_count >= 40} {
-    break
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] clkbuf_spine_delay_$delay_count]
-  set net [odb::dbNet_create $block clknet_spine_delay_$delay_count]
+
+# A delay cell between a chain's tail and its loads, beside the first load
+proc add_delay {side master} {
+  global block dbu chains
+  lassign [dict get $chains $side] loads tail count
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${side}_delay_$count]
+  set net [odb::dbNet_create $block clknet_${side}_delay_$count]
   $net setSigType CLOCK
-  foreach iterm $spine_loads {
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
   [$buffer findITerm A] connect $tail
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$chain_x - ($delay_count + 1) * 2 * $dbu}] $chain_y
+  $buffer setLocation [expr {[$box xMin] - ($count + 1) * 2 * $dbu}] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set tail $net
-  incr delay_count
+  dict set chains $side [list $loads $net [expr {$count + 1}]]
   global_connect
   detailed_placement
+  return $buffer
 }
+
+proc remove_delay {side buffer} {
+  global chains
+  lassign [dict get $chains $side] loads tail count
+  set driver_net [[$buffer findITerm A] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $tail
+  dict set chains $side [list $loads $driver_net [expr {$count - 1}]]
+}
+
+# The spine's chain sits ahead of its loads on clk. Should the lanes arrive first, the lanes'
+# chain sits ahead of clkbuf_trunk_lanes instead.
+set lanes_input [[[ord::get_db_block] findInst clkbuf_trunk_lanes] findITerm A]
+set chains [dict create spine [list $spine_loads $clock_net 0] lanes [list [list $lanes_input] [$lanes_input getNet] 0]]
+lassign [balance_error] error spread
+set side [expr {$error >= 0 ? "spine" : "lanes"}]
+set sign [expr {$error >= 0 ? 1.0 : -1.0}]
+while {$sign * $error > 30.0 && [lindex [dict get $chains $side] 2] < 40} {
+  add_delay $side BUFx4_ASAP7_75t_$vt
+  lassign [balance_error] error spread
+}
+
+# Last step: each candidate cell is tried at the end of the chain, and the one that leaves the
+# smallest spread is kept, or none.
+if {$sign * $error > 5.0} {
+  set last [add_delay $side BUFx4_ASAP7_75t_$vt]
+  set best ""
+  set best_spread $spread
+  foreach master [list BUFx2_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt BUFx4_ASAP7_75t_$vt BUFx6f_ASAP7_75t_$vt \
+                    HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt HB4xp67_ASAP7_75t_$vt] {
+    $last swapMaster [[ord::get_db] findMaster $master]
+    detailed_placement
+    lassign [balance_error] trial_error trial_spread
+    if {$trial_spread < $best_spread} {
+      set best $master
+      set best_spread $trial_spread
+    }
+  }
+  if {$best eq ""} {
+    remove_delay $side $last
+    global_connect
+    detailed_placement
+  } else {
+    $last swapMaster [[ord::get_db] findMaster $best]
+    detailed_placement
+  }
+  lassign [balance_error] error spread
+}
+set delay_count [lindex [dict get $chains $side] 2]
+puts [format "spine balance: %d delay cells ahead of the %s, spread %.1f ps" $delay_count $side $spread]
 
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints constraints/harq_func.sdc
 estimate_parasitics -placement
 write_db $out_dir/harq_tree.odb
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  set report_file $out_dir/tree.rpt
+  source flow/report_lane.tcl
+  exit
+}
 
 # Setup repair at the slow corner, hold at every corner
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose

@@ -20,44 +20,6 @@ proc worst_slack {corner min_max} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
 }
 
-# Command input registers
-# The 200 cmd_data_q registers hang on the command gate's own tree, three stages deep against
-# five on the free tree, and sign-off read them 61 ps before the lane's mean arrival at SS, where
-# 5% of the period is allowed. The gate and its whole tree go to RVT in place, which keeps every
-# wire. The leaves drive about 12 registers each at 12 ps of slew, so RVT leaves stay far under
-# the clock pin slew limit.
-proc clock_arrival {pin corner} {
-  set path [lindex [find_timing_paths -path_delay min -scenes $corner -from [get_pins $pin]] 0]
-  return [get_property [lindex [get_property $path points] 0] arrival]
-}
-set command_register {cmd_data_q[168]$_DFF_P_/CLK}
-set reference_register {u_control.entry_retired[2]$_SDFF_PN0_/CLK}
-set arrivals_before {}
-foreach corner {SS TT FF} {
-  lappend arrivals_before [clock_arrival $command_register $corner] \
-    [clock_arrival $reference_register $corner]
-}
-
-set command_tree [list [$block findInst u_gate_cmd.u_icg] [$block findInst clkbuf_0_cmd_clk]]
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(3_\d+_0|4_\d+__f)_cmd_clk$} [$inst getName]]} {
-    lappend command_tree $inst
-  }
-}
-if {[llength $command_tree] != 26 || "NULL" in $command_tree} {
-  error "lane_fix: the command gate's tree has [llength $command_tree] of its 26 cells"
-}
-set tree_swaps 0
-foreach inst $command_tree {
-  incr tree_swaps [swap_flavour $inst L R]
-}
-puts "lane_fix: $tree_swaps cells of the command tree to RVT"
-foreach corner {SS TT FF} {command reference} $arrivals_before {
-  puts [format "lane_fix: %s clock at cmd_data_q\[168\] %.1f -> %.1f ps, at the reference register %.1f -> %.1f ps" \
-    $corner $command [clock_arrival $command_register $corner] \
-    $reference [clock_arrival $reference_register $corner]]
-}
-
 # Setup margin
 # Cells of paths under the margin at SS go to SLVT, in the database only.
 set setup_swaps 0
@@ -180,5 +142,4 @@ foreach pin [lsort -unique $pins] {
   }
 }
 set_case_analysis 0 $test_ports
-puts "lane_fix: $tree_swaps clock tree swaps, $setup_swaps setup swaps, $slew_swaps slew swaps,\
-  $index delay cells"
+puts "lane_fix: $setup_swaps setup swaps, $slew_swaps slew swaps, $index delay cells"

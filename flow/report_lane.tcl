@@ -14,6 +14,7 @@ set gate_pins [get_pins -of [get_cells -quiet -filter "ref_name=~ICG*"] -filter 
 sta::worst_slack_cmd max
 set latest [dict create SS 0.0 TT 0.0 FF 0.0]
 set earliest [dict create SS 1.0 TT 1.0 FF 1.0]
+set earliest_late [dict create SS 1.0 TT 1.0 FF 1.0]
 foreach pin $clock_pins {
   set vertex [lindex [$pin vertices] 0]
   foreach side {min max} {
@@ -25,6 +26,7 @@ foreach pin $clock_pins {
       }
       if {$side eq "max"} {
         dict set latest $corner [expr {max([dict get $latest $corner], [$path arrival])}]
+        dict set earliest_late $corner [expr {min([dict get $earliest_late $corner], [$path arrival])}]
       } else {
         dict set earliest $corner [expr {min([dict get $earliest $corner], [$path arrival])}]
       }
@@ -35,6 +37,11 @@ foreach pin $clock_pins {
 foreach corner {SS TT FF} {
   puts $report [format "clock %s: insertion %s to %s ps, mean %.1f ps at the registers" $corner \
     [ps [dict get $earliest $corner]] [ps [dict get $latest $corner]] [mean_clock_arrival clk $corner]]
+}
+# Late arrivals alone, as the skew across the hierarchy is measured
+foreach corner {SS TT FF} {
+  puts $report [format "clock %s late: %s to %s ps at the registers" $corner \
+    [ps [dict get $earliest_late $corner]] [ps [dict get $latest $corner]]]
 }
 
 # Clock pin slew, held to 60 ps at TT
@@ -53,6 +60,39 @@ foreach corner {SS TT FF} {
   }
   puts $report [format "clock pin slew %s: %.1f ps at %s" $corner $worst $worst_pin]
 }
+
+# Clock path slew at every pin of the tree, buffer and gate inputs too, and the tree's cells
+if {![llength [info procs clock_loads]]} {
+  source flow/clock_slew.tcl
+}
+set tree_pins [clock_loads [ord::get_db_block] all]
+foreach corner {SS TT FF} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $tree_pins {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [sta::find_scenes $corner] max 0 3]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $report [format "clock path slew %s: %.1f ps at %s" $corner $worst $worst_pin]
+}
+set tree_buffers 0
+set tree_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match "ICG*" $master]} {
+    incr tree_gates
+  } elseif {[string match "BUF*" $master] && [[$inst findITerm Y] getNet] ne "NULL" &&
+            [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+    incr tree_buffers
+  }
+}
+puts $report "clock tree cells: $tree_buffers buffers, $tree_gates gates"
 
 # Slack
 foreach corner {SS TT FF} {

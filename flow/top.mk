@@ -104,7 +104,8 @@ export LANE_CLOCK_REPORT ?= $(LANE_DIR)/final/final.rpt
 LANE_VIEWS := $(foreach corner,SS TT FF,$(LANE_VIEW_DIR)/$(LANE)_$(corner).lib)
 
 # Clock trees: the spine's tree, the lane trunk and the spine's delay to the lanes
-TOP_CTS_INPUTS := $(TOP_DIR)/place/$(TOP).odb flow/cts_top.tcl flow/corners.tcl flow/clock_slew.tcl flow/scan_enable_tree.tcl \
+TOP_CTS_INPUTS := $(TOP_DIR)/place/$(TOP).odb flow/cts_top.tcl flow/clock_gates.tcl flow/corners.tcl flow/clock_slew.tcl \
+  flow/scan_enable_tree.tcl \
   flow/report_lane.tcl constraints/$(TOP)_func.sdc $(LANE_VIEWS) $(LANE_CLOCK_REPORT)
 $(TOP_DIR)/stamp/cts: $(TOP_CTS_INPUTS) FORCE
 	$(call stamp,$(TOP_CTS_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))

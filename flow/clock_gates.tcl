@@ -1,0 +1,130 @@
+# Clock gates split to their registers
+# Every clock gate drives its registers directly. A gate with more registers than one strong
+# gate drives within the clock slew limit gets copies, each placed at the centroid of its own
+# part of the registers, so no buffer level sits beneath a gate. The procedures below also
+# serve the lane's trunk.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set vt $::env(PRIMARY_VT)
+set gate_sinks 16
+set part_extent 30.0
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]]
+}
+
+# Halving across the longer side of the items' box; items are {x y iterm}
+proc halves {items} {
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Halving until a part has at most $size items within $extent um (half the perimeter of its box)
+proc split_to_size {items size extent} {
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+  if {[llength $items] <= $size && $span <= $extent} {
+    return [list $items]
+  }
+  set groups {}
+  foreach half [halves $items] {
+    lappend groups {*}[split_to_size $half $size $extent]
+  }
+  return $groups
+}
+
+proc new_clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_at {inst point} {
+  set box [$inst getBBox]
+  $inst setLocation [expr {[lindex $point 0] - [$box getDX] / 2}] [expr {[lindex $point 1] - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc sink_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend items [list {*}[inst_centre [$iterm getInst]] $iterm]
+    }
+  }
+  return $items
+}
+
+# Split
+# A gate's registers are halved until each part has at most $gate_sinks registers within
+# $part_extent um (half the perimeter of the part's box). Each part's gate is sized by its load,
+# estimated as 0.6 fF a register and 0.2 fF a micron of wire, taken as twice the half perimeter.
+# An ICGx5 drives up to 18 fF with about 50 ps of slew at SS, and an ICGx8DC drives more, but
+# its 5.7 fF clock input, against 2.1 fF, loads the buffer above it nearly three times as much.
+set small_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_$vt]
+set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$vt]
+proc part_load {items} {
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}]
+  return [expr {0.6 * [llength $items] + 0.4 * $span}]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set items [sink_items $gated_net]
+  if {![llength $items]} {
+    continue
+  }
+  set parts [split_to_size $items $gate_sinks $part_extent]
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $small_gate "[$gate getName]_part$index"]
+      # The scan enable tree's nets are dont_touch, so each is opened for the copy's SE pin.
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$copy findITerm $pin] connect $net
+        $net setDoNotTouch $kept
+      }
+      set part_net [new_clock_net $block "[$gated_net getName]_part$index"]
+      [$copy findITerm GCLK] connect $part_net
+      foreach item $part {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      incr copies
+    }
+    $copy swapMaster [expr {[part_load $part] > 18.0 ? $large_gate : $small_gate}]
+    place_at $copy [mean_point $part]
+    incr index
+  }
+}
+puts "clock gates: [llength $gates] in the netlist, $copies copies added"
