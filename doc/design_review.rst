@@ -161,3 +161,47 @@ column gives what that run measured.
      - moderate
      - M7 straps of 0.544 um every 5.4 um, the same metal as before. The top is built only from the final lane's views.
      - Closed. The top is built only from the final lane's views, and sign-off's DRC passes on the 0.544 um straps, in the first closure run and again on the new grid (top run 5, a run of the decks alone). The drop of 3.3% came from sign-off's model of a lane, which joins its current to each M6 pin on the lane's centre line, 2.4 um from the nearest VDD strap. M7 straps now stand in VDD and VSS pairs on every lane's centre line, with a dense M8 layer and five M9 straps a bump; sign-off's IR check passes (1.20% and 1.38%, ``runs/harq_route_4.rst``). In top run 6 the top passes one whole sign-off run with ``--record``, ``levels`` and the decks included, after the lane's passing run (``runs/excerpts/harq_signoff_4.txt``).
+
+Review of the clock plan for release 1.1
+----------------------------------------
+
+Release 1.0 left a lane's insertion, the skew across the hierarchy and the
+clock-path slew open. The plan for release 1.1 moves each lane's clock pin
+toward its registers and gives the lane a designed trunk. It was given, with the
+requirements and the design as built, to one reviewer who had no part in it and
+who worked its budgets, the four placements and what it could break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Outcome
+   * - C1
+     - Gates copied in the netlist exist only in the frozen final netlist. The ECO's proof pairs clock gates of two netlists by instance name, so every register moved onto a copy compares its clock against an unmatched input, and the ECO stops before sign-off.
+     - serious
+     - Copies of a gate NAME are named NAME_partN, and ``eco/fold_gates.py`` folds them onto NAME before the ECO's proof by name.
+     - Open. On a clock tree trial's netlist the fold took 785 parts onto 74 gates. The ECO's patch check has not yet run on the 1.1 lane.
+   * - C2
+     - A pin on the lane's long inner edge is on a vertical layer. With the lane 274.320 um wide and the east lanes at x = 310.176 um, an M5 pin on a lane track lands half a pitch off the top's M5 tracks in MY and R180, and no shift of the east lanes keeps the M7 strap rule.
+     - serious
+     - The clock pin is 0.120 um of M5, which covers a whole top track in both mirror phases. The lane, top and hierarchy pin checks hold it to that rule.
+     - Closed in CI's floorplans. Each check passes on the moved pin and fails on a pin narrowed to 0.048 um (``runs/harq_clock_pin_1.rst``).
+   * - C3
+     - The spine's own registers arrive from 466.5 to 560.7 ps, 94 ps apart, and the spine is balanced to the lanes on means only in steps of about 26 ps. A lane with a symmetric 60 ps spread then gives about 106 ps of skew, whatever the lane's insertion.
+     - serious
+     - The spine gets the lane's tree by script (split gates, leaf buffers, a trunk of halves), and is balanced on the earliest and latest late arrivals of spine and lanes, with a last delay cell chosen among finer steps. The specification gives a lane's spread budget.
+     - Open until the top is routed. On a trial placement the spine's registers arrived within 49 ps.
+   * - C4
+     - A counter test as a thirteenth bench run fails sign-off, which allows twelve, and a change to the run-selection block breaks the ECO's bench patch. 65,536 status words need about 197,000 cycles.
+     - serious
+     - The stress goes inside an existing run, the ECO's bench patch keeps applying, and the bench time is measured on RTL, netlists and mutants.
+     - Open.
+   * - C5
+     - Strong gates that drive registers directly draw as much as a BUFx12, and copies land on nearly the same point. The lane's worst static drop is already at a clock buffer.
+     - moderate
+     - Gate parts are sized by load, with ICGx8DC only where a part needs it. The trunk's BUFx16f keep 20 sites clear each side, and each part stands at the centroid of its own registers. The static drop is recorded for each trial.
+     - Open until routed.

@@ -91,6 +91,33 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+# Scan enable leaves by tree, for the parts' SE pins
+# A part far from its gate takes scan_en from the nearest leaf of the gate's own scan enable
+# tree. On the gate's leaf, parts across the lane gave leaves of up to 155 pins.
+set enable_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_leaf_\d+$} [$inst getName]] && [string match "BUF*" [[$inst getMaster] getName]]} {
+    regexp {^(.*)_leaf_\d+$} [$inst getName] -> tree
+    dict lappend enable_leaves $tree [list {*}[inst_centre $inst] [[$inst findITerm Y] getNet]]
+  }
+}
+proc nearest_enable_leaf {net point} {
+  global enable_leaves
+  if {![regexp {^(.*)_leaf_\d+$} [$net getName] -> tree] || ![dict exists $enable_leaves $tree]} {
+    return $net
+  }
+  set best $net
+  set best_distance 1e18
+  foreach leaf [dict get $enable_leaves $tree] {
+    set distance [expr {abs([lindex $leaf 0] - [lindex $point 0]) + abs([lindex $leaf 1] - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best [lindex $leaf 2]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -108,6 +135,9 @@ foreach gate $gates {
       # The scan enable tree's nets are dont_touch, so each is opened for the copy's SE pin.
       foreach pin {CLK ENA SE} {
         set net [[$gate findITerm $pin] getNet]
+        if {$pin eq "SE"} {
+          set net [nearest_enable_leaf $net [mean_point $part]]
+        }
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
         [$copy findITerm $pin] connect $net

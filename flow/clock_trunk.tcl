@@ -88,7 +88,9 @@ set root_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
 place_firm $root $root_point
 
 # Leaf buffers for the ungated registers
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+# A BUFx5 driving 12 fF takes 34 ps at SS, as an ICGx5 does. A BUFx4 took 41 ps, which put the
+# ungated registers 13 ps after the gated ones.
+set leaf_master [[ord::get_db] findMaster BUFx5_ASAP7_75t_$vt]
 set registers {}
 foreach item [sink_items $root_net] {
   if {![string match "ICG*" [[[[lindex $item 2] getInst] getMaster] getName]]} {
