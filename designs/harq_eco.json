@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=errors",
+      "+test=errors +counter_carry=1",
       "+test=apb",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=5",
