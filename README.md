@@ -173,15 +173,54 @@ slew at every clock-path pin of each level against the SDC's limit
 
 ## Known weaknesses
 
-Two of the top level's drawn mutants survive the bench. One sets bit 12 of the
-upper half of `CB_COUNT`'s increment, which shows only after 65,536 status
-words, far beyond a short run. The other recomputes the setup unit's N' in every
-cycle instead of only in its check state; its inputs change only when a
-descriptor is taken, and every descriptor passes the check state before N' is
-read, so it differs only with `scan_en` at 1. The lane's own draw leaves one in
-this pass: it keeps the readout's `active` flag at 1 after the last word, when
-every reorder-queue entry is already idle, so nothing can be fetched or sent
-until the next readout or reset sets it again.
+One of the top level's drawn mutants survives the bench. It recomputes the
+setup unit's N' in every cycle instead of only in its check state; its inputs
+change only when a descriptor is taken, and every descriptor passes the check
+state before N' is read, so it differs only with `scan_en` at 1. The lane's own
+draw leaves two, both control mutants. One keeps the readout's `active` flag at
+1 after the last word, when every reorder-queue entry is already idle, so
+nothing can be fetched or sent until the next readout or reset sets it again.
+The other holds bit 3 of `below_stop` at 0 in the write-slot logic of row 1's
+walk (`rtl/harq_row_walk.sv`), and has not been looked into yet.
+
+A second top-level mutant sets bit 12 of the upper half of `CB_COUNT`'s
+increment. It shows only after 65,536 status words and survived every run up
+to commit 7ef4310. Since commit 1712001 the top level's `errors` run
+(`+counter_carry=1` in `designs/harq.json` and `designs/harq_eco.json`) ends
+with 65,536 rejected descriptors of two beats each, which the setup unit takes
+at three cycles apiece, and 17 combines in which every unerased add saturates
+and half of the LLRs are erased. It then reads all five counters over APB and
+compares each with the value that exactly these status words and beats give.
+Every counter passes 2^16 on the way, and the mutant is caught when `CB_COUNT`
+reads 0x1001_0075 where 0x0001_0075 is expected. The carry adds about 217,000
+cycles to the run. The lane level leaves it out, because the counters are in
+the spine.
+
+The times below come from the bench run on commit 7ef4310 (before) and the
+bench run on commit 1712001 (after), each by `signoff run signoff/harq.toml
+--only bench,gatesim,coverage,mutants -j 3`. The checks run side by side and
+their times include the builds, so only the run times compare closely. The
+twelve runs now take 37.5 s together on RTL, near the 40 s that the sign-off
+command asks for, so a longer run elsewhere must come with a shorter one.
+
+| Item | Before (7ef4310) | After (1712001) |
+|---|---|---|
+| `errors` run on RTL | 2.0 s (33 us simulated) | 12.1 s (237 us simulated) |
+| All twelve runs on RTL | 28.9 s | 37.5 s |
+| `errors` run on the synthesized netlist, mean of four starts | 2.3 s | 14.3 s |
+| `errors` run on the final netlist, mean of four starts | 3.5 s | 24.0 s |
+| All 48 runs on the final netlist | 217.7 s | 309.3 s |
+| Checks `bench`, `gatesim`, `coverage`, `mutants` | 345 s, 483 s, 348 s, 1,133 s | 285 s, 571 s, 360 s, 1,191 s |
+| Whole run, wall time | 18 min 55 s | 19 min 53 s |
+| Mutants caught, all and control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+
+The mutated design's `errors` run that catches it takes 29.8 s. On commit
+1712001 the ECO top passes bench, coverage, mutants and gatesim with the same
+carry (30 of 30 and 19 of 20 mutants, the twelve runs 34.3 s together on RTL,
+its `errors` run 25.6 to 30.9 s on the final netlist), `make eco-src` applies
+the re-based `eco/tb.patch` without offsets, and `make eco-bench-check`
+passes. The lane passes bench, coverage and mutants (30 of 30, 18 of 20) and
+the ECO lane its bench, with their runs unchanged.
 
 Our gate-level simulations are zero-delay and use our own models of the kit's
 flip-flops, which were checked on a small bench only. The scan shift
