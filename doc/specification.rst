@@ -515,29 +515,60 @@ insertion.
 Clock trees
 ~~~~~~~~~~~
 
-Inside a lane the tree builder clusters registers in groups of 30 within 60 um
-and the 198 clock gates in groups of 16. A branch point often falls over a
-bank, where no cell can stand, so each leaf buffer is moved to the mean position
-of its registers before it is legalized. Otherwise it lands in the channel on
-the wrong side of the bank, which after routing gave 139 ps of clock slew. The
-eight banks' clock pins are kept off the tree builder's own macro tree. Each
-gets a BUFx8 beside its pin, fed from the ungated branch whose arrival lands
-nearest the registers' mean. A clock pin that is still over 50 ps at TT in the
-estimate gets a buffer next to it, and the repair stage after routing does the
-same on the extracted wires with a limit of 55 ps.
+Both levels build their clock trees by script (``flow/clock_gates.tcl`` and
+``flow/clock_trunk.tcl``), so that every register is the same number of cells
+from its clock port. The tree builder is not used.
 
-At the top the spine's registers get a tree of their own, with the four lane
-pins taken off the clock net. A buffer beside the ``clk`` pin then drives a
-trunk down the spine to a BUFx16f at the mean position of the four lane pins,
-which are 15 um from it. The lanes' registers are therefore reached through
-the trunk and the lane's own tree, about 460 ps after ``clk`` at SS. The
-spine's tree root is moved behind a chain of BUFx4 cells, one at a time, until
-the spine registers' mean arrival at SS is within 15 ps of the lane pins'
-arrival plus the lane's own mean latency. Both sides then share one mean,
-which is what the port budgets of both levels count from. This top tree was
-built for release 1.0, when the four lane pins sat on the spine edges, and the
-top's clock tree stage has not yet been changed for the pins on the south
-edges.
+Every register hangs on a leaf. A clock gate of the RTL is split into parts of
+at most 16 registers within 30 um (half the perimeter of the part's box), found
+by halving its registers across the longer side of their box until each part
+fits. The gate keeps the first part, and each further part is a copy named
+after the gate with ``_partN`` appended, placed at the centroid of its registers
+and fed from the same enable. A part's gate is an ICGx5, which drives 16
+registers of such a part within about 50 ps of slew at SS, or an ICGx8DC where
+the estimated load (0.6 fF a register and 0.4 fF a micron of half perimeter)
+is above 18 fF. The ICGx8DC is not used everywhere because its 5.7 fF clock
+input loads the tap above it nearly three times as much as an ICGx5. Ungated
+registers are grouped the same way under a BUFx5, whose delay at 12 fF (34 ps
+at SS) matches the ICGx5's, so gated and ungated registers arrive together.
+The parts take ``scan_en`` from the nearest leaf of the scan enable tree.
+
+The trunk starts at a BUFx16f 1.5 um inside the clock pin. Each level halves
+every group of leaves across the longer side of the group's box, by weight,
+and puts a BUFx16f toward each half's centroid, at most 70 um of wire from the
+buffer above it. A leaf's weight is its input capacitance plus its share of
+wire, taken as the distance to its nearest neighbour at 0.2 fF a micron, so
+every tap drives about the same load. The lane's trunk has seven levels, so 128
+taps drive about nine leaves each. The trunk's cells are put on their rows
+first and the cells around them are moved aside, then they are legalized
+with 20 free sites on each side, because two BUFx16f side by side draw about
+100 uA from one stretch of rail. The eight banks' clock pins are kept off the
+trunk, and each gets a BUFx8 beside its pin, fed by a BUFx8 at the mouth of
+its channel from the trunk buffer whose arrival lands nearest the registers'
+mean. A clock pin that is still over 50 ps at TT in the estimate gets a buffer
+next to it, and the repair stage after routing does the same on the extracted
+wires with a limit of 55 ps.
+
+For a lane, the registers' late arrivals at SS must lie within 30 ps before and
+60 ps after the lane's mean, so that with the spine centred on the lanes the
+skew across the hierarchy stays under 100 ps with 10 ps left for the difference
+between the four lanes' pins. On placement estimates the lane's tree gives
+263.8 to 320.7 ps against a mean of 271.6 ps at SS (``runs/harq_lane_cts_3.rst``).
+
+At the top the four lane pins are taken off the clock net, and the spine gets
+the same tree by script with five levels, and ``pclk`` one. A BUFx16f beside
+the ``clk`` pin then drives a trunk down the spine to a BUFx16f where the
+spine meets the middle channel. From there one branch runs west and one east
+along the channel, each through a BUFx16f halfway, to a BUFx16f between the two
+clock pins of a mirrored pair. The lanes' registers are therefore reached
+through the top's trunk and the lane's own tree. The spine's tree is then
+moved behind a chain of delay cells until the middle of the spine's spread of
+late arrivals meets the middle of the lanes', where the lanes' spread is their
+pins' arrival plus the lane's earliest and latest late arrival from its final
+report. BUFx4 steps of about 27 ps come first, and the last cell is then chosen
+among BUFx2 to BUFx6f and the HB delay cells by the spread it leaves. Should
+the lanes arrive later than the spine, the chain goes ahead of the lanes'
+trunk instead.
 
 The SDC of each level and mode limits the slew on the clock paths of ``clk``
 and ``pclk`` to 60 ps (``set_max_transition -clock_path``). The limit covers

@@ -76,12 +76,15 @@ eco-synth: $(ECO_LANE_DIR)/synth/$(LANE).v
 # proof, their cones in the ECO netlist are cut where the frozen database already carries the
 # same function, and the patch is proved on the frozen database's netlist before the data file
 # for eco/lane_patch.tcl is written. The frozen netlists are read, never built, from here.
+# The clock tree stage splits gates into parts that the ECO's synthesis lacks, so the patched
+# netlist's parts are folded onto their gates (eco/fold_gates.py) before that proof by name.
 .PHONY: eco-patch
 ECO_PATCH_DIR := $(ECO_LANE_DIR)/patch
 ECO_SYNTH_NETLIST := $(ECO_LANE_DIR)/synth/$(LANE).v
 ECO_FROZEN_SYNTH := $(LANE_DIR)/synth/$(LANE).v
 ECO_FROZEN_FINAL := $(LANE_DIR)/final/$(LANE).v
-ECO_PATCH_INPUTS = $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_SYNTH) $(ECO_FROZEN_FINAL) eco/lane_compare.tcl eco/lane_cone.py
+ECO_PATCH_INPUTS = $(ECO_SYNTH_NETLIST) $(ECO_FROZEN_SYNTH) $(ECO_FROZEN_FINAL) eco/lane_compare.tcl eco/lane_cone.py \
+  eco/fold_gates.py
 $(ECO_LANE_DIR)/stamp/patch: $(ECO_SYNTH_NETLIST) FORCE
 	$(call stamp,$(ECO_PATCH_INPUTS),$(TOOL_VERSIONS) $(shell $(PYTHON) --version))
 
@@ -94,7 +97,8 @@ $(ECO_PATCH_DIR)/lane_patch_data.tcl: $(ECO_LANE_DIR)/stamp/patch $(SYNTH_CELL_L
 	  --differing $(ECO_PATCH_DIR).tmp/compare_synth/differing.txt --libs $(SYNTH_CELL_LIBS) $(SRAM_LIB) \
 	  --work $(ECO_PATCH_DIR).tmp/work --data $(ECO_PATCH_DIR).tmp/lane_patch_data.tcl \
 	  --patched $(ECO_PATCH_DIR).tmp/patched.v | tee $(ECO_PATCH_DIR).tmp/lane_cone.log
-	COMPARE_GOLD=$(ECO_SYNTH_NETLIST) COMPARE_GATE=$(ECO_PATCH_DIR).tmp/patched.v COMPARE_DIR=$(ECO_PATCH_DIR).tmp/compare_patched \
+	$(PYTHON) eco/fold_gates.py $(ECO_PATCH_DIR).tmp/patched.v $(ECO_PATCH_DIR).tmp/patched_folded.v
+	COMPARE_GOLD=$(ECO_SYNTH_NETLIST) COMPARE_GATE=$(ECO_PATCH_DIR).tmp/patched_folded.v COMPARE_DIR=$(ECO_PATCH_DIR).tmp/compare_patched \
 	  $(call run_yosys,eco/lane_compare.tcl,$(ECO_PATCH_DIR).tmp/compare_patched.log)
 	@if [ -s $(ECO_PATCH_DIR).tmp/compare_patched/differing.txt ]; then \
 	  echo "eco-patch: the patched frozen netlist differs from the ECO netlist at:"; \

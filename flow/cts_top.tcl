@@ -65,9 +65,10 @@ foreach {trunk_port trunk_levels} {clk 5 pclk 1} {
 # Lane trunk
 # Each lane's clock pin is on its edge toward the middle channel, so the two pins of a mirrored
 # pair face each other across it at the same x. clkbuf_trunk_north beside clk drives down the
-# spine to clkbuf_trunk_lanes where the spine meets the middle channel. From there a branch
-# runs west and one east along the channel, each through a repeater halfway, to one buffer
-# between the two pins of its pair.
+# spine, through a repeater halfway, to clkbuf_trunk_lanes where the spine meets the middle
+# channel. From there a branch runs west and one east along the channel, each through a
+# repeater halfway, to one buffer between the two pins of its pair. The 140 um down the spine
+# from one buffer gave 92 ps of slew at SS.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [$pin_box yMin]
@@ -96,7 +97,8 @@ proc trunk_buffer {name master input_net x y} {
 }
 
 set trunk_net [trunk_buffer clkbuf_trunk_north BUFx16f_ASAP7_75t_$vt $clock_net $pin_x [expr {$pin_y - 6 * $dbu}]]
-set lanes_net [trunk_buffer clkbuf_trunk_lanes BUFx16f_ASAP7_75t_$vt $trunk_net $pin_x $channel_y]
+set spine_net [trunk_buffer clkbuf_trunk_spine BUFx16f_ASAP7_75t_$vt $trunk_net $pin_x [expr {($pin_y + $channel_y) / 2}]]
+set lanes_net [trunk_buffer clkbuf_trunk_lanes BUFx16f_ASAP7_75t_$vt $spine_net $pin_x $channel_y]
 dict for {pair_x iterms} $pairs {
   set side [expr {$pair_x < $pin_x ? "west" : "east"}]
   set repeater_net [trunk_buffer clkbuf_trunk_$side BUFx16f_ASAP7_75t_$vt $lanes_net \
@@ -116,6 +118,7 @@ detailed_placement
 # at up to 78 ps. At 45 ps the clk port's own edge of 42 ps drew three repeaters in a row ahead
 # of the trunk, 68 ps of insertion.
 source flow/clock_slew.tcl
+set_propagated_clock [all_clocks]
 repair_clock_slew 50.0 TT sinks 3 {estimate_parasitics -placement} clkbuf_slew
 repair_clock_slew 55.0 SS all 3 {estimate_parasitics -placement} clkbuf_path_slew
 detailed_placement
