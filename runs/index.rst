@@ -229,3 +229,14 @@ standard-cell area without the SRAMs.
      - not run
      - 2,122 (spine)
      - ``harq_clock_pin_1.rst``
+   * - clock 3
+     - ``harq_lane``
+     - 10fe892
+     - clock tree stage, tree by script (twelve trials before it)
+     - +1.7
+     - 0.0
+     - +14.7 (FF)
+     - not routed
+     - not run
+     - 7,449
+     - ``harq_lane_cts_3.rst``
