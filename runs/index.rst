@@ -235,7 +235,7 @@ standard-cell area without the SRAMs.
      - clock tree stage, tree by script (twelve trials before it)
      - +1.7
      - 0.0
-     - +14.7 (FF)
+     - +14.9 (FF)
      - not routed
      - not run
      - 7,449
