@@ -199,7 +199,7 @@ who worked its budgets, the four placements and what it could break.
      - A counter test as a thirteenth bench run fails sign-off, which allows twelve, and a change to the run-selection block breaks the ECO's bench patch. 65,536 status words need about 197,000 cycles.
      - serious
      - The stress goes inside an existing run, the ECO's bench patch keeps applying, and the bench time is measured on RTL, netlists and mutants.
-     - Open.
+     - Closed at the top. The ``errors`` run sends 65,536 rejected descriptors and 17 saturating combines with the plusarg ``counter_carry``, and checks all five counters past 2^16. The mutant is caught, top mutants 30 of 30. The twelve RTL runs take 37.5 s against sign-off's 40 s, the ``errors`` run 24.0 s on the final netlist. ``eco/tb.patch`` was regenerated, and ``make eco-src`` and ``make eco-bench-check`` pass.
    * - C5
      - Strong gates that drive registers directly draw as much as a BUFx12, and copies land on nearly the same point. The lane's worst static drop is already at a clock buffer.
      - moderate
