@@ -155,9 +155,9 @@ $(LANE_DIR)/repair/$(LANE).odb: $(LANE_DIR)/stamp/repair
 
 repair-lane: $(LANE_DIR)/repair/$(LANE).odb
 
-# Last fixes placed and routed on the repaired lane by the change stage: clock-path slew and the
-# banks' clock feeds on the routed wires, delay cells at the hold endpoints under 10 ps, and
-# flavour swaps for setup margin and slew.
+# Last fixes placed and routed on the repaired lane by the change stage: clock-path slew on the
+# routed wires, delay cells at the hold endpoints under 10 ps, and flavour swaps for setup margin
+# and slew.
 # The final database, DEF, netlist and parasitics are the change stage's. About 23 GB.
 FIX_INPUTS := $(LANE_DIR)/repair/$(LANE).odb flow/lane_fix.tcl flow/flavour.tcl flow/clock_slew.tcl flow/change_route.tcl flow/corners.tcl \
   flow/detailed_route.tcl flow/fill.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl

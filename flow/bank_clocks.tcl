@@ -1,6 +1,6 @@
 # Banks on the register tree
 # A bank's clock pin sits at the top of its pin channel, 84 um above the logic strip where the
-# register tree's buffers stand. Each bank gets a BUFx8 beside its pin and a BUFx8 feed at the
+# register tree's buffers stand. Each bank gets a BUFx8 beside its pin and a BUFx16f feed at the
 # channel's mouth, which takes the clock from an ungated buffer of the register tree near the
 # mouth and drives it up the channel. The source is chosen so that the bank's clock arrives
 # with the registers' mean at SS: first on an estimate, then twice more with each bank's error
@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set vt $::env(PRIMARY_VT)
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
 
 proc ungated {inst} {
   while 1 {
@@ -68,7 +69,7 @@ foreach {iterm net} $bank_clocks {
   $buffer setLocation $pin_x [expr {$pin_y - round(2.7 * $dbu)}]
   $buffer setPlacementStatus PLACED
 
-  set feed [odb::dbInst_create $block $buffer_master "clkfeed_$name"]
+  set feed [odb::dbInst_create $block $feed_master "clkfeed_$name"]
   set feed_net [odb::dbNet_create $block "clkfeed_$name"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
@@ -80,7 +81,9 @@ foreach {iterm net} $bank_clocks {
 }
 
 # Estimate: the source's arrival, 0.25 ps a micron to the mouth, and a fixed part for the two
-# buffers and the channel, which the timed passes correct
+# buffers and the channel, which the timed passes correct. Sources are taken within 60 um of the
+# mouth and the distance weighs 0.2 ps a micron, since after routing the feeds from sources
+# farther away came up to 20 ps off their estimate.
 proc best_source {mouth_x mouth_y fixed} {
   global sources dbu register_mean
   set best ""
@@ -88,7 +91,10 @@ proc best_source {mouth_x mouth_y fixed} {
     lassign [centre_of [$source getBBox]] x y
     set distance [expr {(abs($x - $mouth_x) + abs($y - $mouth_y)) / double($dbu)}]
     set estimate [expr {$arrival + 0.25 * $distance + $fixed}]
-    set cost [expr {abs($estimate - $register_mean) + 0.05 * $distance}]
+    if {$distance > 60.0} {
+      continue
+    }
+    set cost [expr {abs($estimate - $register_mean) + 0.2 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best [list $source $estimate]
       set best_cost $cost

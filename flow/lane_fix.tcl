@@ -28,62 +28,6 @@ proc worst_slack {corner min_max} {
 source flow/clock_slew.tcl
 set slew_buffers [repair_clock_slew 55.0 SS all 1 {} clkbuf_fix_slew]
 
-# Bank clocks on the routed wires
-# Each bank's feed was chosen on placement estimates, and after routing the banks' clocks came
-# up to 45 ps before the registers' mean at SS. Each feed now takes the trunk buffer whose
-# routed arrival, plus the feed's own routed delay from its source to the bank's pin, lands
-# nearest the mean. The wire to the new source is counted at 0.25 ps a micron against the old
-# one's.
-proc clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-proc centre_distance {inst other} {
-  set box [$inst getBBox]
-  set other_box [$other getBBox]
-  return [expr {(abs([$box xMin] + [$box xMax] - [$other_box xMin] - [$other_box xMax]) +
-                 abs([$box yMin] + [$box yMax] - [$other_box yMin] - [$other_box yMax])) / 2000.0}]
-}
-set register_mean [mean_clock_arrival clk SS]
-set trunk {}
-foreach inst [$block getInsts] {
-  if {[string match "clkbuf_trunk_*" [$inst getName]]} {
-    lappend trunk $inst [clock_arrival [$inst getName]/Y]
-  }
-}
-set feed_moves 0
-foreach bank [$block getInsts] {
-  if {![[$bank getMaster] isBlock]} {
-    continue
-  }
-  set feed [$block findInst clkfeed_[$bank getName]]
-  set source_net [[$feed findITerm A] getNet]
-  set source ""
-  foreach iterm [$source_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source [$iterm getInst]
-    }
-  }
-  set arrival [clock_arrival [$bank getName]/clk]
-  set path [expr {$arrival - [clock_arrival [$source getName]/Y]}]
-  set source_distance [centre_distance $source $feed]
-  set best $source
-  set best_miss [expr {abs($arrival - $register_mean)}]
-  foreach {candidate output} $trunk {
-    set estimate [expr {$output + $path + 0.25 * ([centre_distance $candidate $feed] - $source_distance)}]
-    if {abs($estimate - $register_mean) < $best_miss - 5.0} {
-      set best $candidate
-      set best_miss [expr {abs($estimate - $register_mean)}]
-    }
-  }
-  if {$best ne $source} {
-    [$feed findITerm A] disconnect
-    [$feed findITerm A] connect [[$best findITerm Y] getNet]
-    incr feed_moves
-  }
-  puts [format "lane_fix: %s clock %.1f ps against the registers' mean %.1f ps, feed from %s, %.1f ps off expected" \
-    [$bank getName] $arrival $register_mean [$best getName] $best_miss]
-}
-
 # Setup margin
 # Cells of paths under the margin at SS go to SLVT, in the database only.
 set setup_swaps 0
@@ -206,5 +150,5 @@ foreach pin [lsort -unique $pins] {
   }
 }
 set_case_analysis 0 $test_ports
-puts "lane_fix: $slew_buffers clock slew buffers, $feed_moves bank feeds moved, $setup_swaps setup swaps,\
-  $slew_swaps slew swaps, $index delay cells"
+puts "lane_fix: $slew_buffers clock slew buffers, $setup_swaps setup swaps, $slew_swaps slew swaps,\
+  $index delay cells"
