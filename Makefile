@@ -140,7 +140,7 @@ $(LANE_DIR)/route/$(LANE).odb: $(LANE_DIR)/stamp/route
 route-lane: $(LANE_DIR)/route/$(LANE).odb
 
 # Repair on the routed database with extracted parasitics, fill: the final database and DEF
-REPAIR_SCRIPTS := flow/repair.tcl flow/flavour.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl \
+REPAIR_SCRIPTS := flow/repair.tcl flow/read_design.tcl flow/flavour.tcl flow/corners.tcl flow/detailed_route.tcl flow/fill.tcl flow/clock_slew.tcl \
   flow/report_lane.tcl scripts/cell_report.tcl
 REPAIR_INPUTS := $(LANE_DIR)/route/$(LANE).odb $(REPAIR_SCRIPTS) constraints/$(LANE)_func.sdc
 $(LANE_DIR)/stamp/repair: $(REPAIR_INPUTS) FORCE
@@ -177,7 +177,7 @@ $(LANE_DIR)/final/$(LANE).odb: $(LANE_DIR)/stamp/fix
 fix-lane: $(LANE_DIR)/final/$(LANE).odb
 
 # Clock tree and slack figures of the final lane, whose mean register arrival the top's tree reads
-FINAL_REPORT_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+FINAL_REPORT_INPUTS := $(LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/read_design.tcl flow/report_lane.tcl
 $(LANE_DIR)/stamp/final_report: $(FINAL_REPORT_INPUTS) FORCE
 	$(call stamp,$(FINAL_REPORT_INPUTS),$(TOOL_VERSIONS))
 

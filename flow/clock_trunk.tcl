@@ -68,6 +68,21 @@ proc place_firm {inst point} {
   $inst setPlacementStatus FIRM
 }
 
+# A buffer that takes the given items' pins onto a clock net of its own, fed from a parent net
+proc tree_buffer {master name net_name parent_net items} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [new_clock_net $block $net_name]
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
 # Root buffer beside the pin
 set clock_port [$block findBTerm $trunk_port]
 set port_net [$clock_port getNet]
@@ -99,15 +114,8 @@ foreach item [sink_items $root_net] {
 }
 set index 0
 foreach group [split_to_size $registers $gate_sinks $part_extent] {
-  set leaf [odb::dbInst_create $block $leaf_master clkbuf_${prefix}leaf_regs_$index]
-  set net [new_clock_net $block clknet_${prefix}leaf_regs_$index]
-  foreach item $group {
-    set iterm [lindex $item 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$leaf findITerm A] connect $root_net
-  [$leaf findITerm Y] connect $net
+  lassign [tree_buffer $leaf_master clkbuf_${prefix}leaf_regs_$index clknet_${prefix}leaf_regs_$index \
+    $root_net $group] leaf net
   place_at $leaf [mean_point $group]
   incr index
 }
@@ -115,10 +123,8 @@ puts "clock leaves of $trunk_port: $index buffers for [llength $registers] ungat
 
 # Trunk and taps
 # Each level halves every group of leaves by their weight, so that every tap drives about the
-# same load, and puts a buffer toward each half's
-# centroid, at most $segment_limit um of wire from the buffer of the group it came from. The
-# last level's buffers are the taps.
-set tap_nets {}
+# same load, and puts a buffer toward each half's centroid, at most $segment_limit um of wire
+# from the buffer of the group it came from. The last level's buffers are the taps.
 # A leaf's weight is its pin and its share of the tap's wire, taken as the distance to the
 # nearest other leaf at 0.2 fF a micron. Weighting by pins alone left taps in sparse parts of
 # the lane with long nets and 74 ps of slew at their leaves.
@@ -143,15 +149,8 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
   foreach group $groups {
     lassign $group parent_net parent_point items
     foreach half [weighted_halves $items] {
-      set buffer [odb::dbInst_create $block $trunk_master "clkbuf_${prefix}trunk_${level}_$index"]
-      set net [new_clock_net $block "clknet_${prefix}trunk_${level}_$index"]
-      foreach item $half {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm A] connect $parent_net
-      [$buffer findITerm Y] connect $net
+      lassign [tree_buffer $trunk_master clkbuf_${prefix}trunk_${level}_$index \
+        clknet_${prefix}trunk_${level}_$index $parent_net $half] buffer net
       lassign [mean_point $half] centre_x centre_y
       lassign $parent_point parent_x parent_y
       set distance [expr {(abs($centre_x - $parent_x) + abs($centre_y - $parent_y)) / double($dbu)}]
@@ -167,7 +166,6 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
 }
 foreach group $groups {
   lassign $group net point items
-  lappend tap_nets [$net getName]
   set load 0
   foreach item $items {
     incr load [lindex $item 3]

@@ -63,7 +63,7 @@ $(ECO_TOP_DIR)/final/$(TOP).odb $(ECO_TOP_DIR)/final/$(TOP).def: | $(ECO_TOP_DIR
 	test -f $@
 
 # Clock figures of the ECO lane, by the frozen lane's report
-ECO_FINAL_REPORT_INPUTS := $(ECO_LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/report_lane.tcl
+ECO_FINAL_REPORT_INPUTS := $(ECO_LANE_DIR)/final/$(LANE).odb flow/report_final.tcl flow/read_design.tcl flow/report_lane.tcl
 $(ECO_LANE_DIR)/stamp/final_report: $(ECO_FINAL_REPORT_INPUTS) FORCE
 	$(call stamp,$(ECO_FINAL_REPORT_INPUTS),$(TOOL_VERSIONS))
 

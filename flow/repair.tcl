@@ -3,16 +3,8 @@ set design $::env(DESIGN)
 set design_dir $::env(DESIGN_DIR)
 set out_dir $design_dir/repair
 set final_dir $design_dir/[expr {[info exists ::env(REPAIR_OUT)] ? $::env(REPAIR_OUT) : "final"}]
-read_db $design_dir/route/$design.odb
-source flow/corners.tcl
-if {$design eq "harq"} {
-  foreach corner {SS TT FF} {
-    read_liberty -corner $corner $::env(LANE_VIEW_DIR)/harq_lane_$corner.lib
-  }
-}
-
-set ::clock_tree_built 1
-read_constraints constraints/${design}_func.sdc
+set design_db $design_dir/route/$design.odb
+source flow/read_design.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -44,11 +44,11 @@ foreach corner {SS TT FF} {
     [ps [dict get $earliest_late $corner]] [ps [dict get $latest $corner]]]
 }
 
-# Clock pin slew, held to 60 ps at TT
-foreach corner {SS TT FF} {
+# Worst slew over some pins at a corner, and its pin
+proc worst_slew {pins corner} {
   set worst 0.0
   set worst_pin ""
-  foreach pin [concat $clock_pins $gate_pins] {
+  foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     foreach edge {rise fall} {
       set slew [$vertex slew_scenes_string $edge [sta::find_scenes $corner] max 0 3]
@@ -58,7 +58,12 @@ foreach corner {SS TT FF} {
       }
     }
   }
-  puts $report [format "clock pin slew %s: %.1f ps at %s" $corner $worst $worst_pin]
+  return [list $worst $worst_pin]
+}
+
+# Clock pin slew, held to 60 ps at TT
+foreach corner {SS TT FF} {
+  puts $report [format "clock pin slew %s: %.1f ps at %s" $corner {*}[worst_slew [concat $clock_pins $gate_pins] $corner]]
 }
 
 # Clock path slew at every pin of the tree, buffer and gate inputs too, and the tree's cells
@@ -67,19 +72,7 @@ if {![llength [info procs clock_loads]]} {
 }
 set tree_pins [clock_loads [ord::get_db_block] all]
 foreach corner {SS TT FF} {
-  set worst 0.0
-  set worst_pin ""
-  foreach pin $tree_pins {
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-      set slew [$vertex slew_scenes_string $edge [sta::find_scenes $corner] max 0 3]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
-      }
-    }
-  }
-  puts $report [format "clock path slew %s: %.1f ps at %s" $corner $worst $worst_pin]
+  puts $report [format "clock path slew %s: %.1f ps at %s" $corner {*}[worst_slew $tree_pins $corner]]
 }
 set tree_buffers 0
 set tree_gates 0
