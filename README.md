@@ -277,6 +277,3 @@ Every miss stands in `signoff/pending` with its figure and reason:
   buffers and bank clock feeds (101.6 ps and 103.6 ps), which three attempts
   have not met (`runs/harq_lane_cts_2.rst`). Both `make signoff` and
   `make signoff-eco` fail our hierarchy and clock-slew checks on them alone.
-- `flow/report_final.tcl` repeats the eight lines with which `flow/repair.tcl`
-  reads a database and the lane's views. Changing `flow/repair.tcl` reruns the
-  lane's repair and last fixes, so it waits for the next rebuild.
