@@ -159,9 +159,10 @@ source flow/pdn_lane.tcl
 # A pin on a horizontal edge is on M5, and the east copies (MY, R180) put the lane's M5 tracks
 # half a pitch off the top's. The pin is therefore two M5 strips of one track's width, one on a
 # lane track and one 1.5 pitches east of it, so that one strip is on a top track in every copy.
-# An M4 bar with a via to each strip joins them inside the lane. A single strip 0.120 um wide
-# covers a top track in both phases too, but the router finds no access point on an M5 pin
-# wider than one track. Both strips sit between two M5 strap pairs.
+# An M4 bar with a via to each strip joins them inside the lane once it is routed
+# (flow/clock_pin_bridge.tcl). A single strip 0.120 um wide covers a top track in both phases
+# too, but the router finds no access point on an M5 pin wider than one track. Both strips sit
+# between two M5 strap pairs.
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
@@ -194,7 +195,6 @@ set mirror_x [expr {$clock_x + 1.5 * $track_pitch}]
 set strip_width 0.024
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_length / 2.0}]] \
   -pin_size [list $strip_width $pin_length] -placed_status
-set m4 [[ord::get_db_tech] findLayer M4]
 set m5 [[ord::get_db_tech] findLayer M5]
 set clock_bpin [lindex [[$block findBTerm clk] getBPins] 0]
 proc dbu_of {microns} {
@@ -204,14 +204,6 @@ proc dbu_of {microns} {
 odb::dbBox_create $clock_bpin $m5 [dbu_of [expr {$mirror_x - $strip_width / 2}]] 0 \
   [dbu_of [expr {$mirror_x + $strip_width / 2}]] [dbu_of $pin_length]
 
-# Bridge on an M4 track inside the pin's length, with a VIA45 at each strip
-set bridge_y [expr {$track_offset + 2 * $track_pitch}]
-set via [[ord::get_db_tech] findVia VIA45]
-set bridge [odb::dbSWire_create [[$block findBTerm clk] getNet] ROUTED]
-odb::dbSBox_create $bridge $m4 [dbu_of [expr {$clock_x - 0.023}]] [dbu_of [expr {$bridge_y - 0.012}]] \
-  [dbu_of [expr {$mirror_x + 0.023}]] [dbu_of [expr {$bridge_y + 0.012}]] NONE
-odb::dbSBox_create $bridge $via [dbu_of $clock_x] [dbu_of $bridge_y] NONE
-odb::dbSBox_create $bridge $via [dbu_of $mirror_x] [dbu_of $bridge_y] NONE
 puts [format "clock pin: M5 strips at x = %.3f and %.3f um on the south edge" $clock_x $mirror_x]
 
 foreach bterm [$block getBTerms] {
