@@ -95,7 +95,7 @@ $(LANE_DIR)/place/$(LANE).odb: $(LANE_DIR)/stamp/place
 place-lane: $(LANE_DIR)/place/$(LANE).odb
 
 # Floorplan and scan targets, and both modes' constraints, on the placed lane
-CHECK_INPUTS := $(LANE_DIR)/place/$(LANE).odb scripts/check_floorplan.tcl \
+CHECK_INPUTS := $(LANE_DIR)/place/$(LANE).odb scripts/check_floorplan.tcl scripts/lane_clock_pin.tcl \
   scripts/check_constraints.tcl $(KIT_TCL) $(LANE_SDC)
 $(LANE_DIR)/stamp/check: $(CHECK_INPUTS) FORCE
 	$(call stamp,$(CHECK_INPUTS),$(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_CHAINS) $(LANE_HALO) $(LANE_CHANNEL) $(TOOL_VERSIONS))

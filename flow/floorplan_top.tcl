@@ -84,14 +84,15 @@ foreach inst [$block getInsts] {
 }
 
 # Lane pins on the top's tracks
-# Every lane signal pin but clk is on M4 and on an M4 track of the top. clk is on M5 at the lane's
-# south edge. In the MY and R180 copies the lane's M5 tracks fall half a pitch off the top's, so
-# the check asks for a whole top M5 track wire inside the pin rather than a centred pin.
+# Every lane signal pin but clk is on M4 and on an M4 track of the top. clk is two M5 strips of one
+# track's width at the lane's south edge, half a pitch apart on the lane's grid. The MY and R180
+# copies put the lane's M5 tracks half a pitch off the top's, so one strip or the other must be
+# centred on a top M5 track in each copy.
 set track_dbu [expr {round($track_pitch * $dbu)}]
 set offset_dbu [expr {round($track_offset * $dbu)}]
 set m5 [[ord::get_db_tech] findLayer M5]
 lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_pitch
-set m5_half_wire [expr {[$m5 getWidth] / 2.0}]
+set off_lanes {}
 foreach lane $lanes {
   set off_track {}
   set box [$lane getBBox]
@@ -111,16 +112,27 @@ foreach lane $lanes {
     if {$name eq "clk"} {
       set flipped [expr {[$lane getOrient] in {MX R180}}]
       set edge_y [expr {$flipped ? [$box yMax] : [$box yMin]}]
-      set on_edge [expr {($flipped ? [$pin_box yMax] : [$pin_box yMin]) == $edge_y}]
-      set first [expr {int(ceil(([$pin_box xMin] + $m5_half_wire - $m5_origin) / double($m5_pitch)))}]
-      set last [expr {int(floor(([$pin_box xMax] - $m5_half_wire - $m5_origin) / double($m5_pitch)))}]
-      set covered [expr {max(0, $last - $first + 1)}]
-      if {[lsort -unique $layers] ne "M5" || !$on_edge || !$covered} {
-        lappend off_track "clk (on $layers, covers $covered top M5 tracks)"
+      set strips {}
+      set on_track {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        set on_edge [expr {($flipped ? [$rect yMax] : [$rect yMin]) == $edge_y}]
+        if {[$layer getName] eq "M5" && $on_edge && [$rect dx] == [$m5 getWidth]} {
+          lappend strips $centre
+          if {($centre - $m5_origin) % $m5_pitch == 0} {
+            lappend on_track [format %.3f [expr {$centre / double($dbu)}]]
+          }
+        }
       }
-      puts [format "floorplan: %s clk on %s from x = %.3f to %.3f um at y = %.3f um, %d whole top M5 tracks" \
-        [$lane getName] [lsort -unique $layers] [expr {[$pin_box xMin] / double($dbu)}] \
-        [expr {[$pin_box xMax] / double($dbu)}] [expr {$edge_y / double($dbu)}] $covered]
+      set half_pitch [expr {[llength $strips] == 2 &&
+                            abs([lindex $strips 0] - [lindex $strips 1]) % $m5_pitch == $m5_pitch / 2}]
+      if {[llength [$iterm getGeometries]] != 2 || !$half_pitch || ![llength $on_track]} {
+        lappend off_track "clk ([llength [$iterm getGeometries]] shapes, [llength $strips] M5 strips at the edge, [llength $on_track] on a top M5 track)"
+      }
+      puts [format "floorplan: %s clk M5 strips at x = %s um at y = %.3f um, on a top M5 track: %s" \
+        [$lane getName] [join [lmap centre [lsort -integer $strips] {format %.3f [expr {$centre / double($dbu)}]}] " and "] \
+        [expr {$edge_y / double($dbu)}] [expr {[llength $on_track] ? "[join $on_track {, }] um" : "none"}]]
       continue
     }
 
@@ -132,8 +144,11 @@ foreach lane $lanes {
     }
   }
   if {[llength $off_track]} {
-    error "floorplan: [$lane getName] has pins off the top's tracks: [lrange $off_track 0 9]"
+    lappend off_lanes "[$lane getName]: [lrange $off_track 0 9]"
   }
+}
+if {[llength $off_lanes]} {
+  error "floorplan: lane pins off the top's tracks in [join $off_lanes {; }]"
 }
 
 # Report of the plan

@@ -105,19 +105,13 @@ result [expr {$intruders == 0}] "$intruders cells within [um $halo] um of a bank
 # Pins
 # Signal pins on M4 alone, centred on its tracks, spine pins on the east edge and decoder pins on
 # the west edge. The height is 0.024 um above a multiple of 0.048 um, so MX and R180 copies stay
-# on track. clk is on M5 at the south edge, centred on a lane M5 track.
+# on track. clk is on M5 at the south edge (scripts/lane_clock_pin.tcl).
 set height [$die dy]
 result [expr {$height % 48 == 24}] [format "height %.3f um is 0.024 um above a multiple of 0.048 um" [um $height]]
 
-# The MY and R180 copies put the lane's M5 tracks half a pitch off the top's, so the clock pin
-# must cover a whole M5 track wire both on the lane's grid and half a pitch off it.
-set m5 [$tech findLayer M5]
-lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_pitch
-set m5_wire [$m5 getWidth]
-proc whole_wires {low high origin pitch wire} {
-  set first [expr {int(ceil(($low + $wire / 2.0 - $origin) / double($pitch)))}]
-  set last [expr {int(floor(($high - $wire / 2.0 - $origin) / double($pitch)))}]
-  return [expr {max(0, $last - $first + 1)}]
+source scripts/lane_clock_pin.tcl
+foreach entry [lane_clock_pin $block] {
+  result {*}$entry
 }
 
 set sides [dict create east 0 west 0]
@@ -134,6 +128,9 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
+  if {$name eq "clk"} {
+    continue
+  }
   set boxes {}
   foreach bpin [$bterm getBPins] {
     lappend boxes {*}[$bpin getBoxes]
@@ -144,23 +141,6 @@ foreach bterm [$block getBTerms] {
   }
   set box [lindex $boxes 0]
   set layer [[$box getTechLayer] getName]
-
-  if {$name eq "clk"} {
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set track [expr {($centre_x - $m5_origin) / $m5_pitch}]
-    set on_track [expr {$track == round($track)}]
-    set south [expr {[$box yMin] == [$die yMin]}]
-    result [expr {$layer eq "M5" && $south && $on_track}] \
-      [format "clk on %s %s the south edge, centre x = %.3f um %s" $layer [expr {$south ? "at" : "off"}] \
-        [um $centre_x] [expr {$on_track ? "on lane M5 track [expr {round($track)}]" : "between lane M5 tracks"}]]
-    set upright [whole_wires [$box xMin] [$box xMax] $m5_origin $m5_pitch $m5_wire]
-    set shifted [whole_wires [$box xMin] [$box xMax] [expr {$m5_origin + $m5_pitch / 2}] $m5_pitch $m5_wire]
-    result [expr {$upright > 0 && $shifted > 0}] \
-      [format "clk %.3f um wide covers %d whole M5 track wires on the lane's grid and %d half a pitch off it" \
-        [um [$box getDX]] $upright $shifted]
-    continue
-  }
-
   set side [expr {[string match dec_* $name] ? "west" : "east"}]
   set centre [expr {([$box yMin] + [$box yMax]) / 2}]
   set on_edge [expr {$side eq "east" ? [$box xMax] == [$die xMax] : [$box xMin] == [$die xMin]}]
@@ -172,7 +152,6 @@ foreach bterm [$block getBTerms] {
   dict incr sides $side
 }
 result 1 "pins on M4 and on track: [dict get $sides east] east, [dict get $sides west] west"
-result [expr {[$block findBTerm clk] ne "NULL"}] "clock pin clk present"
 
 # Routing layers
 set top_layer [$block getMaxRoutingLayer]

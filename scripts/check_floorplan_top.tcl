@@ -70,9 +70,10 @@ for {set first 0} {$first < [llength $names]} {incr first} {
 # Mirrored pins on track (design review R8)
 # A lane pin at y lands at Y + y in the R0 and MY copies and at Y + H - y in the MX and R180
 # copies, so with pins on M4 tracks in the lane, Y must be 0 (upright) or Y + H must be 0.024
-# (mirrored) modulo 0.048 um. Each pin is checked where it lands. clk is on M5 at the lane's
-# south edge, and since the MY and R180 copies put the lane's M5 tracks half a pitch off the
-# top's, it must cover a whole M5 track wire of the top rather than sit centred on one.
+# (mirrored) modulo 0.048 um. Each pin is checked where it lands. clk is two M5 strips of one
+# track's width at the lane's south edge, half a pitch apart. The MY and R180 copies put the
+# lane's M5 tracks half a pitch off the top's, so one strip or the other must be centred on a top
+# M5 track in each copy.
 proc top_track_wires {layer_name pin_box} {
   set layer [$::tech findLayer $layer_name]
   if {$layer eq "NULL"} {
@@ -97,6 +98,8 @@ proc top_track_wires {layer_name pin_box} {
   return $wires
 }
 
+set m5 [$tech findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_pitch
 foreach lane $lanes {
   set box [$lane getBBox]
   set mirrored [expr {[$lane getOrient] in {MX R180}}]
@@ -123,12 +126,29 @@ foreach lane $lanes {
 
     if {[[$iterm getMTerm] getName] eq "clk"} {
       set edge_y [expr {$mirrored ? [$box yMax] : [$box yMin]}]
-      set on_edge [expr {($mirrored ? [$pin_box yMax] : [$pin_box yMin]) == $edge_y}]
-      set wires [top_track_wires M5 $pin_box]
-      set clock_ok [expr {[lsort -unique $layers] eq "M5" && $on_edge && $wires > 0}]
-      set clock_text [format "clk on %s %s the lane's south edge at y = %.3f um, x = %.3f to %.3f um, %d whole top M5 track wires" \
-        [lsort -unique $layers] [expr {$on_edge ? "at" : "off"}] [um $edge_y] \
-        [um [$pin_box xMin]] [um [$pin_box xMax]] $wires]
+      set shapes [$iterm getGeometries]
+      set strips {}
+      set on_track {}
+      foreach geometry $shapes {
+        lassign $geometry layer rect
+        set on_edge [expr {($mirrored ? [$rect yMax] : [$rect yMin]) == $edge_y}]
+        if {[$layer getName] ne "M5" || !$on_edge || [$rect dx] != [$m5 getWidth]} {
+          continue
+        }
+        set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        lappend strips $centre
+        if {[top_track_wires M5 $rect]} {
+          lappend on_track [format %.3f [um $centre]]
+        }
+      }
+      set apart [expr {[llength $strips] == 2 ? abs([lindex $strips 0] - [lindex $strips 1]) : 0}]
+      set half_pitch [expr {$apart % $m5_pitch == $m5_pitch / 2}]
+      set clock_ok [expr {[llength $shapes] == 2 && [llength $strips] == 2 && $half_pitch && [llength $on_track]}]
+      set clock_text [format "clk %d shapes, %d M5 strips %.3f um wide at the lane's south edge at y = %.3f um, x = %s um, %s, on a top M5 track: %s" \
+        [llength $shapes] [llength $strips] [um [$m5 getWidth]] [um $edge_y] \
+        [join [lmap centre [lsort -integer $strips] {format %.3f [um $centre]}] " and "] \
+        [expr {[llength $strips] == 2 ? [format "%.3f um apart" [um $apart]] : "no pair"}] \
+        [expr {[llength $on_track] ? "[join $on_track {, }] um" : "none"}]]
       continue
     }
 
@@ -148,10 +168,11 @@ foreach lane $lanes {
 }
 
 # Lane pins against the pin order
-# The file is written from the lane's floorplan by scripts/pin_order.tcl and gives each pin in R0.
-# Every copy must carry each pin at that place mirrored by its orientation, on the same layer and
-# over a whole wire of one of the top's tracks of that layer, which for a pin one wire wide means
-# centred on the track.
+# The file is written from the lane's floorplan by scripts/pin_order.tcl and gives each pin shape
+# in R0. Every copy must carry each shape at that place mirrored by its orientation, on the same
+# layer, and each pin must have a shape over a whole wire of one of the top's tracks of that
+# layer, which for a shape one wire wide means centred on the track. Both strips of clk are
+# listed, and only one of them is on a top track in each copy.
 set pin_file [expr {[info exists ::env(LANE_PIN_ORDER)] ? $::env(LANE_PIN_ORDER) : "build/harq_lane/floorplan/pin_order.txt"}]
 set pin_order [dict create]
 if {![file readable $pin_file]} {
@@ -165,13 +186,13 @@ if {![file readable $pin_file]} {
       continue
     }
     if {[llength $line] != 6 || [lindex $line 1] ni {north south east west} ||
-        ![string is integer -strict [lindex $line 3]] ||
+        ![string is double -strict [lindex $line 3]] ||
         ![string is double -strict [lindex $line 4]] || ![string is double -strict [lindex $line 5]]} {
       result 0 "pin order $pin_file line $number unreadable: $line"
       continue
     }
     lassign $line name edge layer track x y
-    dict set pin_order $name [list $edge $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    dict lappend pin_order $name [list $edge $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
   }
   close $source
   if {![dict size $pin_order]} {
@@ -209,38 +230,59 @@ if {[dict size $pin_order]} {
         lappend misplaced "$name (not in the pin order)"
         continue
       }
-      lassign [dict get $pin_order $name] edge layer x y
-      switch $orientation {
-        R0 {set expected_x [expr {[$box xMin] + $x}]; set expected_y [expr {[$box yMin] + $y}]}
-        MX {set expected_x [expr {[$box xMin] + $x}]; set expected_y [expr {[$box yMax] - $y}]}
-        MY {set expected_x [expr {[$box xMax] - $x}]; set expected_y [expr {[$box yMin] + $y}]}
-        R180 {set expected_x [expr {[$box xMax] - $x}]; set expected_y [expr {[$box yMax] - $y}]}
+      set shapes [$iterm getGeometries]
+      set expected_shapes [dict get $pin_order $name]
+      if {[llength $shapes] != [llength $expected_shapes]} {
+        lappend misplaced "$name ([llength $shapes] shapes, [llength $expected_shapes] in the pin order)"
+        continue
       }
-      set pin_box [$iterm getBBox]
-      set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-      set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-      set placed_edge [dict get [dict get $mirror_edge $orientation] $edge]
-      set on_edge [switch $placed_edge {
-        north {expr {[$pin_box yMax] == [$box yMax]}}
-        south {expr {[$pin_box yMin] == [$box yMin]}}
-        east {expr {[$pin_box xMax] == [$box xMax]}}
-        west {expr {[$pin_box xMin] == [$box xMin]}}
-      }]
-      set layers {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          lappend layers [[$shape getTechLayer] getName]
+      set fault ""
+      set on_track 0
+      foreach expected $expected_shapes {
+        lassign $expected edge layer x y
+        switch $orientation {
+          R0 {set expected_x [expr {[$box xMin] + $x}]; set expected_y [expr {[$box yMin] + $y}]}
+          MX {set expected_x [expr {[$box xMin] + $x}]; set expected_y [expr {[$box yMax] - $y}]}
+          MY {set expected_x [expr {[$box xMax] - $x}]; set expected_y [expr {[$box yMin] + $y}]}
+          R180 {set expected_x [expr {[$box xMax] - $x}]; set expected_y [expr {[$box yMax] - $y}]}
+        }
+        set found ""
+        foreach geometry $shapes {
+          lassign $geometry placed_layer rect
+          if {abs([$rect xMin] + [$rect xMax] - 2 * $expected_x) <= 1 &&
+              abs([$rect yMin] + [$rect yMax] - 2 * $expected_y) <= 1} {
+            set found $geometry
+          }
+        }
+        if {$found eq ""} {
+          set fault [format "no shape at %.3f %.3f um" [um $expected_x] [um $expected_y]]
+          break
+        }
+        lassign $found placed_layer rect
+        set placed_edge [dict get [dict get $mirror_edge $orientation] $edge]
+        set on_edge [switch $placed_edge {
+          north {expr {[$rect yMax] == [$box yMax]}}
+          south {expr {[$rect yMin] == [$box yMin]}}
+          east {expr {[$rect xMax] == [$box xMax]}}
+          west {expr {[$rect xMin] == [$box xMin]}}
+        }]
+        if {!$on_edge} {
+          set fault [format "shape at %.3f %.3f um not on the %s edge" [um $expected_x] [um $expected_y] $placed_edge]
+          break
+        }
+        if {[$placed_layer getName] ne $layer} {
+          set fault "on [$placed_layer getName], expected $layer"
+          break
+        }
+        if {[top_track_wires $layer $rect]} {
+          incr on_track
         }
       }
-      if {abs($centre_x - $expected_x) > 0.5 || abs($centre_y - $expected_y) > 0.5} {
-        lappend misplaced [format "%s (at %.3f %.3f um, expected %.3f %.3f)" $name \
-          [um $centre_x] [um $centre_y] [um $expected_x] [um $expected_y]]
-      } elseif {!$on_edge} {
-        lappend misplaced "$name (not on the $placed_edge edge)"
-      } elseif {[lsort -unique $layers] ne [list $layer]} {
-        lappend misplaced "$name (on [lsort -unique $layers], expected $layer)"
-      } elseif {![top_track_wires $layer $pin_box]} {
-        lappend misplaced "$name (covers no whole $layer track wire of the top)"
+      if {$fault eq "" && !$on_track} {
+        set fault "no shape over a whole $layer track wire of the top"
+      }
+      if {$fault ne ""} {
+        lappend misplaced "$name ($fault)"
       }
     }
     foreach name [dict keys $pin_order] {

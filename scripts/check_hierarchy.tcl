@@ -228,50 +228,17 @@ foreach {level counts} [list harq_lane $lane harq $top] {
 }
 
 # Lane pins in the lane's own database: M4 only, centred on its M4 tracks, and a height that keeps
-# the mirrored copies on track. clk is on M5 at the south edge, centred on a lane M5 track, and
-# covers a whole M5 track wire both on the lane's grid and half a pitch off it, where the MY and
-# R180 copies put the top's tracks.
+# the mirrored copies on track. clk is two M5 strips joined inside the lane
+# (scripts/lane_clock_pin.tcl).
 set lane_tech [$lane_db getTech]
 set m4 [$lane_tech findLayer M4]
 set grid [$lane_block findTrackGrid $m4]
 lassign [$grid getGridPatternY 0] track_origin track_count track_step
-set m5 [$lane_tech findLayer M5]
-lassign [[$lane_block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
-set m5_half_wire [expr {[$m5 getWidth] / 2.0}]
-proc whole_wires {low high origin step half_wire} {
-  set first [expr {int(ceil(($low + $half_wire - $origin) / double($step)))}]
-  set last [expr {int(floor(($high - $half_wire - $origin) / double($step)))}]
-  return [expr {max(0, $last - $first + 1)}]
-}
 set off_layer {}
 set off_track {}
 set signal_pins 0
-set clock_text "harq_lane database: no clk pin"
-set clock_ok 0
 foreach bterm [$lane_block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$bterm getName] eq "clk"} {
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      lappend boxes {*}[$bpin getBoxes]
-    }
-    if {[llength $boxes] != 1} {
-      set clock_text "harq_lane database: clk has [llength $boxes] pin shapes, one expected"
-      continue
-    }
-    set box [lindex $boxes 0]
-    set layer [[$box getTechLayer] getName]
-    set south [expr {[$box yMin] == [[$lane_block getDieArea] yMin]}]
-    set centred [expr {([$box xMin] + [$box xMax] - 2 * $m5_origin) % (2 * $m5_step) == 0}]
-    set upright [whole_wires [$box xMin] [$box xMax] $m5_origin $m5_step $m5_half_wire]
-    set shifted [whole_wires [$box xMin] [$box xMax] [expr {$m5_origin + $m5_step / 2}] $m5_step $m5_half_wire]
-    set clock_ok [expr {$layer eq "M5" && $south && $centred && $upright && $shifted}]
-    set clock_text [format "harq_lane database: clk on %s %s the south edge, x = %.3f to %.3f um, %s a lane M5 track, %d whole M5 track wires on the lane's grid and %d half a pitch off it" \
-      $layer [expr {$south ? "at" : "off"}] \
-      [expr {[$box xMin] / double($lane_dbu)}] [expr {[$box xMax] / double($lane_dbu)}] \
-      [expr {$centred ? "centred on" : "not centred on"}] $upright $shifted]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
     continue
   }
   incr signal_pins
@@ -290,13 +257,18 @@ item [expr {$signal_pins > 0 && ![llength $off_layer]}] \
   "harq_lane database: $signal_pins signal pins besides clk, [llength $off_layer] shapes off M4 [lrange $off_layer 0 4]"
 item [expr {![llength $off_track]}] \
   "harq_lane database: [llength $off_track] pin shapes off the M4 tracks (origin $track_origin, step $track_step) [lrange $off_track 0 4]"
-item $clock_ok $clock_text
+source scripts/lane_clock_pin.tcl
+foreach entry [lane_clock_pin $lane_block] {
+  lassign $entry ok text
+  item $ok "harq_lane database: $text"
+}
 set height [[$lane_block getDieArea] dy]
 item [expr {$height % $track_step == $track_step / 2}] \
   [format "harq_lane height %.3f um, %.3f um above a multiple of the M4 pitch" [expr {$height / double($lane_dbu)}] \
     [expr {($height % $track_step) / double($lane_dbu)}]]
 
-# The top places the lane by its abstract, so the abstract's pins must be the database's
+# The top places the lane by its abstract, so the abstract's pins must be the database's, shape
+# for shape
 set master [[ord::get_db] findMaster harq_lane]
 set differing {}
 if {$master eq "NULL"} {
@@ -312,10 +284,20 @@ if {$master eq "NULL"} {
       lappend differing "[$bterm getName] (absent)"
       continue
     }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set abstract [$mterm getBBox]
-    if {[$box xMin] - [$lane_die xMin] != [$abstract xMin] || [$box yMin] - [$lane_die yMin] != [$abstract yMin] ||
-        [$box xMax] - [$lane_die xMin] != [$abstract xMax] || [$box yMax] - [$lane_die yMin] != [$abstract yMax]} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$lane_die xMin]}] \
+          [expr {[$box yMin] - [$lane_die yMin]}] [expr {[$box xMax] - [$lane_die xMin]}] [expr {[$box yMax] - [$lane_die yMin]}]]
+      }
+    }
+    set abstract {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend abstract [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $abstract]} {
       lappend differing [$bterm getName]
     }
   }
@@ -374,7 +356,7 @@ if {![file readable $floorplan_report]} {
     if {![regexp {^(pass|FAIL)\s+(.*)$} $line -> verdict text]} {
       continue
     }
-    if {[regexp {modulo 0\.048|shapes off M4|off the top's M4 tracks|top M5 track wires} $text]} {
+    if {[regexp {modulo 0\.048|shapes off M4|off the top's M4 tracks|on a top M5 track} $text]} {
       item [expr {$verdict eq "pass"}] "placement: $text"
       incr placements
     } else {

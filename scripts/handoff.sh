@@ -285,7 +285,7 @@ handoff_half() {
     fail "$half: the final lane's pins differ from the floorplan's: $(diff "$LANE_PIN_ORDER" "$pins" | grep -E '^[<>]' | head -n 4 | paste -sd ';')"
   else
     cp "$pins" "$stage/partition/"
-    pass "$half: pin order, $(grep -vc '^#' "$pins") pins as at the floorplan"
+    pass "$half: pin order, $(grep -vc '^#' "$pins") pin shapes as at the floorplan"
   fi
 }
 

@@ -10,8 +10,8 @@ proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
-# Track index of a centre line on one layer. A layer with several patterns (M1, M2) has no
-# single index, so a pin there stops the script.
+# Track index of a centre line on one layer, with .5 for a centre half a pitch off the tracks. A
+# layer with several patterns (M1, M2) has no single index, so a pin there stops the script.
 proc track {layer centre_x centre_y} {
   set grid [$::block findTrackGrid $layer]
   if {$grid eq "NULL"} {
@@ -30,11 +30,12 @@ proc track {layer centre_x centre_y} {
     error "pin_order: [$layer getName] has $patterns track patterns"
   }
   lassign $pattern origin count step
-  set offset [expr {$coordinate - $origin}]
-  if {$offset != round($offset) || int($offset) % $step != 0 || $offset < 0 || $offset / $step >= $count} {
+  set halves [expr {2.0 * ($coordinate - $origin) / $step}]
+  if {$halves != round($halves) || $halves < 0 || $halves / 2 >= $count} {
     return ""
   }
-  return [expr {int($offset) / $step}]
+  set halves [expr {round($halves)}]
+  return [expr {$halves % 2 ? "[expr {$halves / 2}].5" : $halves / 2}]
 }
 
 set rows {}
@@ -47,34 +48,43 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     lappend boxes {*}[$bpin getBoxes]
   }
-  if {[llength $boxes] != 1} {
-    error "pin_order: $name has [llength $boxes] shapes, one expected"
-  }
-  set box [lindex $boxes 0]
-  set layer [$box getTechLayer]
-
-  if {[$box yMax] == [$die yMax]} {
-    set edge north
-  } elseif {[$box yMin] == [$die yMin]} {
-    set edge south
-  } elseif {[$box xMax] == [$die xMax]} {
-    set edge east
-  } elseif {[$box xMin] == [$die xMin]} {
-    set edge west
-  } else {
-    error "pin_order: $name touches no edge of the outline"
+  if {![llength $boxes]} {
+    error "pin_order: $name has no shape"
   }
 
-  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set index [track $layer $centre_x $centre_y]
-  if {$index eq ""} {
-    error "pin_order: $name is off the [$layer getName] tracks"
+  # One line a shape. clk has two strips, and only one of them is on a track of the lane.
+  set on_track 0
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {[$box yMax] == [$die yMax]} {
+      set edge north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+    } elseif {[$box xMin] == [$die xMin]} {
+      set edge west
+    } else {
+      error "pin_order: $name touches no edge of the outline"
+    }
+
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set index [track $layer $centre_x $centre_y]
+    if {$index eq ""} {
+      error "pin_order: $name is off the [$layer getName] tracks"
+    }
+    if {[string is integer $index]} {
+      incr on_track
+    }
+    set x [expr {$centre_x - [$die xMin]}]
+    set y [expr {$centre_y - [$die yMin]}]
+    set along [expr {$edge in {north south} ? $x : $y}]
+    lappend rows [list [lsearch {north south east west} $edge] $along $name $edge [$layer getName] $index [um $x] [um $y]]
   }
-  set x [expr {$centre_x - [$die xMin]}]
-  set y [expr {$centre_y - [$die yMin]}]
-  set along [expr {$edge in {north south} ? $x : $y}]
-  lappend rows [list [lsearch {north south east west} $edge] $along $name $edge [$layer getName] $index [um $x] [um $y]]
+  if {!$on_track} {
+    error "pin_order: $name has no shape on a track of its layer"
+  }
 }
 if {![llength $rows]} {
   error "pin_order: [$block getName] has no signal pins"
@@ -86,13 +96,13 @@ foreach row [lsort -index 2 $rows] {
 }
 
 set file [open $::env(PIN_FILE) w]
-puts $file "# [$block getName] pins in R0, centres in um from the lower left corner of the outline"
+puts $file "# [$block getName] pin shapes in R0, centres in um from the lower left corner of the outline"
 puts $file [format "# %-22s %-6s %-5s %6s %10s %10s" pin edge layer track x y]
 foreach edge_rank [lsort -integer [dict keys $by_edge]] {
   foreach row [lsort -real -index 1 [dict get $by_edge $edge_rank]] {
     lassign $row edge_rank along name edge layer index x y
-    puts $file [format "%-24s %-6s %-5s %6d %10s %10s" $name $edge $layer $index $x $y]
+    puts $file [format "%-24s %-6s %-5s %6s %10s %10s" $name $edge $layer $index $x $y]
   }
 }
 close $file
-puts "pin_order: [llength $rows] pins of [$block getName] written to $::env(PIN_FILE)"
+puts "pin_order: [llength $rows] pin shapes of [$block getName] written to $::env(PIN_FILE)"
