@@ -31,13 +31,14 @@ Level netlists      ``harq`` with the four lanes as instances, and ``harq_lane``
 Flat netlist        ``harq`` and its four lanes in one netlist, with SPEF at
                     SS, TT and FF
 Lane abstract       LEF of ``harq_lane``: outline, M4 signal pins, the M5
-                    clock pin, M6 supply pins and obstructions
+                    clock pin (two strips), M6 supply pins and obstructions
 Lane timing         Liberty of ``harq_lane`` at SS, TT and FF, each written in
                     an OpenROAD session of its own corner
 Constraints         SDC of each level in ``func`` and ``shift``, with the port
                     budgets' reference register clock pin written out by name
 Partition budgets   the lane's port budgets, one set for all four placements
-Pin order           the lane's pins in order along each edge
+Pin order           the lane's pin shapes in order along each edge, one line
+                    a shape, so ``clk`` has two
 ECO database        in ``eco/`` only: the ECO lane's routed database and the
                     list of changed instances
 ``manifest.txt``    every file with its size and checksum, and the commit it
@@ -212,8 +213,8 @@ Lane edge   Layer  Pins   Ports
 east        M4     330    ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
                           ``cmd_*``, ``beat_*``, ``stat_*``, ``busy``
 west        M4     131    ``dec_*``
-south       M5     1      ``clk``, 0.120 um wide and 0.240 um long, centred
-                          at x = 156.732 um
+south       M5     1      ``clk``, two strips 0.024 um wide and 0.240 um
+                          long, centred at x = 156.732 and 156.804 um
 ==========  =====  =====  ==================================================
 
 M4 tracks repeat every 0.048 um. An upright copy (R0, MY) is placed with Y a
@@ -222,25 +223,30 @@ Y + H = 0.024 um modulo 0.048 um. The lane's height H = 131.016 um is 0.024 um
 above a multiple of the pitch, so ``u_lane1`` and ``u_lane3`` at Y = 6.000 um
 put every M4 pin on a track.
 
-The ``clk`` pin sits on a lane M5 track, but the MY and R180 copies put the
-lane's M5 tracks half a pitch (0.024 um) off the top's, so the pin is wide
-enough to cover a whole top M5 track wire in either case. A route to it ends on
-one of those tracks:
+The MY and R180 copies put the lane's M5 tracks half a pitch (0.024 um) off
+the top's, so ``clk`` is two strips of one track each. The first is on a lane M5
+track and the second 0.072 um (1.5 pitches) east of it in the lane, and an M4
+bar inside the lane joins them. A single strip wide enough for both phases
+(0.120 um, the pin's first version) can't be used, because OpenROAD's detailed
+router finds no access point on an M5 pin wider than one track. In every copy
+one strip is centred on a top M5 track, and a route to the lane's clock
+ends on that strip:
 
-===========  ===========  ==================  ================  ===================
-Instance     Orientation  ``clk`` x (um)      Lane edge y (um)  Whole top M5 tracks
-===========  ===========  ==================  ================  ===================
-``u_lane0``  R0           162.720 to 162.840  143.040           3
-``u_lane1``  MX           162.720 to 162.840  137.016           3
-``u_lane2``  MY           427.704 to 427.824  143.040           2
-``u_lane3``  R180         427.704 to 427.824  137.016           2
-===========  ===========  ==================  ================  ===================
+===========  ===========  ==================  ================  ================
+Instance     Orientation  Strip centres x     Lane edge y (um)  On a top M5
+                          (um)                                  track (um)
+===========  ===========  ==================  ================  ================
+``u_lane0``  R0           162.780, 162.852    143.040           162.780
+``u_lane1``  MX           162.780, 162.852    137.016           162.780
+``u_lane2``  MY           427.764, 427.692    143.040           427.692
+``u_lane3``  R180         427.764, 427.692    137.016           427.692
+===========  ===========  ==================  ================  ================
 
 The hierarchy check of top run 6 (release 1.0, every lane pin on M4) found no
 pin shape off M4 or off its tracks, and the top's abstract of the lane equal to
-the lane's database. With the clock pin moved, the floorplan checks of the lane
-and of the top on the lane's early abstract pass in all four placements
-(``runs/harq_clock_pin_1.rst``).
+the lane's database. With the clock pin of two strips, the floorplan checks of
+the lane and of the top on the lane's early abstract pass in all four
+placements (``runs/harq_clock_pin_2.rst``).
 
 The channels to the die edge are 6.0 to 6.2 um, and the one between the north
 and south lanes 6.0 um, against a limit of 12 um. The spine between the west

@@ -434,14 +434,14 @@ H = 131.016 um = 2,729 x 0.048 + 0.024 um, ``u_lane1`` at Y = 6.000 um puts a
 pin that sits 0.012 + 0.048k um above the lane's base at
 137.016 - 0.012 - 0.048k = 0.012 + 0.048 (2,854 - k) um, which is on a track.
 
-The lane's ``clk`` pin is an M5 shape 0.120 um wide and 0.240 um long on the
-lane's south edge, centred at x = 156.732 um from its west edge. The floorplan
-places it at the x of the centroid of the lane's clock sinks (156.6 um), where
-the logic strip is, and then on the lane M5 track nearest the middle of the gap
-between two M5 strap pairs. From there the lane's tree starts among its
-registers, and its longest branch is shorter than from a corner. In release 1.0
-the pin was on the east edge near the south-east corner, about 200 um from the
-middle of the registers.
+The lane's ``clk`` pin is one pin of two M5 strips on the lane's south edge,
+each 0.024 um wide (one track) and 0.240 um long, centred at x = 156.732 um and
+156.804 um from its west edge. The floorplan places the first strip at the x of
+the centroid of the lane's clock sinks (156.6 um), where the logic strip is, and
+then on the lane M5 track nearest the middle of the gap between two M5 strap
+pairs. From there the lane's tree starts among its registers, and its longest
+branch is shorter than from a corner. In release 1.0 the pin was on the east
+edge near the south-east corner, about 200 um from the middle of the registers.
 
 A pin on a horizontal edge must be on a vertical layer, and M5 has the same
 0.048 um pitch as M4. Its x is mirrored in the east copies, though. The lane is
@@ -454,13 +454,30 @@ The east lanes can't move by 0.024 um to fix it, because their x stays on the
 lane's centre line, which needs the 304.128 um between the centres to stay a
 multiple of that pitch.
 
-The pin is therefore wide enough to cover a whole top track wire in both
-phases. A top M5 wire is 0.024 um wide, and the rule checked in all four
-placements is that [t - 0.012, t + 0.012] lies inside the pin for some track
-t. Centred on a top track, a pin needs 0.024 um for that, and centred half a
-pitch off it needs 0.072 um. At 0.120 um the pin covers three whole top tracks
-in the west lanes and two in the east lanes. The integration notes give its
-place in each copy.
+A pin wide enough to cover a whole top track wire in both phases would need
+0.072 um, and the first version of the moved pin was 0.120 um wide. OpenROAD's
+detailed router, though, finds no access point on an M5 macro pin wider than
+one track. The top's route reported DRT-0073 (no access point) for the ``clk``
+pin of all four lanes, and in a small test design a pin of 0.024 um was reached
+while pins of 0.048, 0.072 and 0.120 um were not.
+
+The pin therefore has two strips of one track each. The first is centred on a
+lane M5 track and the second 1.5 pitches (0.072 um) east of it, which is half a
+pitch off the lane's grid. In the R0 and MX copies the first strip lands on a
+top M5 track, and in the MY and R180 copies the second one does. Strips only
+half a pitch apart would touch and form one shape 0.048 um wide, which the
+router can't reach either. Inside the lane an M4 bar on the track at
+y = 0.108 um, from x = 156.709 to 156.827 um, joins the two strips with a VIA45
+under each. The bar is a special wire of the ``clk`` net, so whichever strip the
+top's route ends on is the pin electrically, and the strip left open is a short
+stub.
+
+The floorplan checks hold the pin to this rule. In the lane, ``clk`` must be
+exactly two M5 strips of one track's width at the south edge, one centred on a
+lane M5 track and one half a pitch off it, with an M4 shape of the ``clk`` net
+across both and a V4 cut under each. In each of the four placements, one of the
+strips must be centred on a top M5 track. The integration notes give its place
+in each copy.
 
 A lane's grid is made of M1 and M2 rails on every row boundary, M5 straps every
 2.7 um, M6 straps every 5.4 um and supply pins on M6. The rails are narrow (about
@@ -502,15 +519,15 @@ read data held stable while its toggle crosses. Such paths are bounded by one
 
 The lanes' clock pins sit on their south edges, at the middle channels near the
 die's horizontal centre line. The pins of ``u_lane0`` and ``u_lane1`` face each
-other across the west middle channel at x = 162.780 um, and those of
-``u_lane2`` and ``u_lane3`` across the east middle channel at x = 427.764 um, so
-each pair can be fed from one point between its two pins. Insertion is at most
-350 ps from a lane's clock pin to its registers and SRAM clock pins, and at most
-600 ps from ``clk`` at the block edge to any register. Skew across the hierarchy
-is at most 100 ps, so the spine's registers are balanced to the lanes' register
-latency. Port budgets count from the mean clock arrival at our registers,
-because the demapper and the decoders sit on the same clock root with matched
-insertion.
+other across the west middle channel with their strips on a top track at x =
+162.780 um, and those of ``u_lane2`` and ``u_lane3`` across the east middle
+channel at x = 427.692 um, so each pair can be fed from one point between its
+two pins. Insertion is at most 350 ps from a lane's clock pin to its registers
+and SRAM clock pins, and at most 600 ps from ``clk`` at the block edge to any
+register. Skew across the hierarchy is at most 100 ps, so the spine's registers
+are balanced to the lanes' register latency. Port budgets count from the mean
+clock arrival at our registers, because the demapper and the decoders sit on the
+same clock root with matched insertion.
 
 Clock trees
 ~~~~~~~~~~~

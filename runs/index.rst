@@ -240,3 +240,25 @@ standard-cell area without the SRAMs.
      - not run
      - 7,449
      - ``harq_lane_cts_3.rst``
+   * - clock pin 2
+     - ``harq_lane``
+     - 284ea3c
+     - global placement (``make ci-lane``) with ``clk`` as two strips, pin checks
+     - +41.2
+     - 0.0
+     - not built (no tree)
+     - not routed
+     - not run
+     - 6,611
+     - ``harq_clock_pin_2.rst``
+   * - clock pin 2
+     - ``harq``
+     - 284ea3c
+     - global placement on the early abstract (``make ci-top``), pin checks
+     - +61.1
+     - 0.0
+     - not built (no tree)
+     - not routed
+     - not run
+     - 2,122 (spine)
+     - ``harq_clock_pin_2.rst``
