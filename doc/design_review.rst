@@ -188,8 +188,8 @@ who worked its budgets, the four placements and what it could break.
    * - C2
      - A pin on the lane's long inner edge is on a vertical layer. With the lane 274.320 um wide and the east lanes at x = 310.176 um, an M5 pin on a lane track lands half a pitch off the top's M5 tracks in MY and R180, and no shift of the east lanes keeps the M7 strap rule.
      - serious
-     - The clock pin is 0.120 um of M5, which covers a whole top track in both mirror phases. The lane, top and hierarchy pin checks hold it to that rule.
-     - Closed in CI's floorplans. Each check passes on the moved pin and fails on a pin narrowed to 0.048 um (``runs/harq_clock_pin_1.rst``).
+     - The clock pin was first 0.120 um of M5, which covers a whole top track in both mirror phases, but the router found no access point on it. It is now two M5 strips of one track, 1.5 pitches apart, joined inside the lane by an M4 bar with a via under each strip, so one strip is on a top track in every copy. The lane, top and hierarchy pin checks hold it to that rule.
+     - Closed in CI's floorplans. Each check passes on the pin and fails on a pin with one strip, and the hierarchy check on a lane without the bar (``runs/harq_clock_pin_1.rst``, ``runs/harq_clock_pin_2.rst``). The router reached a strip in all four orientations in a small test design. The top's route with it has not run yet.
    * - C3
      - The spine's own registers arrive from 466.5 to 560.7 ps, 94 ps apart, and the spine is balanced to the lanes on means only in steps of about 26 ps. A lane with a symmetric 60 ps spread then gives about 106 ps of skew, whatever the lane's insertion.
      - serious

@@ -470,13 +470,17 @@ router can't reach either. Inside the lane an M4 bar on the track at
 y = 0.108 um, from x = 156.709 to 156.827 um, joins the two strips with a VIA45
 under each. The bar is a special wire of the ``clk`` net, so whichever strip the
 top's route ends on is the pin electrically, and the strip left open is a short
-stub.
+stub. The bar is added after the lane's detailed route
+(``flow/clock_pin_bridge.tcl``), because the global router leaves a net that
+already has special wiring without a route, which stopped the route stage with
+ANT-0008 when the bar was drawn in the floorplan.
 
 The floorplan checks hold the pin to this rule. In the lane, ``clk`` must be
 exactly two M5 strips of one track's width at the south edge, one centred on a
-lane M5 track and one half a pitch off it, with an M4 shape of the ``clk`` net
-across both and a V4 cut under each. In each of the four placements, one of the
-strips must be centred on a top M5 track. The integration notes give its place
+lane M5 track and one half a pitch off it. The hierarchy check also asks the
+final lane for an M4 shape of the ``clk`` net across both strips and a V4 cut
+under each. In each of the four placements, one of the strips must be centred
+on a top M5 track. The integration notes give its place
 in each copy.
 
 A lane's grid is made of M1 and M2 rails on every row boundary, M5 straps every

@@ -159,3 +159,17 @@ two clock items therefore failed as not measured. The bridge check has not yet
 seen a routed lane, where the bar must survive routing and the fix stage. CI's
 function checks and the reset simulation were not run, since no RTL changed.
 ``make handoff``, which reads the pin order, was not run.
+
+After this run
+--------------
+
+In the next lane build the bar, drawn in the floorplan as a special wire of the
+``clk`` net, left that net without global routing: the router's guides for
+``clk`` were empty and the route stage stopped on
+``[ERROR ANT-0008] No detailed or global routing found``. The same global route
+on the clock tree stage's database gave ``clk`` six guides once the special
+wire was taken off. Commit d7ebc79 therefore adds the bar after the detailed
+route (``flow/clock_pin_bridge.tcl``), and commit f0b4e98 holds the placed
+lane to the strips alone. The lane check's result on a lane without the bar,
+in the table above, is from the scripts of this run. The hierarchy check still
+asks the final lane for the bar.
