@@ -32,8 +32,14 @@ for edits in 1 0; do
     exit 1
   fi
 
+  # The clock tree stage's gate parts are folded onto their gates for the proof by name
+  if ! ${PYTHON:-python3} eco/fold_gates.py "$out/harq_lane.v" "$out/harq_lane_folded.v"; then
+    echo "ECO PATCH CHECK FAIL: the gate parts of the session with edits $edits could not be folded"
+    exit 1
+  fi
+
   start=$SECONDS
-  COMPARE_GOLD=$eco_netlist COMPARE_GATE=$out/harq_lane.v COMPARE_DIR=$out/compare \
+  COMPARE_GOLD=$eco_netlist COMPARE_GATE=$out/harq_lane_folded.v COMPARE_DIR=$out/compare \
     $yosys -q -c eco/lane_compare.tcl -l "$out/compare.log" > /dev/null
   status=$?
   echo "edits $edits: proof status $status, $((SECONDS - start)) s ($out/compare.log)"
