@@ -260,7 +260,7 @@ if {$sign * $error > 5.0} {
   set best_spread $spread
   foreach master [list BUFx2_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt BUFx4_ASAP7_75t_$vt BUFx6f_ASAP7_75t_$vt \
                     HB1xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt HB4xp67_ASAP7_75t_$vt] {
-    $last swapMaster [[ord::get_db] findMaster $master]
+    replace_cell [get_cells [$last getName]] [lindex [get_lib_cells */$master] 0]
     detailed_placement
     lassign [balance_error] trial_error trial_spread
     if {$trial_spread < $best_spread} {
@@ -273,7 +273,7 @@ if {$sign * $error > 5.0} {
     global_connect
     detailed_placement
   } else {
-    $last swapMaster [[ord::get_db] findMaster $best]
+    replace_cell [get_cells [$last getName]] [lindex [get_lib_cells */$best] 0]
     detailed_placement
   }
   lassign [balance_error] error spread

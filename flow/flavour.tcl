@@ -31,10 +31,12 @@ proc swap_flavour {inst flavours target} {
   if {![regexp "^(.*_ASAP7_75t_)($flavours)\$" $master -> stem flavour]} {
     return 0
   }
-  set twin [[ord::get_db] findMaster $stem$target]
-  if {$twin eq "NULL"} {
+  set twin [lindex [get_lib_cells -quiet */$stem$target] 0]
+  if {$twin eq ""} {
     return 0
   }
-  $inst swapMaster $twin
+  # Through the timer, which rebuilds the cell's timing arcs. A swap in the database alone left
+  # the timer with the old cell's arcs, and the next path that crossed one crashed it.
+  replace_cell [get_cells [$inst getName]] $twin
   return 1
 }
