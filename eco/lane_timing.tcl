@@ -28,14 +28,11 @@ set setup_margin 10.0
 set swapped_cells {}
 for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach cell [path_cells $path_end] {
-      set inst [lindex $cell 0]
-      if {[swap_flavour $inst {L|R} SL]} {
-        incr swapped
-        lappend swapped_cells [$inst getName]
-      }
+  dict for {inst pin} [paths_cells [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $setup_margin]] {
+    if {[swap_flavour $inst {L|R} SL]} {
+      incr swapped
+      lappend swapped_cells [$inst getName]
     }
   }
   puts [format "lane_timing: setup round %d, %d cells to SLVT, WNS at SS %.1f ps" $round $swapped \

@@ -25,6 +25,19 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# Cells of all the given paths, each once with the pin it drives. They are collected before any
+# swap, because a swap invalidates the timer's paths, and expanding the next path of the same
+# search then crashed OpenSTA.
+proc paths_cells {path_ends} {
+  set cells [dict create]
+  foreach path_end $path_ends {
+    foreach cell [path_cells $path_end] {
+      dict set cells {*}$cell
+    }
+  }
+  return $cells
+}
+
 # Swaps a cell of one of the given flavours (L|R, say) for its twin of the target flavour
 proc swap_flavour {inst flavours target} {
   set master [[$inst getMaster] getName]

@@ -33,11 +33,9 @@ set slew_buffers [repair_clock_slew 55.0 SS all 1 {} clkbuf_fix_slew]
 set setup_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach cell [path_cells $path_end] {
-      incr swapped [swap_flavour [lindex $cell 0] {L|R} SL]
-    }
+  dict for {inst pin} [paths_cells [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $setup_margin]] {
+    incr swapped [swap_flavour $inst {L|R} SL]
   }
   incr setup_swaps $swapped
   puts [format "lane_fix: setup round %d, %d cells to SLVT, WNS at SS %.1f ps" $round $swapped \

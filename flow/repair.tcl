@@ -119,10 +119,9 @@ if {$::env(REPAIR_REROUTE)} {
   set setup_swaps 0
   for {set round 1} {$round <= 6} {incr round} {
     set swapped 0
-    foreach path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-      foreach cell [path_cells $path_end] {
-        incr swapped [swap_flavour [lindex $cell 0] {L|R} SL]
-      }
+    dict for {inst pin} [paths_cells [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max 0]] {
+      incr swapped [swap_flavour $inst {L|R} SL]
     }
     incr setup_swaps $swapped
     puts [format "flavour swaps, setup round %d: %d cells to SLVT, WNS at SS %.1f ps" $round $swapped \
@@ -137,14 +136,16 @@ if {$::env(REPAIR_REROUTE)} {
   set hold_swaps 0
   for {set round 1} {$round <= 3} {incr round} {
     set swapped 0
-    foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-      foreach cell [path_cells $path_end] {
-        lassign $cell inst pin
-        set setup_slack [get_property $pin slack_max]
-        if {[string is double -strict $setup_slack] && $setup_slack > 40.0} {
-          incr swapped [swap_flavour $inst L R]
-        }
+    set candidates {}
+    dict for {inst pin} [paths_cells [find_timing_paths -path_delay min -scenes FF -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max 0]] {
+      set setup_slack [get_property $pin slack_max]
+      if {[string is double -strict $setup_slack] && $setup_slack > 40.0} {
+        lappend candidates $inst
       }
+    }
+    foreach inst $candidates {
+      incr swapped [swap_flavour $inst L R]
     }
     incr hold_swaps $swapped
     puts [format "flavour swaps, hold round %d: %d cells to RVT, hold WNS at FF %.1f ps" $round $swapped \
