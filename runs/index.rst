@@ -262,3 +262,25 @@ standard-cell area without the SRAMs.
      - not run
      - 2,122 (spine)
      - ``harq_clock_pin_2.rst``
+   * - route 4a
+     - ``harq_lane``
+     - 10fe892
+     - routed and repaired (one clock pin 0.120 um wide); the fix stage that moved bank feeds was taken back
+     - +10.5
+     - 0.0
+     - +3.0 (FF)
+     - 0
+     - 0 (router)
+     - not counted
+     - ``harq_lane_route_4.rst``
+   * - route 4b
+     - ``harq_lane``
+     - 00a9d7f
+     - routed and repaired (clock pin of two strips); the fix stage stopped with ``clk`` open
+     - +3.3
+     - 0.0
+     - -2.7 (FF)
+     - 0
+     - 0 (router), 324 in the fix stage
+     - not counted
+     - ``harq_lane_route_4.rst``
