@@ -70,8 +70,7 @@ foreach net [$block getNets] {
 }
 
 # Special wiring of signal nets, such as the lane's clock pin bar, is set aside for the route and
-# put back after it. The global router leaves a net with special wiring unrouted, and on this
-# database its incremental run then routed no net at all.
+# put back after it, since the global router leaves a net with special wiring unrouted.
 set special_shapes {}
 foreach net [$block getNets] {
   if {![signal_net $net]} {

@@ -74,10 +74,40 @@ The fix stage stopped::
    change: 324 router violations, 0 nets without wiring, 2 drivers not reaching their loads
    open: clk (partial)
 
-The change stage routes again every net whose pins or neighbours changed, and
-``clk`` was among them. Its bar is special wiring, so the global router left it
-unrouted, as in the route stage. A bar kept as special wiring of a signal net
-does not survive a stage that routes that net again.
+Commit a5895ea then had the change stage set special wiring of signal nets
+aside for its route and put it back after. The stage ran again on the same
+repaired lane and ended the same way, with the same 324 violations and::
+
+   change: 3 shapes of special wiring put back on 1 nets
+   Found 1 partially unannotated drivers.
+    clk
+     clkbuf_root/A
+
+Two faults are left. Most of the violations (159 shorts, 119 end-of-line
+keep-outs) sit on the nets that the stage routes again, among them the nets of
+its three clock slew buffers and of trunk taps near the bank channels, so the
+slew buffers' placement in the dense strip is the first suspect. And
+extraction does not see the bar: it joins the port to the strip that the
+route does not reach, so ``clk``'s driver reaches its load only in part. A bar
+of special wiring is not a sound model of the pin for extraction either.
+
+The top on the repaired lane's views
+------------------------------------
+
+A trial of the top (scripts of commit 00a9d7f, ``make route-top`` in a
+separate build on lane views written from the second build's repair stage)
+placed, built its trees and routed with 0 violations, so the top's router
+reaches a strip of each lane's pin in all four placements. Its clock stage
+balanced the spine on late arrivals::
+
+   spine balance: spine 453.3 to 494.6 ps, lanes 446.1 to 544.4 ps, spread 98.3 ps
+   spine balance: 9 delay cells ahead of the spine, spread 98.3 ps
+
+The lanes' window of 98 ps is the lane's own spread after routing, so the skew
+across the hierarchy on these views is 98.3 ps, inside 100 ps by 1.7 ps. After
+the route the spine's registers read 81.1 to 505.6 ps (``pclk`` registers
+included), its worst clock-path slew 61.9 ps at ``clkbuf_trunk_2_0/A`` and its
+setup and hold +23.6 and +37.7 ps at SS.
 
 Figures
 -------
@@ -120,9 +150,11 @@ of this tree misses the lane's spread budget (about 97 ps late against 90 ps)
 and, at its latest register, the 350 ps insertion limit by 0.1 ps. Three things
 are open for the next build:
 
-- The clock pin's bar must be drawn so that stages that route ``clk`` again
-  keep it, for example as pin shapes of ``clk`` itself, or added again after
-  every routing stage.
+- The clock pin's bar must be drawn so that every routing stage and extraction
+  see it, for example as pin shapes of ``clk`` itself. An M4 pin on the south
+  edge, which would need no bar, was not reached by the top's router in any
+  orientation in the small test design.
+- The fix stage's violations around its clock slew buffers.
 - Branches of the trunk that cross the bank row are routed around the banks and
   come 30 ps late. Their buffers can be placed at the channels' mouths, as the
   bank feeds are, or the early taps delayed on routed arrivals.

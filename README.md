@@ -19,12 +19,41 @@ orange, and the spine's cells in the middle. `make picture` draws it with
 
 ## Status
 
-Release 1.0 is commit 5892f51: its RTL, scripts and the hand-off folder that
-`make handoff` built from it. Later commits change only documents and run
-records. The release carries three open clock targets (below), so by the
-requirements' definition the design is not signed off: the sign-off command
-passes at every level of both designs, but our own hierarchy and clock-slew
-checks fail on those targets.
+Release 1.0 is commit 5892f51 (tagged `v1.0` where the tag was kept): its RTL,
+scripts and the hand-off folder that `make handoff` built from it. To build it,
+check out 5892f51 and run `make signoff`, then `make signoff-eco` and
+`make handoff` in the same checkout. The release carries three open clock
+targets (below), so by the requirements' definition the design is not signed
+off: the sign-off command passes at every level of both designs, but our own
+hierarchy and clock-slew checks fail on those targets.
+
+Release 1.1, which redesigns the clock to meet those targets, is in progress
+and not released. On the current commit `make signoff` does not complete: the
+lane's fix stage stops with the clock pin's bar unrouted
+(`runs/harq_lane_route_4.rst`). What has changed since release 1.0:
+
+- Each lane's clock pin is on its south edge at the x of its clock sinks'
+  centroid, as two M5 strips of one track joined by an M4 bar, so that one strip
+  is on a top track in every placement (`runs/harq_clock_pin_1.rst`,
+  `runs/harq_clock_pin_2.rst`). The floorplan and pin checks follow it.
+- Both levels build their clock trees by script: clock gates split into parts
+  at their registers' centroids, ungated registers on leaf buffers, and a trunk
+  that halves the leaves by load (`flow/clock_gates.tcl`, `flow/clock_trunk.tcl`).
+  The top feeds each mirrored pair of lanes from one buffer in the middle
+  channel and balances the spine on late arrivals.
+- The ECO folds the gate parts onto their gates before its proofs by name
+  (`eco/fold_gates.py`).
+- The top bench's `errors` run carries every counter past 2^16.
+
+| Figure (lane, SS) | Release 1.0 | 1.1, clock tree stage (estimate) | 1.1, routed and repaired |
+|---|---|---|---|
+| Late clock arrivals at the registers and banks | 270.5 to 420.3 ps (insertion) | 263.2 to 320.0 ps | 252.8 to 350.1 ps |
+| Worst clock-path slew | 101.6 ps | 53.1 ps | 75.5 ps |
+| Hold buffers after the clock tree stage | 4,069 | 3,149 | 3,149, none added by the repair |
+| Run and commit | clean run 1, b131b29 | `harq_lane_cts_3.rst`, 00a9d7f | `harq_lane_route_4.rst`, 00a9d7f |
+
+The figures in the rest of this section and in the table of targets are release
+1.0's, from the runs and commits that each row names.
 
 The frozen design comes from one `make signoff` in a fresh clone of commit
 b131b29 with an empty build folder, on 8 threads. It rebuilt both levels from
@@ -269,7 +298,12 @@ holds 48 files, 1.5 GB in `frozen/` and 1.8 GB in `eco/`
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and reason:
+Release 1.1 is open: the lane's fix stage, the late branches of the lane's trunk
+into the bank channels, the bank feeds' arrivals after routing, the top on the
+final lane's views, both sign-off runs, the ECO on the 1.1 lane, the release
+runs and the hand-off (`runs/harq_lane_route_4.rst`).
+
+Every miss of release 1.0 stands in `signoff/pending` with its figure and reason:
 
 - The lane's register insertion (425.5 ps flat against 350 ps, 427.4 ps in the
   ECO design), the skew across the hierarchy (108.1 ps and 108.6 ps against
