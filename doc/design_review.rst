@@ -184,7 +184,7 @@ who worked its budgets, the four placements and what it could break.
      - Gates copied in the netlist exist only in the frozen final netlist. The ECO's proof pairs clock gates of two netlists by instance name, so every register moved onto a copy compares its clock against an unmatched input, and the ECO stops before sign-off.
      - serious
      - Copies of a gate NAME are named NAME_partN, and ``eco/fold_gates.py`` folds them onto NAME before the ECO's proof by name.
-     - Open. On a clock tree trial's netlist the fold took 785 parts onto 74 gates. The ECO's patch check has not yet run on the 1.1 lane.
+     - Open. On a clock tree trial's netlist the fold took 785 parts onto 74 gates, and the ECO's compare then proved all 20,850 points against the lane's synthesis netlist, where without the fold it stopped on an unmatched gate output (``runs/harq_lane_cts_3.rst``). The ECO's patch check has not yet run on a 1.1 lane, since no final 1.1 lane exists yet.
    * - C2
      - A pin on the lane's long inner edge is on a vertical layer. With the lane 274.320 um wide and the east lanes at x = 310.176 um, an M5 pin on a lane track lands half a pitch off the top's M5 tracks in MY and R180, and no shift of the east lanes keeps the M7 strap rule.
      - serious
@@ -194,7 +194,7 @@ who worked its budgets, the four placements and what it could break.
      - The spine's own registers arrive from 466.5 to 560.7 ps, 94 ps apart, and the spine is balanced to the lanes on means only in steps of about 26 ps. A lane with a symmetric 60 ps spread then gives about 106 ps of skew, whatever the lane's insertion.
      - serious
      - The spine gets the lane's tree by script (split gates, leaf buffers, a trunk of halves), and is balanced on the earliest and latest late arrivals of spine and lanes, with a last delay cell chosen among finer steps. The specification gives a lane's spread budget.
-     - Open until the top is routed. On a trial placement the spine's registers arrived within 49 ps.
+     - Open. On a trial placement the spine's registers arrived within 49 ps. A top routed on the repaired lane's views had 98.3 ps of skew, the lane's own spread of 97 ps after routing being the limit (``runs/harq_lane_route_4.rst``).
    * - C4
      - A counter test as a thirteenth bench run fails sign-off, which allows twelve, and a change to the run-selection block breaks the ECO's bench patch. 65,536 status words need about 197,000 cycles.
      - serious
@@ -204,4 +204,4 @@ who worked its budgets, the four placements and what it could break.
      - Strong gates that drive registers directly draw as much as a BUFx12, and copies land on nearly the same point. The lane's worst static drop is already at a clock buffer.
      - moderate
      - Gate parts are sized by load, with ICGx8DC only where a part needs it. The trunk's BUFx16f keep 20 sites clear each side, and each part stands at the centroid of its own registers. The static drop is recorded for each trial.
-     - Open until routed.
+     - Open. The static drop on placement estimates fell from 0.77% to 0.57 to 0.64% over the trials (``runs/harq_lane_cts_3.rst``); no routed 1.1 lane has been through sign-off's IR check yet.

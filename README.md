@@ -29,8 +29,9 @@ hierarchy and clock-slew checks fail on those targets.
 
 Release 1.1, which redesigns the clock to meet those targets, is in progress
 and not released. On the current commit `make signoff` does not complete: the
-lane's fix stage stops with the clock pin's bar unrouted
-(`runs/harq_lane_route_4.rst`). What has changed since release 1.0:
+lane's fix stage ends with 324 router violations, and extraction does not see
+the bar that joins the two strips of the clock pin (`runs/harq_lane_route_4.rst`).
+What has changed since release 1.0:
 
 - Each lane's clock pin is on its south edge at the x of its clock sinks'
   centroid, as two M5 strips of one track joined by an M4 bar, so that one strip
@@ -52,8 +53,11 @@ lane's fix stage stops with the clock pin's bar unrouted
 | Hold buffers after the clock tree stage | 4,069 | 3,149 | 3,149, none added by the repair |
 | Run and commit | clean run 1, b131b29 | `harq_lane_cts_3.rst`, 00a9d7f | `harq_lane_route_4.rst`, 00a9d7f |
 
-The figures in the rest of this section and in the table of targets are release
-1.0's, from the runs and commits that each row names.
+A trial of the top on lane views written from the repaired lane routed with
+every lane's clock pin reached and 98.3 ps of skew across the hierarchy, inside
+the 100 ps by 1.7 ps (same record). The figures in the rest of this section and
+in the table of targets are release 1.0's, from the runs and commits that each
+row names.
 
 The frozen design comes from one `make signoff` in a fresh clone of commit
 b131b29 with an empty build folder, on 8 threads. It rebuilt both levels from
