@@ -151,9 +151,12 @@ and, at its latest register, the 350 ps insertion limit by 0.1 ps. Three things
 are open for the next build:
 
 - The clock pin's bar must be drawn so that every routing stage and extraction
-  see it, for example as pin shapes of ``clk`` itself. An M4 pin on the south
-  edge, which would need no bar, was not reached by the top's router in any
-  orientation in the small test design.
+  see it, for example as pin shapes of ``clk`` itself. OpenROAD takes an M4
+  shape and two V4 cuts as shapes of the pin and writes them into the abstract
+  and the DEF, and in the small test design the top's router reached that pin
+  in all four orientations. Whether the lane's route, extraction and GDS take
+  them so has not been tried. An M4 pin on the south edge, which would need no
+  bar, was reached in none of the four.
 - The fix stage's violations around its clock slew buffers.
 - Branches of the trunk that cross the bank row are routed around the banks and
   come 30 ps late. Their buffers can be placed at the channels' mouths, as the
