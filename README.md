@@ -189,9 +189,8 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit b99cb81, with an
-empty home folder, where it took 12 minutes and ended with `9 passed, 0 failed`
-(and in one of 5892f51, 16 minutes).
+The whole of `make ci` last ran in a clean clone of commit 1ad2e2f, with an
+empty home folder, where it took 14 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
