@@ -51,7 +51,7 @@ What has changed since release 1.0:
 | Late clock arrivals at the registers and banks | 270.5 to 420.3 ps (insertion) | 263.2 to 320.0 ps | 252.8 to 350.1 ps |
 | Worst clock-path slew | 101.6 ps | 53.1 ps | 75.5 ps |
 | Hold buffers after the clock tree stage | 4,069 | 3,149 | 3,149, none added by the repair |
-| Run and commit | clean run 1, b131b29 | `harq_lane_cts_3.rst`, 00a9d7f | `harq_lane_route_4.rst`, 00a9d7f |
+| Run and commit | clean run 1, b131b29 | second build of `harq_lane_route_4.rst`, f0b4e98 | same build, repair stage at 00a9d7f |
 
 A trial of the top on lane views written from the repaired lane routed with
 every lane's clock pin reached and 98.3 ps of skew across the hierarchy, inside
