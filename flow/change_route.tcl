@@ -194,11 +194,12 @@ puts "change: $touched changed nets routed again"
 # Wires that meet a pin on a router tile edge
 # The detailed router works in tiles of 7 gcells and shifts them by whole gcells from pass to
 # pass, so every gcell line is a tile edge at some point. Where an existing wire meets a pin
-# exactly on a gcell line, more than 250 nm from the pin's access point, the tile on the other
-# side holds a sliver of the pin and no access point, and the router stops with DRT-1231. On
-# the routed lane these are mostly scan-enable pins, whose M2 shape spans the flop and which
-# the first route joined at the far end. Such nets lose their wires here and are routed again
-# from their guides.
+# exactly on a gcell line, the tile on one side can hold a sliver of the pin and no access point,
+# and the router stops with DRT-1231. On the routed lane these are mostly scan-enable pins, whose
+# M2 shape spans the flop. A wire 3 nm from the pin's access point did it too, so every such net
+# loses its wires here and is routed again from its guides. A retry after DRT-1231 in the same
+# session is no cure, since the stopped pass leaves wiring that the next pass cannot mend (324
+# violations that stayed through every iteration).
 set grid [$block getGCellGrid]
 set tile_x [dict create]
 set tile_y [dict create]
@@ -209,22 +210,6 @@ foreach y [$grid getGridY] {
   dict set tile_y $y 1
 }
 
-proc access_point {iterm} {
-  set inst [$iterm getInst]
-  lassign [[lindex [$iterm getPrefAccessPoints] 0] getPoint] x y
-  lassign [$inst getLocation] left bottom
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  switch [$inst getOrient] {
-    R0 {return [list [expr {$left + $x}] [expr {$bottom + $y}]]}
-    MX {return [list [expr {$left + $x}] [expr {$bottom + $height - $y}]]}
-    MY {return [list [expr {$left + $width - $x}] [expr {$bottom + $y}]]}
-    R180 {return [list [expr {$left + $width - $x}] [expr {$bottom + $height - $y}]]}
-  }
-  error "change: no access point rule for [$inst getName] in [$inst getOrient]"
-}
-
-set far_distance [expr {0.25 * [$block getDbUnitsPerMicron]}]
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -249,22 +234,20 @@ foreach net [$block getNets] {
       set point [$path_shape cget -point]
     }
   }
-  set far {}
+  set on_pin {}
   foreach iterm [$net getITerms] {
-    if {![llength $on_edge] || ![llength [$iterm getPrefAccessPoints]]} {
+    if {![llength $on_edge]} {
       continue
     }
-    lassign [access_point $iterm] access_x access_y
     set box [$iterm getBBox]
     foreach {x y} $on_edge {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]
-          && abs($x - $access_x) + abs($y - $access_y) > $far_distance} {
-        dict set far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" "$x $y"
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        dict set on_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" "$x $y"
       }
     }
   }
-  if {[dict size $far]} {
-    dict for {pin point} $far {
+  if {[dict size $on_pin]} {
+    dict for {pin point} $on_pin {
       puts "change: [$net getName] meets $pin on a tile edge at $point"
     }
     odb::dbWire_destroy [$net getWire]

@@ -1,18 +1,21 @@
-# Bridge between the two strips of the lane's clock pin
-# An M4 bar on the track two pitches above the south edge, with a VIA45 at each strip, joins the
-# strips, so that whichever of them the top reaches is the pin. It is added after routing,
-# because the global router leaves a net with special wiring unrouted.
+# Drawn bridge between the two strips of the lane's clock pin
+# The bar and cuts are shapes of the pin (flow/floorplan_lane.tcl), which the stream writes on
+# pin and label datatypes only. The same M4 bar and VIA45 cuts are drawn here as special wiring
+# of clk, so that the layout joins the strips, whichever of them the top reaches. They are added
+# after routing, because the global router leaves a net with special wiring unrouted.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set clock_term [$block findBTerm clk]
 set strips {}
 foreach bpin [$clock_term getBPins] {
   foreach box [$bpin getBoxes] {
-    lappend strips [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[[$box getTechLayer] getName] eq "M5"} {
+      lappend strips [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
   }
 }
 if {[llength $strips] != 2} {
-  error "clock_pin_bridge: clk has [llength $strips] shapes, two expected"
+  error "clock_pin_bridge: clk has [llength $strips] M5 strips, two expected"
 }
 set strips [lsort -integer $strips]
 lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_pitch

@@ -5,8 +5,8 @@
 # centroid, driven by the buffer of the group it came from. The last level's buffers, the taps,
 # drive about a dozen leaves each. Every register is therefore the same number of cells from
 # the port, and no tree builder balances gated against ungated branches.
-# The caller sets trunk_port and trunk_levels. Cells and nets of a port other than clk carry its
-# name.
+# The caller sets trunk_port and trunk_levels, and trunk_channels_below for a lane (see below).
+# Cells and nets of a port other than clk carry its name.
 set prefix [expr {$trunk_port eq "clk" ? "" : "${trunk_port}_"}]
 set segment_limit 70.0
 
@@ -142,6 +142,45 @@ foreach leaf $leaves {
   set wire [expr {$nearest < 1e9 ? 2.0 * $nearest / $dbu : 0.0}]
   lappend items [list $x $y $iterm [expr {[sink_weight $iterm] + round($wire)}]]
 }
+# Bank channels
+# In the lane the logic strip runs below the bank row, and pin channels run up between the banks.
+# A buffer at the centroid of leaves in the strip and in a channel, or in two channels, lands in a
+# channel, and its wires go up the channel and back down or across the banks. Routed, one such
+# branch (clkbuf_trunk_3_3) had 114 um of wire for a 63 by 24 um box and 61 ps of slew, and its
+# 450 registers came 30 ps late. Such a buffer is therefore held at the strip's top, at the
+# channels' mouths, and only a buffer whose leaves are all in one channel goes up into it. The
+# area beyond the bank row at either end is open and counts as strip.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend bank_boxes [$inst getBBox]
+  }
+}
+if {[info exists trunk_channels_below] && [llength $bank_boxes]} {
+  set strip_top [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]] - round($trunk_channels_below * $dbu)}]
+  set row_left [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]
+  set row_right [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box xMax}]]
+} else {
+  set strip_top ""
+}
+
+# Channel of an item, or "strip": the number of banks west of it
+proc item_channel {item} {
+  global strip_top row_left row_right bank_boxes
+  lassign $item x y
+  if {$strip_top eq "" || $y <= $strip_top || $x <= $row_left || $x >= $row_right} {
+    return strip
+  }
+  set west 0
+  foreach box $bank_boxes {
+    if {[$box xMax] <= $x} {
+      incr west
+    }
+  }
+  return $west
+}
+
+set held 0
 set groups [list [list $root_net $root_point $items]]
 for {set level 1} {$level <= $trunk_levels} {incr level} {
   set next {}
@@ -157,12 +196,20 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
       set share [expr {$distance > $segment_limit ? $segment_limit / $distance : 1.0}]
       set point [list [expr {round($parent_x + $share * ($centre_x - $parent_x))}] \
         [expr {round($parent_y + $share * ($centre_y - $parent_y))}]]
+      set channels [lsort -unique [lmap item $half {item_channel $item}]]
+      if {$strip_top ne "" && [lindex $point 1] > $strip_top && ([llength $channels] > 1 || $channels eq "strip")} {
+        lset point 1 $strip_top
+        incr held
+      }
       place_firm $buffer $point
       lappend next [list $net $point $half]
       incr index
     }
   }
   set groups $next
+}
+if {$strip_top ne ""} {
+  puts "clock trunk of $trunk_port: $held buffers held at the mouths of the bank channels"
 }
 foreach group $groups {
   lassign $group net point items

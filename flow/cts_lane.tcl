@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 source flow/clock_gates.tcl
 set trunk_port clk
 set trunk_levels $::env(LANE_TRUNK_LEVELS)
+set trunk_channels_below [expr {$::env(LANE_HALO) + 1.0}]
 source flow/clock_trunk.tcl
 
 source flow/bank_clocks.tcl

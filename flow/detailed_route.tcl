@@ -1,6 +1,8 @@
 # Detailed routing of a changed database
 # On a routed database the router can stop with DRT-1231, a pin without an access point, on a
-# net next to the changes. That net's wires are removed and the router runs again.
+# net next to the changes. That net's wires are removed and the router runs again. The stopped
+# pass can leave wiring that later passes cannot mend, so the caller still counts the violations
+# and the stage fails on any.
 proc detailed_route_changed {drc_file {attempts 5}} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {

@@ -159,10 +159,11 @@ source flow/pdn_lane.tcl
 # A pin on a horizontal edge is on M5, and the east copies (MY, R180) put the lane's M5 tracks
 # half a pitch off the top's. The pin is therefore two M5 strips of one track's width, one on a
 # lane track and one 1.5 pitches east of it, so that one strip is on a top track in every copy.
-# An M4 bar with a via to each strip joins them inside the lane once it is routed
-# (flow/clock_pin_bridge.tcl). A single strip 0.120 um wide covers a top track in both phases
-# too, but the router finds no access point on an M5 pin wider than one track. Both strips sit
-# between two M5 strap pairs.
+# An M4 bar with a VIA45 cut under each strip joins them. The bar and the cuts are shapes of the
+# pin itself, so that the router, extraction, the abstract and the DEF all see one pin. Drawn as
+# special wiring of the clk net, the bar left the net without global routing. A single strip
+# 0.120 um wide covers a top track in both phases too, but the router finds no access point on
+# an M5 pin wider than one track. Both strips sit between two M5 strap pairs.
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
@@ -204,7 +205,44 @@ proc dbu_of {microns} {
 odb::dbBox_create $clock_bpin $m5 [dbu_of [expr {$mirror_x - $strip_width / 2}]] 0 \
   [dbu_of [expr {$mirror_x + $strip_width / 2}]] [dbu_of $pin_length]
 
-puts [format "clock pin: M5 strips at x = %.3f and %.3f um on the south edge" $clock_x $mirror_x]
+# Bar on the M4 track two pitches above the edge, with the via's M4 enclosure beyond each cut
+set tech [ord::get_db_tech]
+set m4 [$tech findLayer M4]
+set via [$tech findVia VIA45]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] bar_origin bar_count bar_pitch
+set bar_y [expr {$bar_origin + 2 * $bar_pitch}]
+foreach box [$via getBoxes] {
+  set layer [$box getTechLayer]
+  if {$layer eq $m4} {
+    set enclosure [$box xMax]
+  } elseif {[$layer getType] eq "CUT"} {
+    set cut_layer $layer
+    set cut_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set strip_centres [list [dbu_of $clock_x] [dbu_of $mirror_x]]
+set half_width [expr {[$m4 getWidth] / 2}]
+odb::dbBox_create $clock_bpin $m4 [expr {[lindex $strip_centres 0] - $enclosure}] [expr {$bar_y - $half_width}] \
+  [expr {[lindex $strip_centres 1] + $enclosure}] [expr {$bar_y + $half_width}]
+lassign $cut_box cut_xl cut_yl cut_xh cut_yh
+foreach centre $strip_centres {
+  odb::dbBox_create $clock_bpin $cut_layer [expr {$centre + $cut_xl}] [expr {$bar_y + $cut_yl}] \
+    [expr {$centre + $cut_xh}] [expr {$bar_y + $cut_yh}]
+}
+
+# Extraction starts the clk net at the pin's first shape, and with a cut there it found the net
+# not starting at its port (RCX-0114). The strip on the lane's own track, which the lane's router
+# reaches, is therefore made again last, since a new shape goes to the head of the pin's list.
+foreach box [$clock_bpin getBoxes] {
+  if {[$box getTechLayer] eq $m5 && ([$box xMin] + [$box xMax]) / 2 == [lindex $strip_centres 0]} {
+    set lane_strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBox_destroy $box
+  }
+}
+odb::dbBox_create $clock_bpin $m5 {*}$lane_strip
+
+puts [format "clock pin: M5 strips at x = %.3f and %.3f um on the south edge, M4 bar at y = %.3f um" \
+  $clock_x $mirror_x [expr {$bar_y / double($dbu)}]]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -127,7 +127,7 @@ foreach lane $lanes {
       }
       set half_pitch [expr {[llength $strips] == 2 &&
                             abs([lindex $strips 0] - [lindex $strips 1]) % $m5_pitch == $m5_pitch / 2}]
-      if {[llength [$iterm getGeometries]] != 2 || !$half_pitch || ![llength $on_track]} {
+      if {[llength $strips] != 2 || !$half_pitch || ![llength $on_track]} {
         lappend off_track "clk ([llength [$iterm getGeometries]] shapes, [llength $strips] M5 strips at the edge, [llength $on_track] on a top M5 track)"
       }
       puts [format "floorplan: %s clk M5 strips at x = %s um at y = %.3f um, on a top M5 track: %s" \

@@ -109,10 +109,10 @@ result [expr {$intruders == 0}] "$intruders cells within [um $halo] um of a bank
 set height [$die dy]
 result [expr {$height % 48 == 24}] [format "height %.3f um is 0.024 um above a multiple of 0.048 um" [um $height]]
 
-# The bridge between the clock pin's strips is added after routing, so the placed lane is held
-# to the strips alone and the hierarchy check holds the final lane to the bridge too.
 source scripts/lane_clock_pin.tcl
-result {*}[lindex [lane_clock_pin $block] 0]
+foreach entry [lane_clock_pin $block] {
+  result {*}$entry
+}
 
 set sides [dict create east 0 west 0]
 foreach bterm [$block getBTerms] {

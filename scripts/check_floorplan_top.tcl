@@ -143,7 +143,7 @@ foreach lane $lanes {
       }
       set apart [expr {[llength $strips] == 2 ? abs([lindex $strips 0] - [lindex $strips 1]) : 0}]
       set half_pitch [expr {$apart % $m5_pitch == $m5_pitch / 2}]
-      set clock_ok [expr {[llength $shapes] == 2 && [llength $strips] == 2 && $half_pitch && [llength $on_track]}]
+      set clock_ok [expr {[llength $strips] == 2 && $half_pitch && [llength $on_track]}]
       set clock_text [format "clk %d shapes, %d M5 strips %.3f um wide at the lane's south edge at y = %.3f um, x = %s um, %s, on a top M5 track: %s" \
         [llength $shapes] [llength $strips] [um [$m5 getWidth]] [um $edge_y] \
         [join [lmap centre [lsort -integer $strips] {format %.3f [um $centre]}] " and "] \
@@ -172,7 +172,7 @@ foreach lane $lanes {
 # in R0. Every copy must carry each shape at that place mirrored by its orientation, on the same
 # layer, and each pin must have a shape over a whole wire of one of the top's tracks of that
 # layer, which for a shape one wire wide means centred on the track. Both strips of clk are
-# listed, and only one of them is on a top track in each copy.
+# listed, and only one of them is on a top track in each copy. Its bar and cuts are not listed.
 set pin_file [expr {[info exists ::env(LANE_PIN_ORDER)] ? $::env(LANE_PIN_ORDER) : "build/harq_lane/floorplan/pin_order.txt"}]
 set pin_order [dict create]
 if {![file readable $pin_file]} {
@@ -231,6 +231,15 @@ if {[dict size $pin_order]} {
         continue
       }
       set shapes [$iterm getGeometries]
+      if {$name eq "clk"} {
+        set strip_shapes {}
+        foreach geometry $shapes {
+          if {[[lindex $geometry 0] getName] eq "M5"} {
+            lappend strip_shapes $geometry
+          }
+        }
+        set shapes $strip_shapes
+      }
       set expected_shapes [dict get $pin_order $name]
       if {[llength $shapes] != [llength $expected_shapes]} {
         lappend misplaced "$name ([llength $shapes] shapes, [llength $expected_shapes] in the pin order)"

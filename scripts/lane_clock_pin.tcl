@@ -1,9 +1,9 @@
 # Lane clock pin in the lane's own database, for check_floorplan.tcl and check_hierarchy.tcl
 
-# Returns a list of {ok text} pairs: the strips, then the bridge between them. clk must be one
-# pin of two M5 strips of one track's width on the south edge, one centred on a lane M5 track and
-# one half a pitch off it, so that one strip is on a top track in every copy. A special wire of
-# the clk net must join them: an M4 shape across both strips and a cut under each.
+# Returns a list of {ok text} pairs: the strips, then the bar between them. clk must be one pin
+# of two M5 strips of one track's width on the south edge, one centred on a lane M5 track and one
+# half a pitch off it, so that one strip is on a top track in every copy. An M4 shape of the same
+# pin must cross both strips, with a cut of the pin under each.
 proc lane_clock_pin {block} {
   set tech [[$block getDataBase] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -28,8 +28,18 @@ proc lane_clock_pin {block} {
   set on_track {}
   set half_off {}
   set faults {}
+  set bars {}
+  set cuts {}
   foreach box $boxes {
     set layer [[$box getTechLayer] getName]
+    if {[$box getTechLayer] eq $m4} {
+      lappend bars $box
+      continue
+    }
+    if {[$box getTechLayer] eq $cut} {
+      lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
     set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set phase [expr {fmod($centre - $origin, $pitch)}]
     if {$layer ne "M5" || [$box getDX] != $wire || [$box yMin] != [$die yMin]} {
@@ -48,7 +58,7 @@ proc lane_clock_pin {block} {
         [expr {$centre / $dbu}] [expr {$phase / $pitch}]]
     }
   }
-  set strips_ok [expr {[llength [$bterm getBPins]] == 1 && [llength $boxes] == 2 &&
+  set strips_ok [expr {[llength [$bterm getBPins]] == 1 && [llength $strips] == 2 &&
                        [llength $on_track] == 1 && [llength $half_off] == 1 && ![llength $faults]}]
   set on_text [expr {[llength $on_track] ? "on a lane M5 track at x = [join $on_track {, }] um" : "none on a lane M5 track"}]
   set off_text [expr {[llength $half_off] ? "half a pitch off it at x = [join $half_off {, }] um" : "none half a pitch off it"}]
@@ -59,32 +69,7 @@ proc lane_clock_pin {block} {
   }
   set results [list [list $strips_ok $text]]
 
-  # Bridge
-  set bars {}
-  set cuts {}
-  if {[$bterm getNet] ne "NULL"} {
-    foreach swire [[$bterm getNet] getSWires] {
-      foreach shape [$swire getWires] {
-        if {![$shape isVia]} {
-          if {[$shape getTechLayer] eq $m4} {
-            lappend bars $shape
-          }
-          continue
-        }
-        set via [$shape getTechVia]
-        if {$via eq "NULL" || [$via getBottomLayer] ne $m4 || [$via getTopLayer] ne $m5} {
-          continue
-        }
-        lassign [$shape getViaXY] via_x via_y
-        foreach via_box [$via getBoxes] {
-          if {[$via_box getTechLayer] eq $cut} {
-            lappend cuts [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
-              [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
-          }
-        }
-      }
-    }
-  }
+  # Bar
   set joined 0
   set bar_text [expr {[llength $strips] == 2 ? "no M4 shape across both strips" : "[llength $strips] strips to join"}]
   if {[llength $strips] == 2} {
@@ -114,6 +99,6 @@ proc lane_clock_pin {block} {
       }
     }
   }
-  lappend results [list $joined "clk bridge in a special wire of the clk net: $bar_text"]
+  lappend results [list $joined "clk bar in shapes of the pin: $bar_text"]
   return $results
 }

@@ -52,10 +52,14 @@ foreach bterm [$block getBTerms] {
     error "pin_order: $name has no shape"
   }
 
-  # One line a shape. clk has two strips, and only one of them is on a track of the lane.
+  # One line a shape. clk has two strips, and only one of them is on a track of the lane. Its bar
+  # and cuts lie inside the outline and are left out.
   set on_track 0
   foreach box $boxes {
     set layer [$box getTechLayer]
+    if {$name eq "clk" && [$layer getName] ne "M5"} {
+      continue
+    }
     if {[$box yMax] == [$die yMax]} {
       set edge north
     } elseif {[$box yMin] == [$die yMin]} {
