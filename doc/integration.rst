@@ -226,7 +226,8 @@ put every M4 pin on a track.
 The MY and R180 copies put the lane's M5 tracks half a pitch (0.024 um) off
 the top's, so ``clk`` is two strips of one track each. The first is on a lane M5
 track and the second 0.072 um (1.5 pitches) east of it in the lane, and an M4
-bar inside the lane joins them. A single strip wide enough for both phases
+bar with a V4 cut under each strip joins them. The bar and cuts are shapes of
+the pin in the abstract, and the lane's layout draws them as metal. A single strip wide enough for both phases
 (0.120 um, the pin's first version) can't be used, because OpenROAD's detailed
 router finds no access point on an M5 pin wider than one track. In every copy
 one strip is centred on a top M5 track, and a route to the lane's clock

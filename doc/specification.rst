@@ -466,22 +466,24 @@ lane M5 track and the second 1.5 pitches (0.072 um) east of it, which is half a
 pitch off the lane's grid. In the R0 and MX copies the first strip lands on a
 top M5 track, and in the MY and R180 copies the second one does. Strips only
 half a pitch apart would touch and form one shape 0.048 um wide, which the
-router can't reach either. Inside the lane an M4 bar on the track at
-y = 0.108 um, from x = 156.709 to 156.827 um, joins the two strips with a VIA45
-under each. The bar is a special wire of the ``clk`` net, so whichever strip the
-top's route ends on is the pin electrically, and the strip left open is a short
-stub. The bar is added after the lane's detailed route
-(``flow/clock_pin_bridge.tcl``), because the global router leaves a net that
-already has special wiring without a route, which stopped the route stage with
-ANT-0008 when the bar was drawn in the floorplan.
+router can't reach either. An M4 bar on the track at y = 0.108 um, from
+x = 156.709 to 156.827 um, joins the two strips with a VIA45 cut under each.
+The bar and the cuts are shapes of the pin itself, so the router, extraction,
+the abstract and the DEF all see one pin of five shapes, and whichever strip
+the top's route ends on is the pin electrically. Because the stream writes pin
+shapes on pin and label datatypes only, the same bar and cuts are also drawn as
+special wiring of ``clk`` after the lane's detailed route
+(``flow/clock_pin_bridge.tcl``). Drawn before the route, that wiring left the
+net without a global route (ANT-0008). Extraction starts the net at the pin's
+first shape, so the strip on the lane's own track, which the lane's router
+reaches, is kept first in the pin's list of shapes.
 
-The floorplan checks hold the pin to this rule. In the lane, ``clk`` must be
+The floorplan checks hold the pin to this rule. In the lane, ``clk`` must have
 exactly two M5 strips of one track's width at the south edge, one centred on a
-lane M5 track and one half a pitch off it. The hierarchy check also asks the
-final lane for an M4 shape of the ``clk`` net across both strips and a V4 cut
-under each. In each of the four placements, one of the strips must be centred
-on a top M5 track. The integration notes give its place
-in each copy.
+lane M5 track and one half a pitch off it, and an M4 shape of the pin across
+both strips with a V4 cut of the pin under each. The pin order lists the two
+strips only. In each of the four placements, one of the strips must be centred
+on a top M5 track. The integration notes give its place in each copy.
 
 A lane's grid is made of M1 and M2 rails on every row boundary, M5 straps every
 2.7 um, M6 straps every 5.4 um and supply pins on M6. The rails are narrow (about
@@ -560,13 +562,17 @@ and puts a BUFx16f toward each half's centroid, at most 70 um of wire from the
 buffer above it. A leaf's weight is its input capacitance plus its share of
 wire, taken as the distance to its nearest neighbour at 0.2 fF a micron, so
 every tap drives about the same load. The lane's trunk has seven levels, so 128
-taps drive about nine leaves each. The trunk's cells are put on their rows
+taps drive about nine leaves each. In the lane, a buffer whose half has leaves
+both in the logic strip and above it, in the bank channels, is held at the
+strip's top, 3 um below the banks, since its centroid would put it up a
+channel with wires running up and back down. Such a branch came 30 ps late
+once routed (``runs/harq_lane_route_5.rst``). The trunk's cells are put on their rows
 first and the cells around them are moved aside, then they are legalized
 with 20 free sites on each side, because two BUFx16f side by side draw about
 100 uA from one stretch of rail. The eight banks' clock pins are kept off the
-trunk, and each gets a BUFx8 beside its pin, fed by a BUFx8 at the mouth of
-its channel from the trunk buffer whose arrival lands nearest the registers'
-mean. A clock pin that is still over 50 ps at TT in the estimate gets a buffer
+trunk, and each gets a BUFx8 beside its pin, fed by a BUFx16f at the mouth of
+its channel from the trunk buffer within 60 um whose arrival lands nearest the
+registers' mean. A clock pin that is still over 50 ps at TT in the estimate gets a buffer
 next to it, and the repair stage after routing does the same on the extracted
 wires with a limit of 55 ps.
 

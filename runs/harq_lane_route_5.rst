@@ -1,0 +1,123 @@
+Lane with the clock pin's bar in the pin, routed to a final lane
+================================================================
+
+This build took the three faults that ``harq_lane_route_4.rst`` left open: the
+fix stage's router violations, the clock pin's bar that extraction did not see,
+and the trunk branches that came 30 ps late through the bank channels. It ran
+in build folder ``build_12``, stage by stage from the floorplan, on 8 threads.
+
+The fix stage's violations
+--------------------------
+
+The 324 violations of the last fix stage were not at its new cells. They stood
+in bands one gcell wide along x = 103.7 and 107.7 um and around the cells that
+the stage swapped to SLVT, on nets that the stage had not changed. The log
+shows where they came from::
+
+    Completing 30% with 324 violations.
+    [ERROR DRT-1231] Pin u_readout.entry_data\[371\]$_DFF_P_/SE does not have access point
+    detailed route, attempt 1: scan_en_leaf_109_net is routed again, ...
+    Start 0th optimization iteration.
+        Completing 10% with 324 violations.
+
+The first pass stopped on DRT-1231 after it had already written wiring, and
+every later pass began with the same 324 violations and ended with them. The
+retry in the same session cannot mend what the stopped pass left. The pin's M2
+shape spans 67.819 to 68.858 um, its access point is at 67.833 um, and the
+scan-enable wire met the pin at 67.830 um, on a gcell line. The change stage
+rerouted only nets that met a pin on a tile edge more than 250 nm from its
+access point, and this one was 3 nm from it. Commit 6be18b1 drops the distance,
+so every net that meets a pin on a gcell line loses its wires (125 nets on the
+repaired lane of the last build, against 16).
+
+The clock pin's bar
+-------------------
+
+Extraction read ``clk`` as partly unannotated because the bar was special
+wiring, which it does not see. With the bar and cuts made shapes of the pin, a
+test on the last build's routed lane showed extraction starting the net at the
+pin's first shape::
+
+    [WARNING RCX-0114] Net 38573 clk does not start from an iterm or a bterm.
+
+A new shape goes to the head of the pin's list, so the first shape was a cut.
+With the strip on the lane's own track made last, so that it is first, the
+same test found ``clk`` fully annotated, with the special wiring of the bar
+added after the route as well. The floorplan now draws the pin that way. KLayout
+streams pin shapes on pin and label datatypes only (M4 and M5 on datatype 251,
+the V4 cuts on 2), so the route stage still draws the same bar and cuts as
+special wiring of ``clk`` for the layout.
+
+The lane's check and the pin order follow the pin of five shapes. On the
+floorplan of this build::
+
+    pass  clk: 1 pin of 5 shapes, M5 strips 0.024 um wide at the south edge on a lane M5 track at x = 156.732 um and half a pitch off it at x = 156.804 um
+    pass  clk bar in shapes of the pin: M4 from x = 156.709 to 156.827 um at y = 0.108 um, V4 cuts under 2 of 2 strips
+
+The two cases in ``tests/cases`` fail it::
+
+    FAIL  clk: 1 pin of 4 shapes, M5 strips 0.024 um wide at the south edge on a lane M5 track at x = 156.732 um and none half a pitch off it
+    FAIL  clk bar in shapes of the pin: 1 strips to join
+
+    pass  clk: 1 pin of 2 shapes, M5 strips 0.024 um wide at the south edge on a lane M5 track at x = 156.732 um and half a pitch off it at x = 156.804 um
+    FAIL  clk bar in shapes of the pin: no M4 shape across both strips
+
+Trunk branches through the bank channels
+----------------------------------------
+
+On the last build's repaired lane, the taps ``clkbuf_trunk_7_52`` to ``7_55``
+had their input at 260.8 ps against 218 to 234 ps for the others, and their 460
+registers arrived at 318 to 350 ps. The cause was one branch::
+
+    clkbuf_trunk_3_3     in 109.7 out 136.5 at (129.1 55.4)
+    clkbuf_trunk_4_6     in 154.9 out 191.1 at (107.9 42.1) slew_in 60.6
+    clknet_trunk_3_3: M5=28.908 M4=9.477 M6=74.784 um, box 107.9 36.4 170.7 60.0
+
+``clkbuf_trunk_3_3`` drove leaves in the strip and in two channels, and their
+centroid put it 11 um up the channel between banks 3 and 2. Its net had 114 um
+of wire for a box of 63 by 24 um.
+
+The first change held every buffer whose leaves were not all in one channel at
+the strip's top, 3 um below the banks. At the clock tree stage it held 72
+buffers and made things worse: late arrivals 260.9 to 352.1 ps and 112.4 ps of
+slew at ``clkbuf_leaf_regs_49/A``. Its tap ``clkbuf_trunk_7_110`` had leaves in
+the channel at x = 179 um and beyond the bank row's east end at x = 202 um,
+y = 96 to 124 um, and was held at (191.6, 41.9), 80 um below them. That run was
+stopped before its route. The rule kept holds only a buffer whose leaves are
+partly in the strip and partly above it (29 buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage, SS, estimate
+     - Last build (route 4b)
+     - Every mixed group held
+     - Strip and channel groups held
+   * - Late arrivals at the registers
+     - 263.2 to 320.0 ps
+     - 260.9 to 352.1 ps
+     - 260.7 to 313.4 ps
+   * - Mean insertion
+     - 268.3 ps
+     - 265.5 ps
+     - 264.5 ps
+   * - Worst clock-path slew
+     - 53.1 ps, trunk level 1
+     - 112.4 ps, a leaf buffer
+     - 53.1 ps, trunk level 1
+   * - Clock buffers and gates
+     - 422, 987
+     - 441, 987
+     - 422, 987
+   * - Hold buffers
+     - 3,149
+     - 3,275
+     - 3,162
+   * - Setup WNS
+     - -2.5 ps
+     - -2.2 ps
+     - -2.3 ps
+   * - Static drop, TT, VDD and VSS (OpenROAD, 0.1 activity, SRAMs left out)
+     - 0.64%
+     - not run
+     - 0.62%, 0.64%
