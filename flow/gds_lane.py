@@ -51,5 +51,22 @@ pin_layers = [info for info in (lane.get_info(index) for index in lane.layer_ind
 if not pin_layers:
     sys.exit("gds_lane: no pin shapes in the stream")
 
+# The clock pin's M4 bar and V4 cuts join its two M5 strips inside the lane, but the reader puts
+# pin shapes on datatype 251 and cuts on the label datatype 2, which the rule deck and the
+# layout's connectivity don't read. clk's boxes are therefore drawn on the drawing datatypes too.
+clock_boxes = 0
+for layer, pin_datatype in ((40, 251), (45, 2), (50, 251)):
+    source = lane.find_layer(layer, pin_datatype)
+    if source is None:
+        continue
+    drawn = lane.layer(layer, 0)
+    for shape in lane_top.shapes(source).each():
+        if (shape.is_box() or shape.is_polygon()) and shape.property(1) == "clk":
+            lane_top.shapes(drawn).insert(shape.polygon)
+            clock_boxes += 1
+if clock_boxes != 5:
+    sys.exit(f"gds_lane: {clock_boxes} shapes of the clk pin drawn, 5 expected (two M5 strips, an M4 bar, two V4 cuts)")
+
 lane.write(out_file)
-print(f"gds_lane: {out_file}, {len(list(lane.each_cell()))} cells, black boxes {', '.join(sorted(empty)) or 'none'}")
+print(f"gds_lane: {out_file}, {len(list(lane.each_cell()))} cells, black boxes {', '.join(sorted(empty)) or 'none'}, "
+      f"{clock_boxes} clk pin shapes drawn")
