@@ -128,7 +128,7 @@ $(LANE_DIR)/cts/$(LANE).odb: $(LANE_DIR)/stamp/cts
 cts-lane: $(LANE_DIR)/cts/$(LANE).odb
 
 # Global route, repair and detailed route
-ROUTE_INPUTS := $(LANE_DIR)/cts/$(LANE).odb flow/route_lane.tcl flow/clock_pin_bridge.tcl flow/corners.tcl \
+ROUTE_INPUTS := $(LANE_DIR)/cts/$(LANE).odb flow/route_lane.tcl flow/corners.tcl \
   flow/report_lane.tcl constraints/$(LANE)_func.sdc
 $(LANE_DIR)/stamp/route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(THREADS) $(DONT_USE) $(VTS) $(TOOL_VERSIONS))

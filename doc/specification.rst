@@ -470,13 +470,12 @@ router can't reach either. An M4 bar on the track at y = 0.108 um, from
 x = 156.709 to 156.827 um, joins the two strips with a VIA45 cut under each.
 The bar and the cuts are shapes of the pin itself, so the router, extraction,
 the abstract and the DEF all see one pin of five shapes, and whichever strip
-the top's route ends on is the pin electrically. Because the stream writes pin
-shapes on pin and label datatypes only, the same bar and cuts are also drawn as
-special wiring of ``clk`` after the lane's detailed route
-(``flow/clock_pin_bridge.tcl``). Drawn before the route, that wiring left the
-net without a global route (ANT-0008). Extraction starts the net at the pin's
-first shape, so the strip on the lane's own track, which the lane's router
-reaches, is kept first in the pin's list of shapes.
+the top's route ends on is the pin electrically. The stream reads pin shapes onto the pin
+datatype and the cuts onto the label datatype, which neither the rule deck nor
+the layout's connectivity reads, so ``flow/gds_lane.py`` draws the pin's five
+shapes on the drawing datatypes as well. Extraction starts the net at the
+pin's first shape, so the strip on the lane's own track, which the lane's
+router reaches, is kept first in the pin's list of shapes.
 
 The floorplan checks hold the pin to this rule. In the lane, ``clk`` must have
 exactly two M5 strips of one track's width at the south edge, one centred on a

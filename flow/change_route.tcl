@@ -69,23 +69,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Special wiring of signal nets, such as the lane's clock pin bar, is set aside for the route and
-# put back after it, since the global router leaves a net with special wiring unrouted.
-set special_shapes {}
+# The global router leaves a net with special wiring unrouted (ANT-0008), so none may have any
 foreach net [$block getNets] {
-  if {![signal_net $net]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lappend special_shapes [list $net via [[$box getTechVia] getName] {*}[$box getViaXY]]
-      } else {
-        lappend special_shapes [list $net layer [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
-          [$box xMax] [$box yMax]]
-      }
-    }
-    odb::dbSWire_destroy $swire
+  if {[signal_net $net] && [llength [$net getSWires]]} {
+    error "change: signal net [$net getName] has special wiring"
   }
 }
 
@@ -267,24 +254,6 @@ file delete $drc_file
 detailed_route_changed $drc_file
 check_antennas -report_file $out_dir/antenna.rpt
 step_done "detailed route"
-
-set tech [ord::get_db_tech]
-set special_wires [dict create]
-foreach shape $special_shapes {
-  set net [lindex $shape 0]
-  if {![dict exists $special_wires $net]} {
-    dict set special_wires $net [odb::dbSWire_create $net ROUTED]
-  }
-  set swire [dict get $special_wires $net]
-  if {[lindex $shape 1] eq "via"} {
-    lassign $shape net kind name x y
-    odb::dbSBox_create $swire [$tech findVia $name] $x $y NONE
-  } else {
-    lassign $shape net kind name x_low y_low x_high y_high
-    odb::dbSBox_create $swire [$tech findLayer $name] $x_low $y_low $x_high $y_high NONE
-  }
-}
-puts "change: [llength $special_shapes] shapes of special wiring put back on [dict size $special_wires] nets"
 
 # A missing report is a failure, never a clean route
 if {![file exists $drc_file]} {

@@ -144,40 +144,21 @@ foreach leaf $leaves {
 }
 # Bank channels
 # In the lane the logic strip runs below the bank row, and pin channels run up between the banks.
-# A buffer at the centroid of leaves in the strip and in a channel, or in two channels, lands in a
-# channel, and its wires go up the channel and back down or across the banks. Routed, one such
-# branch (clkbuf_trunk_3_3) had 114 um of wire for a 63 by 24 um box and 61 ps of slew, and its
-# 450 registers came 30 ps late. Such a buffer is therefore held at the strip's top, at the
-# channels' mouths, and only a buffer whose leaves are all in one channel goes up into it. The
-# area beyond the bank row at either end is open and counts as strip.
-set bank_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend bank_boxes [$inst getBBox]
-  }
-}
-if {[info exists trunk_channels_below] && [llength $bank_boxes]} {
-  set strip_top [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]] - round($trunk_channels_below * $dbu)}]
-  set row_left [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]
-  set row_right [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box xMax}]]
-} else {
-  set strip_top ""
-}
-
-# Channel of an item, or "strip": the number of banks west of it
-proc item_channel {item} {
-  global strip_top row_left row_right bank_boxes
-  lassign $item x y
-  if {$strip_top eq "" || $y <= $strip_top || $x <= $row_left || $x >= $row_right} {
-    return strip
-  }
-  set west 0
-  foreach box $bank_boxes {
-    if {[$box xMax] <= $x} {
-      incr west
+# A buffer at the centroid of leaves in the strip and in channels lands in a channel, and its
+# wires go up the channel and back down. Routed, one such branch (clkbuf_trunk_3_3) had 114 um of
+# wire for a 63 by 24 um box and 61 ps of slew, and its 450 registers came 30 ps late. Such a
+# buffer is therefore held at the strip's top, at the channels' mouths. A buffer whose leaves are
+# all above the strip stays at their centroid: holding one whose leaves stood in a channel and
+# beside the bank row's east end put 80 um of wire on its net and 112 ps of slew at a leaf.
+set strip_top ""
+if {[info exists trunk_channels_below]} {
+  set bank_bottoms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend bank_bottoms [[$inst getBBox] yMin]
     }
   }
-  return $west
+  set strip_top [expr {[tcl::mathfunc::min {*}$bank_bottoms] - round($trunk_channels_below * $dbu)}]
 }
 
 set held 0
@@ -196,8 +177,13 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
       set share [expr {$distance > $segment_limit ? $segment_limit / $distance : 1.0}]
       set point [list [expr {round($parent_x + $share * ($centre_x - $parent_x))}] \
         [expr {round($parent_y + $share * ($centre_y - $parent_y))}]]
-      set channels [lsort -unique [lmap item $half {item_channel $item}]]
-      if {$strip_top ne "" && [lindex $point 1] > $strip_top && ([llength $channels] > 1 || $channels eq "strip")} {
+      set above 0
+      foreach item $half {
+        if {$strip_top ne "" && [lindex $item 1] > $strip_top} {
+          incr above
+        }
+      }
+      if {$strip_top ne "" && [lindex $point 1] > $strip_top && $above > 0 && $above < [llength $half]} {
         lset point 1 $strip_top
         incr held
       }

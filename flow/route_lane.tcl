@@ -47,7 +47,6 @@ check_antennas -report_file $out_dir/antenna_global.rpt
 
 # Detailed route
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
-source flow/clock_pin_bridge.tcl
 check_antennas -report_file $out_dir/antenna.rpt
 
 # Routed database, written before extraction, which drops the router's patches. Fill goes in

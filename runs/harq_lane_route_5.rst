@@ -121,3 +121,52 @@ partly in the strip and partly above it (29 buffers).
      - 0.64%
      - not run
      - 0.62%, 0.64%
+
+Routed
+------
+
+The route ended with 0 violations in 13 passes, and the repair stage swapped
+no cell. The fix stage added no clock slew buffer and no SLVT swap, only two
+delay cells for hold at FF, and routed clean::
+
+    lane_fix: 0 clock slew buffers, 0 setup swaps, 0 slew swaps, 2 delay cells
+    change: 4 changed nets routed again
+    change: 94 nets routed again for their pins on tile edges
+    [INFO DRT-0199]   Number of violations = 0.
+    Found 0 partially unannotated drivers.
+    change: routed clean, build/harq_lane/fix/harq_lane.odb
+
+The final lane's report (scripts of commit 6be18b1)::
+
+    clock SS late: 249.1 to 320.5 ps at the registers
+    clock path slew SS: 52.7 ps at u_banks.u_gate_combine_mux.u_icg_part5/CLK
+    slack SS: setup WNS 12.3 ps, TNS 0.0 ps, hold WNS 12.5 ps, TNS 0.0 ps
+    slack FF: setup WNS 169.0 ps, TNS 0.0 ps, hold WNS 10.5 ps, TNS 0.0 ps
+
+The latest register is 320.5 ps from the lane's pin, inside the 350 ps, and
+the late arrivals lie 7.2 ps before and 64.2 ps after their mean of 256.3 ps,
+against the budget of 30 ps before and 60 ps after. The lane's spread of
+71.4 ps is what the top has to fit into its 100 ps.
+
+The layout of the pin
+---------------------
+
+The first sign-off run on this lane failed one item in drc and lvs::
+
+    fail gds/wires: 4 wires, vias or pins of the database are missing from the GDS: on V4 at 156.732 0.108 um, on V4 at 156.804 0.108 um, ...
+
+The special wiring of the bar never reached the layout. OpenROAD writes the
+special wiring of a signal net into neither section of the DEF, which the
+stream reads, and the reader puts the pin's cuts on V4's label datatype, which
+neither the rule deck nor the connectivity reads. Commit ea80e94 draws clk's
+five pin shapes on the drawing datatypes in ``flow/gds_lane.py``, and stops
+with an error unless it finds exactly five. Its first version found none,
+since the reader gives those shapes as polygons and not boxes, and stopped::
+
+    gds_lane: 0 shapes of the clk pin drawn, 5 expected (two M5 strips, an M4 bar, two V4 cuts)
+
+With the shapes drawn, lvs and drc passed on the new GDS (a run with
+``--only lvs,drc``). The deck ran on 79 of the lane's 392 windows, so the flow's
+KLayout deck was also run on a 21 x 12 um clip around the pin: none of its
+markers lies within the pin's box, and those in the clip are the deck's stock
+rules (V4.M5.AUX.2 at the grid's vias) and the clip's cut edges.
