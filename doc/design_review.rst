@@ -188,8 +188,8 @@ who worked its budgets, the four placements and what it could break.
    * - C2
      - A pin on the lane's long inner edge is on a vertical layer. With the lane 274.320 um wide and the east lanes at x = 310.176 um, an M5 pin on a lane track lands half a pitch off the top's M5 tracks in MY and R180, and no shift of the east lanes keeps the M7 strap rule.
      - serious
-     - The clock pin was first 0.120 um of M5, which covers a whole top track in both mirror phases, but the router found no access point on it. It is now two M5 strips of one track, 1.5 pitches apart, joined inside the lane by an M4 bar with a via under each strip, so one strip is on a top track in every copy. The lane, top and hierarchy pin checks hold it to that rule.
-     - Closed in CI's floorplans. Each check passes on the pin and fails on a pin with one strip, and the hierarchy check on a lane without the bar (``runs/harq_clock_pin_1.rst``, ``runs/harq_clock_pin_2.rst``). The router reached a strip in all four orientations in a small test design. The top's route with it has not run yet.
+     - The clock pin was first 0.120 um of M5, which covers a whole top track in both mirror phases, but the router found no access point on it. It is now two M5 strips of one track, 1.5 pitches apart, joined by an M4 bar with a V4 cut under each strip, all shapes of the one pin, so one strip is on a top track in every copy. The lane, top and hierarchy pin checks hold it to that rule, and the lane's GDS draws the bar and cuts as metal.
+     - Closed in a full build. Each check passes on the pin and fails on a pin with one strip or without the bar (``runs/harq_clock_pin_1.rst``, ``runs/harq_clock_pin_2.rst``, ``runs/harq_lane_route_5.rst``). The top routed to a strip of every lane's pin, and the lane's and top's lvs and drc pass on it.
    * - C3
      - The spine's own registers arrive from 466.5 to 560.7 ps, 94 ps apart, and the spine is balanced to the lanes on means only in steps of about 26 ps. A lane with a symmetric 60 ps spread then gives about 106 ps of skew, whatever the lane's insertion.
      - serious
@@ -204,4 +204,4 @@ who worked its budgets, the four placements and what it could break.
      - Strong gates that drive registers directly draw as much as a BUFx12, and copies land on nearly the same point. The lane's worst static drop is already at a clock buffer.
      - moderate
      - Gate parts are sized by load, with ICGx8DC only where a part needs it. The trunk's BUFx16f keep 20 sites clear each side, and each part stands at the centroid of its own registers. The static drop is recorded for each trial.
-     - Open. The static drop on placement estimates fell from 0.77% to 0.57 to 0.64% over the trials (``runs/harq_lane_cts_3.rst``); no routed 1.1 lane has been through sign-off's IR check yet.
+     - Closed on the routed lane of build 12. The static drop on placement estimates fell from 0.77% to 0.57 to 0.64% over the trials (``runs/harq_lane_cts_3.rst``). Sign-off's IR check on the routed lane reads 0.22% on VDD at a tap (``clkbuf_trunk_7_52``) and 0.23% on VSS at a bank's clock buffer, against 0.29% in release 1.0 and the lane's 0.5% (``runs/harq_lane_route_5.rst``).

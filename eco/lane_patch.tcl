@@ -318,6 +318,65 @@ proc lane_patch::run {} {
   puts "lane_patch: [llength [lsort -unique $upsized]] new cells upsized, $slew_left still over\
     [format %.0f $slew_target] ps"
 
+  # Frozen drivers of new loads
+  # A new cell can hang on a frozen net far from that net's driver, and a weak driver then
+  # reaches it with too much slew. Routed, a flop's QN gave a new cell's input 371 ps at SS,
+  # against the cells' 320 ps. Where a new cell's input sees more than 250 ps on placement
+  # estimates and its net is driven by a frozen cell, the net's new loads get a BUFx4 of their
+  # own beside the driver.
+  set added_names [lmap inst $added {$inst getName}]
+  set far_loads [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm getIoType] eq "OUTPUT"} {
+          set driver [$net_iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver getName] in $added_names} {
+        continue
+      }
+      set pin_slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {[string is double -strict $pin_slew] && $pin_slew > $slew_target} {
+        dict lappend far_loads [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set drive_master BUFx4_ASAP7_75t_$::env(PRIMARY_VT)
+  set index 0
+  dict for {net_name pins} $far_loads {
+    set net [$block findNet $net_name]
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm getIoType] eq "OUTPUT"} {
+        lassign [inst_center [$net_iterm getInst]] x y
+      }
+    }
+    set pins [lsort -unique $pins]
+    foreach pin $pins {
+      set new_load [lindex [split $pin /] 0]
+      if {[$block findInst $new_load] eq "NULL"} {
+        error "lane_patch: no new cell for $pin"
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $drive_master -load_pins [get_pins $pins] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_drive_$index -net_name eco_drive_net_$index]
+
+    # insert_buffer appends a number to the names it is given
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer rename eco_drive_$index
+    [[$buffer findITerm Y] getNet] rename eco_drive_net_$index
+    lappend added $buffer
+    puts "lane_patch: eco_drive_$index for [llength $pins] new loads of $net_name: [join $pins {, }]"
+    incr index
+  }
+  puts "lane_patch: $index frozen nets with far new loads, each with a buffer beside its driver"
+
   # Dead cone sweep
   # Starting from the nets that the data pins left, a cell whose outputs drive nothing goes, and
   # its inputs are looked at next. Protected cells are never removed.
@@ -385,6 +444,7 @@ proc lane_patch::run {} {
       "frozen nets reused" [llength $patch_leaves] \
       "new cells upsized" [llength [lsort -unique $upsized]] \
       "new cells still over 250 ps" $slew_left \
+      "buffers for far new loads" $index \
       "cells added" $added_count \
       "cells removed" $removed_count \
       "cells resized" $resized_count \
