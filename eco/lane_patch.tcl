@@ -323,7 +323,8 @@ proc lane_patch::run {} {
   # reaches it with too much slew. Routed, a flop's QN gave a new cell's input 371 ps at SS,
   # against the cells' 320 ps. Where a new cell's input sees more than 250 ps on placement
   # estimates and its net is driven by a frozen cell, the net's new loads get a BUFx4 of their
-  # own beside the driver.
+  # own beside the driver. The buffer is made in the database, since insert_buffer stops on the
+  # estimated parasitics during the change stage's incremental global route (EST-0104).
   set added_names [lmap inst $added {$inst getName}]
   set far_loads [dict create]
   foreach inst $added {
@@ -347,7 +348,6 @@ proc lane_patch::run {} {
       }
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
   set drive_master BUFx4_ASAP7_75t_$::env(PRIMARY_VT)
   set index 0
   dict for {net_name pins} $far_loads {
@@ -364,13 +364,19 @@ proc lane_patch::run {} {
         error "lane_patch: no new cell for $pin"
       }
     }
-    set buffer [insert_buffer -buffer_cell $drive_master -load_pins [get_pins $pins] \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_drive_$index -net_name eco_drive_net_$index]
-
-    # insert_buffer appends a number to the names it is given
-    set buffer [$block findInst [get_full_name $buffer]]
-    $buffer rename eco_drive_$index
-    [[$buffer findITerm Y] getNet] rename eco_drive_net_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $drive_master] eco_drive_$index]
+    set drive_net [odb::dbNet_create $block eco_drive_net_$index]
+    foreach pin $pins {
+      lassign [split $pin /] load_name load_pin
+      set load_iterm [[$block findInst $load_name] findITerm $load_pin]
+      $load_iterm disconnect
+      $load_iterm connect $drive_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $drive_net
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+    $buffer setPlacementStatus PLACED
     lappend added $buffer
     puts "lane_patch: eco_drive_$index for [llength $pins] new loads of $net_name: [join $pins {, }]"
     incr index
