@@ -320,13 +320,17 @@ proc lane_patch::run {} {
 
   # Frozen drivers of new loads
   # A new cell can hang on a frozen net far from that net's driver, and a weak driver then
-  # reaches it with too much slew. Routed, a flop's QN gave a new cell's input 371 ps at SS,
-  # against the cells' 320 ps. Where a new cell's input sees more than 250 ps on placement
-  # estimates and its net is driven by a frozen cell, the net's new loads get a BUFx4 of their
-  # own beside the driver. The buffer is made in the database, since insert_buffer stops on the
-  # estimated parasitics during the change stage's incremental global route (EST-0104).
+  # reaches it with too much slew. Routed, flops' QN pins gave new cells' inputs up to 371 ps at
+  # SS, against the cells' 320 ps, over 21 to 71 um, where the placement estimate had stayed under
+  # 250 ps. Where a frozen cell drives new loads and one of them lies more than 20 um away or
+  # sees more than 250 ps on the estimate, the net's new loads get a BUFx4 of their own beside
+  # the driver. The buffer is made in the database, since insert_buffer stops on the estimated
+  # parasitics during the change stage's incremental global route (EST-0104).
   set added_names [lmap inst $added {$inst getName}]
-  set far_loads [dict create]
+  set dbu [$block getDbUnitsPerMicron]
+  set far_distance 20.0
+  set new_loads [dict create]
+  set far_nets [dict create]
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -342,15 +346,20 @@ proc lane_patch::run {} {
       if {$driver eq "" || [$driver getName] in $added_names} {
         continue
       }
+      dict lappend new_loads [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
       set pin_slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
-      if {[string is double -strict $pin_slew] && $pin_slew > $slew_target} {
-        dict lappend far_loads [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+      lassign [inst_center $inst] x y
+      lassign [inst_center $driver] driver_x driver_y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+      if {$distance > $far_distance || ([string is double -strict $pin_slew] && $pin_slew > $slew_target)} {
+        dict set far_nets [$net getName] 1
       }
     }
   }
   set drive_master BUFx4_ASAP7_75t_$::env(PRIMARY_VT)
   set index 0
-  dict for {net_name pins} $far_loads {
+  foreach net_name [lsort [dict keys $far_nets]] {
+    set pins [dict get $new_loads $net_name]
     set net [$block findNet $net_name]
     foreach net_iterm [$net getITerms] {
       if {[$net_iterm getIoType] eq "OUTPUT"} {
