@@ -189,12 +189,12 @@ who worked its budgets, the four placements and what it could break.
      - A pin on the lane's long inner edge is on a vertical layer. With the lane 274.320 um wide and the east lanes at x = 310.176 um, an M5 pin on a lane track lands half a pitch off the top's M5 tracks in MY and R180, and no shift of the east lanes keeps the M7 strap rule.
      - serious
      - The clock pin was first 0.120 um of M5, which covers a whole top track in both mirror phases, but the router found no access point on it. It is now two M5 strips of one track, 1.5 pitches apart, joined by an M4 bar with a V4 cut under each strip, all shapes of the one pin, so one strip is on a top track in every copy. The lane, top and hierarchy pin checks hold it to that rule, and the lane's GDS draws the bar and cuts as metal.
-     - Closed in a full build. Each check passes on the pin and fails on a pin with one strip or without the bar (``runs/harq_clock_pin_1.rst``, ``runs/harq_clock_pin_2.rst``, ``runs/harq_lane_route_5.rst``). The top routed to a strip of every lane's pin, and the lane's and top's lvs and drc pass on it.
+     - Closed in a full build. Each check passes on the pin and fails on a pin with one strip or without the bar (``runs/harq_clock_pin_1.rst``, ``runs/harq_clock_pin_2.rst``, ``runs/harq_lane_route_5.rst``). The top routed to a strip of every lane's pin, and lvs and drc pass at the lane (once its GDS draws the bar and cuts) and at the top.
    * - C3
      - The spine's own registers arrive from 466.5 to 560.7 ps, 94 ps apart, and the spine is balanced to the lanes on means only in steps of about 26 ps. A lane with a symmetric 60 ps spread then gives about 106 ps of skew, whatever the lane's insertion.
      - serious
      - The spine gets the lane's tree by script (split gates, leaf buffers, a trunk of halves), and is balanced on the earliest and latest late arrivals of spine and lanes, with a last delay cell chosen among finer steps. The specification gives a lane's spread budget.
-     - Open. On a trial placement the spine's registers arrived within 49 ps. A top routed on the repaired lane's views had 98.3 ps of skew, the lane's own spread of 97 ps after routing being the limit (``runs/harq_lane_route_4.rst``).
+     - Met on build 12, to be confirmed by a clean ``make signoff``. With the trunk kept out of the bank channels the routed lane spreads 71.4 ps, the spine was balanced to 72.4 ps on the estimate, and the hierarchy check reads 78.5 ps of skew, with every lane 317.3 ps deep and 501.9 ps from ``clk`` at the latest (``runs/harq_lane_route_5.rst``).
    * - C4
      - A counter test as a thirteenth bench run fails sign-off, which allows twelve, and a change to the run-selection block breaks the ECO's bench patch. 65,536 status words need about 197,000 cycles.
      - serious

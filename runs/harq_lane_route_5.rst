@@ -170,3 +170,71 @@ With the shapes drawn, lvs and drc passed on the new GDS (a run with
 KLayout deck was also run on a 21 x 12 um clip around the pin: none of its
 markers lies within the pin's box, and those in the clip are the deck's stock
 rules (V4.M5.AUX.2 at the grid's vias) and the clip's cut edges.
+
+The top on the final lane
+-------------------------
+
+``make gds-top`` then ran the top on the final lane's views (scripts of commit
+6be18b1). Its clock stage balanced the spine on late arrivals::
+
+    spine balance: spine 453.3 to 494.2 ps, lanes 442.1 to 514.5 ps, spread 72.4 ps
+    spine balance: 9 delay cells ahead of the spine, spread 72.4 ps
+
+The route ended with 0 violations, with every lane's clock pin reached. After
+the route the top read setup +18.5 ps at SS, hold +11.3 ps at FF, and 56.9 ps
+of clock-path slew at ``clkbuf_trunk_2_0/A``, its worst. The latest register
+is 501.9 ps from ``clk``.
+
+Sign-off on this build
+----------------------
+
+``signoff run`` at ``harq_lane`` (without ``--record``) passed every check but
+three: drc and lvs on the GDS streamed before the fix above (the
+``gds/wires`` item), and ``record``, whose figures are release 1.0's. The run
+with ``--only lvs,drc`` on the new GDS passed both. The lane's own figures::
+
+    clocks slew/func/TT pass 32.342 ps (at most 60), u_readout.entry_data[2978]$_DFF_P_/CLK; 0 of 9489 pins over
+    clocks port_skew/func/SS/clk pass 0.022607 ns (at most 0.04705)
+    ir drop/VDD pass 0.22129 % (at most 0.5), 1.55 mV at clkbuf_trunk_7_52 (119.232, 41.31)
+    ir drop/VSS pass 0.23014 % (at most 0.5), 1.61 mV at clkbuf_u_banks.u_bank3.u_ram (120.69, 125.28)
+    power total pass 75.61 mW on the run test=workload, mode func, corner TT
+    record: fail timed_endpoints: 42478, recorded as 40900; fail wire_length_um: 4.3077e+05, recorded as 4.5385e+05
+
+At ``harq`` every check passed but ``levels``, which reads the lane's failed
+report, and ``record`` (power 306.9 mW against 295.4 mW recorded). Setup at SS
+is +18.5 ps, hold +11.3 ps, the clock pins' slew 26.5 ps at TT, and the static
+drop 1.25% on VDD and 1.44% on VSS, against 1.5%. The bench took 48 s in all
+on a machine shared with three other runs, against the 37.5 s measured alone.
+
+The timed endpoints grew by 1,578, which is the 789 gate parts' enable and
+test-enable pins. The clock power doubled (3.4 to 6.2 mW at TT), since the
+lane now has 987 gates and a trunk of BUFx16f, and the lane's power rose from
+72.8 to 75.6 mW.
+
+.. list-table:: The lane before and after the clock redesign
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (clean run 1, b131b29)
+     - This build
+   * - Hold buffers and delay cells
+     - 4,336 and 17
+     - 3,162 and 2
+   * - Cells
+     - 47,364
+     - 45,956
+   * - Cell area
+     - 7,627.7 um2
+     - 7,478.5 um2
+   * - Power on the workload at TT
+     - 72.8 mW
+     - 75.6 mW
+   * - Static drop, sign-off
+     - 0.29%
+     - 0.23%
+   * - Late arrivals at SS
+     - 270.5 to 420.3 ps
+     - 249.1 to 320.5 ps
+   * - Worst clock-path slew at SS
+     - 101.6 ps
+     - 52.7 ps

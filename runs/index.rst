@@ -284,3 +284,25 @@ standard-cell area without the SRAMs.
      - 0 (router), 324 in the fix stage
      - not counted
      - ``harq_lane_route_4.rst``
+   * - route 5
+     - ``harq_lane``
+     - 6be18b1, ``flow/clock_trunk.tcl`` of 1e7c1ea
+     - final lane and GDS (build 12); sign-off passes but ``record``, and drc and lvs after the GDS drew the clock pin's bar
+     - +12.3
+     - 0.0
+     - +10.5 (FF)
+     - 0
+     - 0 (router, route and fix)
+     - 7,479
+     - ``harq_lane_route_5.rst``
+   * - route 5
+     - ``harq``
+     - 6be18b1
+     - final top and GDS on the route 5 lane; sign-off passes but ``levels`` and ``record``; hierarchy and clock-slew checks pass
+     - +18.5
+     - 0.0
+     - +11.3 (FF)
+     - 0
+     - 0 (router)
+     - 2,395 (spine)
+     - ``harq_lane_route_5.rst``

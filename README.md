@@ -28,36 +28,58 @@ off: the sign-off command passes at every level of both designs, but our own
 hierarchy and clock-slew checks fail on those targets.
 
 Release 1.1, which redesigns the clock to meet those targets, is in progress
-and not released. On the current commit `make signoff` does not complete: the
-lane's fix stage ends with 324 router violations, and extraction does not see
-the bar that joins the two strips of the clock pin (`runs/harq_lane_route_4.rst`).
-What has changed since release 1.0:
+and not released. Its lane and top have been built to GDS once, stage by stage
+in one build folder, and the sign-off command and our own checks run on them
+(`runs/harq_lane_route_5.rst`). The clean `make signoff` and `make signoff-eco`
+from a fresh checkout, the release runs and the hand-off folder of 1.1 have not
+run yet. What has changed since release 1.0:
 
 - Each lane's clock pin is on its south edge at the x of its clock sinks'
-  centroid, as two M5 strips of one track joined by an M4 bar, so that one strip
-  is on a top track in every placement (`runs/harq_clock_pin_1.rst`,
-  `runs/harq_clock_pin_2.rst`). The floorplan and pin checks follow it.
+  centroid, as two M5 strips of one track joined by an M4 bar with a cut under
+  each, all shapes of the one pin, so that one strip is on a top track in every
+  placement (`runs/harq_clock_pin_1.rst`, `runs/harq_clock_pin_2.rst`,
+  `runs/harq_lane_route_5.rst`). The floorplan and pin checks follow it.
 - Both levels build their clock trees by script: clock gates split into parts
   at their registers' centroids, ungated registers on leaf buffers, and a trunk
-  that halves the leaves by load (`flow/clock_gates.tcl`, `flow/clock_trunk.tcl`).
-  The top feeds each mirrored pair of lanes from one buffer in the middle
-  channel and balances the spine on late arrivals.
+  that halves the leaves by load and keeps out of the bank channels
+  (`flow/clock_gates.tcl`, `flow/clock_trunk.tcl`). The top feeds each mirrored
+  pair of lanes from one buffer in the middle channel and balances the spine on
+  late arrivals.
 - The ECO folds the gate parts onto their gates before its proofs by name
   (`eco/fold_gates.py`).
 - The top bench's `errors` run carries every counter past 2^16.
 
-| Figure (lane, SS) | Release 1.0 | 1.1, clock tree stage (estimate) | 1.1, routed and repaired |
-|---|---|---|---|
-| Late clock arrivals at the registers and banks | 270.5 to 420.3 ps (insertion) | 263.2 to 320.0 ps | 252.8 to 350.1 ps |
-| Worst clock-path slew | 101.6 ps | 53.1 ps | 75.5 ps |
-| Hold buffers after the clock tree stage | 4,069 | 3,149 | 3,149, none added by the repair |
-| Run and commit | clean run 1, b131b29 | second build of `harq_lane_route_4.rst`, f0b4e98 | same build, repair stage at 00a9d7f |
+| Figure (lane, SS unless named) | Release 1.0 | 1.1, this build |
+|---|---|---|
+| Late clock arrivals at the registers | 270.5 to 420.3 ps (insertion) | 249.1 to 320.5 ps |
+| Worst clock-path slew | 101.6 ps | 52.7 ps |
+| Hold buffers | 4,336 and 17 delay cells | 3,162 and 2 delay cells |
+| Cells, cell area | 47,364, 7,627.7 um2 | 45,956, 7,478.5 um2 |
+| Setup, hold at FF | +11.4 ps, +10.3 ps | +12.3 ps, +10.5 ps |
+| Power on the workload at TT | 72.8 mW (clock 3.4 mW) | 75.6 mW (clock 6.2 mW) |
+| Static drop | 0.29% | 0.23% |
+| Run and commit | clean run 1, b131b29 | `harq_lane_route_5.rst`, build 12 |
 
-A trial of the top on lane views written from the repaired lane routed with
-every lane's clock pin reached and 98.3 ps of skew across the hierarchy, inside
-the 100 ps by 1.7 ps (same record). The figures in the rest of this section and
-in the table of targets are release 1.0's, from the runs and commits that each
-row names.
+On this build the three clock targets that release 1.0 left open are met. A
+lane's insertion is 317.3 ps flat in all four placements, the latest register
+is 501.9 ps from `clk`, the skew across the hierarchy is 78.5 ps, and the worst
+clock-path pin reads 56.9 ps at SS (`clkbuf_trunk_2_0/A` at the top; the lane's
+worst is 52.7 ps), all by `make check-hierarchy` and `make check-clock-slew`
+(`runs/excerpts/check_hierarchy_1_1_build12.txt`,
+`runs/excerpts/check_clock_slew_1_1_build12.txt`). Flat timing passes in both
+modes at SS, TT and FF (setup +12.3 ps at SS, hold +8.2 ps at FF), and the scan
+shift and four-state reset simulations pass on the final netlists. The sign-off
+command passed every check of the lane and the top but `record`, whose figures
+are release 1.0's, and the top's `levels`, which reads the lane's run. That
+lane run had streamed its GDS before the clock pin's bar and cuts were drawn as
+metal, and failed drc and lvs on them. A run of drc and lvs alone on the GDS
+with them drawn passed (`runs/excerpts/harq_lane_signoff_1_1_build12.txt`,
+`runs/excerpts/harq_lane_decks_1_1_build12.txt`,
+`runs/excerpts/harq_signoff_1_1_build12.txt`). The three clock rows stay in
+`signoff/pending` until a clean `make signoff` confirms them.
+
+The figures in the rest of this section and in the table of targets are release
+1.0's, from the runs and commits that each row names.
 
 The frozen design comes from one `make signoff` in a fresh clone of commit
 b131b29 with an empty build folder, on 8 threads. It rebuilt both levels from
