@@ -580,6 +580,9 @@ For a lane, the registers' late arrivals at SS must lie within 30 ps before and
 skew across the hierarchy stays under 100 ps with 10 ps left for the difference
 between the four lanes' pins. On placement estimates the lane's tree gives
 263.8 to 320.7 ps against a mean of 271.6 ps at SS (``runs/harq_lane_cts_3.rst``).
+The first routed lane of release 1.1 gives 249.1 to 320.5 ps against a mean of
+256.3 ps, 4.2 ps past the late side of the budget, and the skew across the
+hierarchy on it is 78.5 ps (``runs/harq_lane_route_5.rst``).
 
 At the top the four lane pins are taken off the clock net, and the spine gets
 the same tree by script with five levels, and ``pclk`` one. A BUFx16f beside

@@ -143,10 +143,12 @@ The final lane's report (scripts of commit 6be18b1)::
     slack SS: setup WNS 12.3 ps, TNS 0.0 ps, hold WNS 12.5 ps, TNS 0.0 ps
     slack FF: setup WNS 169.0 ps, TNS 0.0 ps, hold WNS 10.5 ps, TNS 0.0 ps
 
-The latest register is 320.5 ps from the lane's pin, inside the 350 ps, and
-the late arrivals lie 7.2 ps before and 64.2 ps after their mean of 256.3 ps,
-against the budget of 30 ps before and 60 ps after. The lane's spread of
-71.4 ps is what the top has to fit into its 100 ps.
+The latest register is 320.5 ps from the lane's pin, inside the 350 ps. The
+late arrivals lie 7.2 ps before and 64.2 ps after the mean arrival of 256.3 ps,
+against the specification's budget of 30 ps before and 60 ps after, so the
+lane misses the late side of its budget by 4.2 ps while using 71.4 of the 90 ps
+in all. The budget exists for the skew across the hierarchy, which passes at
+78.5 ps (below).
 
 The layout of the pin
 ---------------------
@@ -238,3 +240,44 @@ lane now has 987 gates and a trunk of BUFx16f, and the lane's power rose from
    * - Worst clock-path slew at SS
      - 101.6 ps
      - 52.7 ps
+
+The late change on the 1.1 lane
+-------------------------------
+
+The ECO's scripts ran on this build's final lane. The change stage placed and
+routed the patch with 0 violations, but the ECO lane's sign-off failed its
+electrical check::
+
+    fail slew/func/SS: 9 pins over; worst eco_40617/A1 0.3706 ns (at most 0.32), eco_40427/A1 0.347 ns (at most 0.32)
+
+Every pin over the limit was a new cell's input on a frozen net driven by a
+flop's QN (an SDFHx1), 21 to 71 um from the flop, and the placement estimate
+had kept each under the patch's 250 ps. Commits 59a8e33 to 2fdcf02 give such
+new loads a BUFx4 of their own beside the frozen driver, where one of them
+lies more than 20 um away or sees more than 250 ps on the estimate. The buffer
+is made in the database, because ``insert_buffer`` stopped on EST-0104 in the
+change stage's incremental global route.
+
+The change stage now stops on a signal net with special wiring, which it used
+to set aside and put back. Run on build 12's final lane, which still carried
+the bar as special wiring, the ECO's patch check stopped on it::
+
+    Error: lane_patch_check.tcl, 20 change: signal net clk has special wiring
+
+The ECO lane was then rebuilt on a second build folder (``build_13``), whose
+frozen lane was routed again from the clock tree stage by the scripts of commit
+1e7c1ea, that is without the special wiring of the pin's bar. Its netlist is
+the same as build 12's, and the route, repair and fix ended as in build 12,
+with 0 violations, setup +12.3 ps and two delay cells. The patch added 707
+cells, among them 66 buffers for far new loads, and removed 372, and the
+timing stage swapped 17 cells to SLVT, 2.38% of the frozen lane's 45,956 cells
+in all::
+
+    lane_patch: 66 frozen nets with far new loads, each with a buffer beside its driver
+    lane_timing: 17 cells to SLVT, setup at SS 10.0 ps, hold at FF 10.5 ps, 1094 cells of 45956 changed (2.38%)
+    ECO PATCH CHECK PASS: the patched lane equals the ECO netlist, and the frozen lane differs at the 128 changed registers
+
+In the ECO lane's sign-off on that folder, frozen (7 of 7), electrical (13 of
+13), slack, lvs and equivalence passed. The committed frozen table
+(``signoff/harq_lane_eco_frozen.toml``) is the one that this ECO run generated.
+The ECO top has not been built on the 1.1 lane, and its sign-off has not run.

@@ -46,7 +46,10 @@ run yet. What has changed since release 1.0:
   pair of lanes from one buffer in the middle channel and balances the spine on
   late arrivals.
 - The ECO folds the gate parts onto their gates before its proofs by name
-  (`eco/fold_gates.py`).
+  (`eco/fold_gates.py`), and gives new loads far from a frozen driver a buffer
+  of their own. On a second build of the 1.1 lane its patch proves against the
+  ECO netlist, changes 2.38% of the lane's cells, and the ECO lane's sign-off
+  passes frozen, electrical and timing. The ECO top has not been built on it.
 - The top bench's `errors` run carries every counter past 2^16.
 
 | Figure (lane, SS unless named) | Release 1.0 | 1.1, this build |
@@ -211,8 +214,8 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 1ad2e2f, with an
-empty home folder, where it took 14 minutes and ended with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 0c75348, with an
+empty home folder, where it took 12 minutes and ended with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
