@@ -252,7 +252,7 @@ electrical check::
 
 Every pin over the limit was a new cell's input on a frozen net driven by a
 flop's QN (an SDFHx1), 21 to 71 um from the flop, and the placement estimate
-had kept each under the patch's 250 ps. Commits 59a8e33 to 2fdcf02 give such
+had kept each under the patch's 250 ps. Commits 59a8e33 to b22a569 give such
 new loads a BUFx4 of their own beside the frozen driver, where one of them
 lies more than 20 um away or sees more than 250 ps on the estimate. The buffer
 is made in the database, because ``insert_buffer`` stopped on EST-0104 in the
@@ -277,7 +277,9 @@ in all::
     lane_timing: 17 cells to SLVT, setup at SS 10.0 ps, hold at FF 10.5 ps, 1094 cells of 45956 changed (2.38%)
     ECO PATCH CHECK PASS: the patched lane equals the ECO netlist, and the frozen lane differs at the 128 changed registers
 
-In the ECO lane's sign-off on that folder, frozen (7 of 7), electrical (13 of
-13), slack, lvs and equivalence passed. The committed frozen table
+The ECO lane's sign-off on that folder (scripts of commit b22a569) passed
+every check but ``record``, whose figures are release 1.0's: frozen 7 of 7,
+electrical 13 of 13, slack, drc, lvs, equivalence, bench, coverage and mutants
+(``runs/excerpts/harq_lane_eco_signoff_1_1_build13.txt``). The committed frozen table
 (``signoff/harq_lane_eco_frozen.toml``) is the one that this ECO run generated.
 The ECO top has not been built on the 1.1 lane, and its sign-off has not run.

@@ -306,3 +306,14 @@ standard-cell area without the SRAMs.
      - 0 (router)
      - 2,395 (spine)
      - ``harq_lane_route_5.rst``
+   * - ECO 1.1
+     - ``harq_lane_eco``
+     - b22a569 on the lane of 1e7c1ea
+     - ECO lane and GDS (build 13); sign-off passes but ``record``; patch proved, 2.38% of cells
+     - +10.0
+     - 0.0
+     - +10.5 (FF)
+     - 0
+     - 0 (router)
+     - 7,499
+     - ``harq_lane_route_5.rst``

@@ -49,7 +49,9 @@ run yet. What has changed since release 1.0:
   (`eco/fold_gates.py`), and gives new loads far from a frozen driver a buffer
   of their own. On a second build of the 1.1 lane its patch proves against the
   ECO netlist, changes 2.38% of the lane's cells, and the ECO lane's sign-off
-  passes frozen, electrical and timing. The ECO top has not been built on it.
+  passes every check but `record`
+  (`runs/excerpts/harq_lane_eco_signoff_1_1_build13.txt`). The ECO top has not
+  been built on it.
 - The top bench's `errors` run carries every counter past 2^16.
 
 | Figure (lane, SS unless named) | Release 1.0 | 1.1, this build |
@@ -61,7 +63,7 @@ run yet. What has changed since release 1.0:
 | Setup, hold at FF | +11.4 ps, +10.3 ps | +12.3 ps, +10.5 ps |
 | Power on the workload at TT | 72.8 mW (clock 3.4 mW) | 75.6 mW (clock 6.2 mW) |
 | Static drop | 0.29% | 0.23% |
-| Run and commit | clean run 1, b131b29 | `harq_lane_route_5.rst`, build 12 |
+| Run and commit | clean run 1, b131b29 | build 12 of `harq_lane_route_5.rst`: scripts of 6be18b1 with the trunk script of 1e7c1ea and the stream of ea80e94 |
 
 On this build the three clock targets that release 1.0 left open are met. A
 lane's insertion is 317.3 ps flat in all four placements, the latest register
