@@ -87,7 +87,11 @@ edge about 496 ps (at SS) after our ``clk`` pin does. The standalone SDC of the
 hand-off names the register clock pin nearest the mean. Inside a lane the mean is
 347.9 ps after the lane's clock pin (lane run 5).
 
-Figures are at SS unless a corner is named.
+Figures are at SS unless a corner is named. They are release 1.0's. Release
+1.1 moves the lane's clock pin and rebuilds both trees, and its figures take
+their place once its clean sign-off runs exist. On its first build a lane's
+insertion was 317.3 ps flat, 501.9 ps from ``clk`` at the latest, with 78.5 ps
+of skew across the hierarchy.
 
 ===========================================  ========  ====================================  ======================
 Item                                         Target    Measured                              Run
