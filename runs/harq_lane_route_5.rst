@@ -45,8 +45,9 @@ With the strip on the lane's own track made last, so that it is first, the
 same test found ``clk`` fully annotated, with the special wiring of the bar
 added after the route as well. The floorplan now draws the pin that way. KLayout
 streams pin shapes on pin and label datatypes only (M4 and M5 on datatype 251,
-the V4 cuts on 2), so the route stage still draws the same bar and cuts as
-special wiring of ``clk`` for the layout.
+the V4 cuts on 2), so this build's route stage still drew the same bar and
+cuts as special wiring of ``clk``, meant for the layout. They never reached it
+(section The layout of the pin), and commit 1e7c1ea removed them.
 
 The lane's check and the pin order follow the pin of five shapes. On the
 floorplan of this build::
