@@ -203,6 +203,11 @@ with ``--only lvs,drc`` on the new GDS passed both. The lane's own figures::
     power total pass 75.61 mW on the run test=workload, mode func, corner TT
     record: fail timed_endpoints: 42478, recorded as 40900; fail wire_length_um: 4.3077e+05, recorded as 4.5385e+05
 
+A second full run at ``harq_lane`` on the new GDS passed every check but
+``record`` (``runs/excerpts/harq_lane_signoff_1_1_build12_2.txt``). The top's
+``levels`` check still fails on it, since it asks for the lane's verdict, which
+``record`` decides until a run with ``--record`` renews the figures.
+
 At ``harq`` every check passed but ``levels``, which reads the lane's failed
 report, and ``record`` (power 306.9 mW against 295.4 mW recorded). Setup at SS
 is +18.5 ps, hold +11.3 ps, the clock pins' slew 26.5 ps at TT, and the static

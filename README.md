@@ -77,10 +77,13 @@ shift and four-state reset simulations pass on the final netlists. The sign-off
 command passed every check of the lane and the top but `record`, whose figures
 are release 1.0's, and the top's `levels`, which reads the lane's run. That
 lane run had streamed its GDS before the clock pin's bar and cuts were drawn as
-metal, and failed drc and lvs on them. A run of drc and lvs alone on the GDS
-with them drawn passed (`runs/excerpts/harq_lane_signoff_1_1_build12.txt`,
-`runs/excerpts/harq_lane_decks_1_1_build12.txt`,
-`runs/excerpts/harq_signoff_1_1_build12.txt`). The three clock rows stay in
+metal, and failed drc and lvs on them. A second full run on the GDS with them
+drawn passed every check but `record`
+(`runs/excerpts/harq_lane_signoff_1_1_build12.txt`,
+`runs/excerpts/harq_lane_signoff_1_1_build12_2.txt`,
+`runs/excerpts/harq_signoff_1_1_build12.txt`). The top's `levels` asks for the
+lane's verdict, so it passes only once a run with `--record` renews the lane's
+figures. The three clock rows stay in
 `signoff/pending` until a clean `make signoff` confirms them.
 
 The figures in the rest of this section and in the table of targets are release
