@@ -184,7 +184,7 @@ who worked its budgets, the four placements and what it could break.
      - Gates copied in the netlist exist only in the frozen final netlist. The ECO's proof pairs clock gates of two netlists by instance name, so every register moved onto a copy compares its clock against an unmatched input, and the ECO stops before sign-off.
      - serious
      - Copies of a gate NAME are named NAME_partN, and ``eco/fold_gates.py`` folds them onto NAME before the ECO's proof by name.
-     - Open. On a clock tree trial's netlist the fold took 785 parts onto 74 gates, and the ECO's compare then proved all 20,850 points against the lane's synthesis netlist, where without the fold it stopped on an unmatched gate output (``runs/harq_lane_cts_3.rst``). The ECO's patch check has not yet run on a 1.1 lane, since no final 1.1 lane exists yet.
+     - Closed. On a clock tree trial's netlist the fold took 785 parts onto 74 gates, and the ECO's compare then proved all 20,850 points against the lane's synthesis netlist, where without the fold it stopped on an unmatched gate output (``runs/harq_lane_cts_3.rst``). On the final 1.1 lane the patch check passes with 2.38% of cells changed, and the ECO lane signs off in clean ECO run 2 (``runs/harq_signoff_clean_2.rst``).
    * - C2
      - A pin on the lane's long inner edge is on a vertical layer. With the lane 274.320 um wide and the east lanes at x = 310.176 um, an M5 pin on a lane track lands half a pitch off the top's M5 tracks in MY and R180, and no shift of the east lanes keeps the M7 strap rule.
      - serious
@@ -194,7 +194,7 @@ who worked its budgets, the four placements and what it could break.
      - The spine's own registers arrive from 466.5 to 560.7 ps, 94 ps apart, and the spine is balanced to the lanes on means only in steps of about 26 ps. A lane with a symmetric 60 ps spread then gives about 106 ps of skew, whatever the lane's insertion.
      - serious
      - The spine gets the lane's tree by script (split gates, leaf buffers, a trunk of halves), and is balanced on the earliest and latest late arrivals of spine and lanes, with a last delay cell chosen among finer steps. The specification gives a lane's spread budget.
-     - Met on build 12, to be confirmed by a clean ``make signoff``. With the trunk kept out of the bank channels the routed lane spreads 71.4 ps, the spine was balanced to 72.4 ps on the estimate, and the hierarchy check reads 78.5 ps of skew, with every lane 317.3 ps deep and 501.9 ps from ``clk`` at the latest (``runs/harq_lane_route_5.rst``).
+     - Closed. With the trunk kept out of the bank channels the routed lane spreads 71.4 ps, the spine was balanced to 72.4 ps on the estimate, and the hierarchy check reads 78.5 ps of skew, with every lane 317.3 ps deep and 501.9 ps from ``clk`` at the latest (``runs/harq_lane_route_5.rst``). Clean run 2 rebuilt the same lane and top and reads the same figures (``runs/harq_signoff_clean_2.rst``). The lane's late side stays 4.2 ps past its own budget.
    * - C4
      - A counter test as a thirteenth bench run fails sign-off, which allows twelve, and a change to the run-selection block breaks the ECO's bench patch. 65,536 status words need about 197,000 cycles.
      - serious

@@ -317,3 +317,47 @@ standard-cell area without the SRAMs.
      - 0 (router)
      - 7,499
      - ``harq_lane_route_5.rst``
+   * - clean 2
+     - ``harq_lane``
+     - 16b9a60
+     - ``make signoff`` from an empty build folder (release 1.1): every stage to GDS, full sign-off, outputs equal to build 12 and 13
+     - +12.3 (sign-off)
+     - 0.0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,479
+     - ``harq_signoff_clean_2.rst``
+   * - clean 2
+     - ``harq``
+     - 16b9a60
+     - the same run: top to GDS on that lane, full sign-off, outputs equal to build 12
+     - +18.5 (sign-off)
+     - 0.0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,395 (spine)
+     - ``harq_signoff_clean_2.rst``
+   * - clean ECO 2
+     - ``harq_lane_eco``
+     - 16b9a60
+     - ``make signoff-eco`` from an empty build folder (release 1.1): frozen lane and top, the patch placed and routed by the change stage, full sign-off, outputs equal to build 13
+     - +10.0 (sign-off)
+     - 0.0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,499
+     - ``harq_signoff_clean_2.rst``
+   * - clean ECO 2
+     - ``harq_eco``
+     - 16b9a60
+     - the same run: the frozen top's database with the ECO lane, full sign-off
+     - +18.5 (sign-off)
+     - 0.0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,395 (spine)
+     - ``harq_signoff_clean_2.rst``

@@ -18,19 +18,19 @@ harq,wire_length_um,145929
 harq_eco,bench_cycles,60381
 harq_eco,bench_llr_rate_pct,99
 harq_eco,bench_readout_rate_pct,99
-harq_eco,cell_area_um2,2403.47
+harq_eco,cell_area_um2,2394.95
 harq_eco,core_area_um2,164265
 harq_eco,die_area_um2,165506
-harq_eco,excepted_endpoints,968
+harq_eco,excepted_endpoints,988
 harq_eco,exceptions,16
-harq_eco,hold_slack_ns,0.008504
+harq_eco,hold_slack_ns,0.011258
 harq_eco,max_delays_ns,0.941
 harq_eco,period_ns,0.941
-harq_eco,power_mw,291.582
-harq_eco,setup_slack_ns,0.013511
+harq_eco,power_mw,303.529
+harq_eco,setup_slack_ns,0.01851
 harq_eco,synth_cells,12970
-harq_eco,timed_endpoints,16392
-harq_eco,wire_length_um,147426
+harq_eco,timed_endpoints,16646
+harq_eco,wire_length_um,145929
 harq_lane,bench_cycles,57070
 harq_lane,bench_llr_rate_pct,99
 harq_lane,bench_readout_rate_pct,99

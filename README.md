@@ -14,25 +14,30 @@ banks in each lane (32 SRAMs, 1 Mbit).
 The picture shows the routed top of the ECO design (590.5 x 280.3 um) with the
 routed ECO lane drawn into each of its four placements: SRAM banks in blue
 along the die edges, flip-flops red, logic green, buffers blue, clock gates
-orange, and the spine's cells in the middle. `make picture` draws it with
-`scripts/layout_picture.py`.
+orange, and the spine's cells in the middle. `make picture` drew it with
+`scripts/layout_picture.py` from the databases of clean ECO run 2.
 
 ## Status
 
-Release 1.0 is commit 5892f51 (tagged `v1.0` where the tag was kept): its RTL,
-scripts and the hand-off folder that `make handoff` built from it. To build it,
-check out 5892f51 and run `make signoff`, then `make signoff-eco` and
-`make handoff` in the same checkout. The release carries three open clock
-targets (below), so by the requirements' definition the design is not signed
-off: the sign-off command passes at every level of both designs, but our own
-hierarchy and clock-slew checks fail on those targets.
+Release 1.1 is the commit tagged `v1.1`, whose README first marks it. It is
+signed off. One `make signoff` and one `make signoff-eco`, each in a fresh
+clone of commit 16b9a60 with an empty build folder on 8 threads, ended in
+`SIGNOFF PASS` at `harq_lane` and `harq` and at `harq_lane_eco` and `harq_eco`
+under `--record`, and our own checks passed in both designs, the three clock
+targets that release 1.0 left open included (`runs/harq_signoff_clean_2.rst`).
+`signoff run --release` then passed at all four levels, and `make handoff`
+built the hand-off folder with every item passing. The commits after 16b9a60
+change only documents, run records, excerpts, the recorded figures, the layout
+picture and `signoff/pending`, which is now empty. Every figure in this README and in
+`doc/integration.rst` comes from those two runs unless a row names another.
 
-Release 1.1, which redesigns the clock to meet those targets, is in progress
-and not released. Its lane and top have been built to GDS once, stage by stage
-in one build folder, and the sign-off command and our own checks run on them
-(`runs/harq_lane_route_5.rst`). The clean `make signoff` and `make signoff-eco`
-from a fresh checkout, the release runs and the hand-off folder of 1.1 have not
-run yet. What has changed since release 1.0:
+Release 1.0 is commit 5892f51 (tagged `v1.0` where the tag was kept). To build
+it, check out 5892f51 and run `make signoff`, then `make signoff-eco` and
+`make handoff` in the same checkout. It passes the sign-off command at every
+level of both designs but leaves a lane's insertion, the skew across the
+hierarchy and the clock-path slew open, so it is not signed off.
+
+Release 1.1 changes the clock and nothing in the RTL's function:
 
 - Each lane's clock pin is on its south edge at the x of its clock sinks'
   centroid, as two M5 strips of one track joined by an M4 bar with a cut under
@@ -47,114 +52,52 @@ run yet. What has changed since release 1.0:
   late arrivals.
 - The ECO folds the gate parts onto their gates before its proofs by name
   (`eco/fold_gates.py`), and gives new loads far from a frozen driver a buffer
-  of their own. On a second build of the 1.1 lane its patch proves against the
-  ECO netlist, changes 2.38% of the lane's cells, and the ECO lane's sign-off
-  passes every check but `record`
-  (`runs/excerpts/harq_lane_eco_signoff_1_1_build13.txt`). The ECO top has not
-  been built on it.
+  of their own.
 - The top bench's `errors` run carries every counter past 2^16.
 
-| Figure (lane, SS unless named) | Release 1.0 | 1.1, this build |
+| Figure (lane, SS unless named) | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Late clock arrivals at the registers | 270.5 to 420.3 ps (insertion) | 249.1 to 320.5 ps |
+| Late clock arrivals at the registers | 270.5 to 420.3 ps | 249.1 to 320.5 ps |
 | Worst clock-path slew | 101.6 ps | 52.7 ps |
 | Hold buffers | 4,336 and 17 delay cells | 3,162 and 2 delay cells |
 | Cells, cell area | 47,364, 7,627.7 um2 | 45,956, 7,478.5 um2 |
 | Setup, hold at FF | +11.4 ps, +10.3 ps | +12.3 ps, +10.5 ps |
 | Power on the workload at TT | 72.8 mW (clock 3.4 mW) | 75.6 mW (clock 6.2 mW) |
 | Static drop | 0.29% | 0.23% |
-| Run and commit | clean run 1, b131b29 | build 12 of `harq_lane_route_5.rst`: scripts of 6be18b1 with the trunk script of 1e7c1ea and the stream of ea80e94 |
+| Run and commit | clean run 1, b131b29 | clean run 2, 16b9a60 |
 
-On this build the three clock targets that release 1.0 left open are met. A
-lane's insertion is 317.3 ps flat in all four placements, the latest register
-is 501.9 ps from `clk`, the skew across the hierarchy is 78.5 ps, and the worst
-clock-path pin reads 56.9 ps at SS (`clkbuf_trunk_2_0/A` at the top; the lane's
-worst is 52.7 ps), all by `make check-hierarchy` and `make check-clock-slew`
-(`runs/excerpts/check_hierarchy_1_1_build12.txt`,
-`runs/excerpts/check_clock_slew_1_1_build12.txt`). Flat timing passes in both
-modes at SS, TT and FF (setup +12.3 ps at SS, hold +8.2 ps at FF), and the scan
-shift and four-state reset simulations pass on the final netlists. The sign-off
-command passed every check of the lane and the top but `record`, whose figures
-are release 1.0's, and the top's `levels`, which reads the lane's run. That
-lane run had streamed its GDS before the clock pin's bar and cuts were drawn as
-metal, and failed drc and lvs on them. A second full run on the GDS with them
-drawn passed every check but `record`
-(`runs/excerpts/harq_lane_signoff_1_1_build12.txt`,
-`runs/excerpts/harq_lane_signoff_1_1_build12_2.txt`,
-`runs/excerpts/harq_signoff_1_1_build12.txt`). The top's `levels` asks for the
-lane's verdict, so it passes only once a run with `--record` renews the lane's
-figures. The three clock rows stay in
-`signoff/pending` until a clean `make signoff` confirms them.
-
-The figures in the rest of this section and in the table of targets are release
-1.0's, from the runs and commits that each row names.
-
-The frozen design comes from one `make signoff` in a fresh clone of commit
-b131b29 with an empty build folder, on 8 threads. It rebuilt both levels from
-their sources to GDS and ran the sign-off command at both and our own checks in
-5 h 16 min, ending with `SIGNOFF PASS harq_lane` and `SIGNOFF PASS harq` under
-`--record` (`runs/harq_signoff_clean_1.rst`). The ECO design comes from one
-`make signoff-eco` in a fresh clone of commit 9e08d79 on that build folder, in
-3 h 20 min, ending with `SIGNOFF PASS harq_lane_eco` and `SIGNOFF PASS
-harq_eco` under `--record` (`runs/harq_eco_clean_1.rst`). Both runs ended with
-`6 passed, 2 failed (clock_slew hierarchy)`. The outputs of both runs
-matched the earlier stage-by-stage builds byte for byte apart from dates, so
-the frozen figures are those of lane run 5 and top run 6, and the ECO figures
-those of ECO run 1. Commits 5c0a0f7 and 5892f51 changed only make rules, the
-sign-off driver and the README, none of them an input of a stage.
-
-`signoff run --release` then passed at all four levels on that build folder
-(`runs/excerpts/harq_lane_release_clean_1.txt`,
-`runs/excerpts/harq_release_clean_1.txt`,
-`runs/excerpts/harq_lane_eco_release_clean_1.txt`,
-`runs/excerpts/harq_eco_release_clean_1.txt`), and `make handoff` built the
-hand-off folder there with every item passing (section Hand-off).
-
-Both designs pass DRC, LVS, timing in both modes at SS, TT and FF, clocks,
-electrical, equivalence, power, IR drop, `levels`, bench, coverage and mutants
-at both levels (`runs/excerpts/harq_lane_signoff_clean_1.txt`,
-`runs/excerpts/harq_signoff_clean_1.txt`,
-`runs/excerpts/harq_lane_eco_signoff_clean_1.txt`,
-`runs/excerpts/harq_eco_signoff_clean_1.txt`). Flat timing of the top with its
-four lanes passes in `func` and `shift` at SS, TT and FF in both designs
-(`runs/excerpts/check_hierarchy.txt`,
-`runs/excerpts/check_hierarchy_eco_clean_1.txt`). The ECO patch changes 2.20%
-of the lane's cells, sign-off's [frozen] check finds the lane's ports, pins,
-pin order, outline, placement and clock tree unchanged, and the ECO top's
-database is the frozen one.
-
-A lane's insertion (425.5 ps flat against 350 ps, 427.4 ps in the ECO design),
-the skew across the hierarchy (108.1 ps and 108.6 ps against 100 ps) and the
-SDC's 60 ps at the lane's leaf buffer and bank clock feed inputs (101.6 ps and
-103.6 ps at SS) stay open with three attempts each in `signoff/pending`.
-
-| Target | Specification | Measured | Run and commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | frozen: setup +11.4 ps at SS, hold +10.5 ps at SS and +10.3 ps at FF. ECO: setup +12.0 ps at SS, hold +9.2 ps at FF | `signoff run` at `harq_lane` (clean run 1, b131b29) and `harq_lane_eco` (clean ECO run 1, 9e08d79) |
-| Core clock, top | same | setup +13.5 ps at SS, hold +8.5 ps at FF on the lane's Liberty views, in both designs | `signoff run` at `harq` (clean run 1, b131b29) and `harq_eco` (clean ECO run 1, 9e08d79) |
+| Core clock, lane | 941 ps at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty; hold at FF | frozen: setup +12.3 ps at SS, hold +17.1 ps at SS and +10.5 ps at FF. ECO: setup +10.0 ps at SS, hold +10.5 ps at FF | `signoff run` at `harq_lane` and `harq_lane_eco` |
+| Core clock, top | same | frozen: setup +18.5 ps at SS, hold +11.3 ps at FF on the lane's Liberty views. ECO: setup +18.5 ps, hold +11.3 ps | `signoff run` at `harq` and `harq_eco` |
 | Modes | `func`; `shift` at 100 MHz; `pclk` 250 MHz asynchronous | both modes pass setup and hold at SS, TT and FF at both levels of both designs; every crossing passes sign-off's `crossings` | the four sign-off runs |
-| Port budgets | LLR 425 ps, descriptor 515 ps, decoder 375 ps, status 470 ps, APB 2.0 ns | in both levels' SDCs as given, counted from the mean register arrival; the lane's own budgets hold in all four placements | sign-off `sdc`, `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | frozen: setup +11.2 ps at SS in `func`, hold +8.5 ps at FF. ECO: setup +11.9 ps at SS, hold +8.5 ps at FF. All six sessions pass in each design | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Late change | new data without repetition writes erased positions as zero | the directed run `erased_new_data` fails on the frozen RTL (20 wrong decoder words) and passes on the ECO RTL; the ECO bench, coverage and mutants pass at both levels | `make eco-bench-check` and the ECO sign-off runs (clean ECO run 1, 9e08d79) |
-| ECO lane | the frozen lane's limits; fewer than 3% of instances changed; outline, pins and budgets frozen | 641 cells added, 362 removed and 40 swapped in flavour, 2.20% of 47,364; ports, pins, pin order, outline, placement and clock tree unchanged by sign-off's [frozen] check | `signoff run signoff/harq_lane_eco.toml` (clean ECO run 1, 9e08d79) |
-| ECO top | the frozen top's limits, layout unchanged | the frozen top's database with the ECO lane's views and GDS; static drop 1.18% on VDD and 1.36% on VSS with 291.6 mW | `signoff run signoff/harq_eco.toml` (clean ECO run 1, 9e08d79) |
+| Port budgets | LLR 425 ps, descriptor 515 ps, decoder 375 ps, status 470 ps, APB 2.0 ns | in both levels' SDCs as given, counted from the mean register arrival; the lane's own budgets hold in all four placements | sign-off `sdc`, `make check-hierarchy` |
+| Flat timing, four placements | no negative slack in either mode at SS, TT or FF | frozen: setup +12.3 ps at SS in `func`, hold +8.2 ps at FF. ECO: setup +10.0 ps at SS in `func`, hold +7.8 ps at FF. All six sessions pass in each design | `make check-hierarchy` |
+| Late change | new data without repetition writes erased positions as zero | the directed run `erased_new_data` fails on the frozen RTL and passes on the ECO RTL; the ECO bench, coverage and mutants pass at both levels | `make eco-bench-check` and the ECO sign-off runs |
+| ECO lane | the frozen lane's limits; fewer than 3% of instances changed; outline, pins and budgets frozen | 707 cells added (66 of them buffers for far new loads), 372 removed and 17 swapped to SLVT, 2.38% of 45,956; ports, pins, pin order, outline, placement and clock tree unchanged by sign-off's [frozen] check | `make eco-patch-check`, `signoff run signoff/harq_lane_eco.toml` |
+| ECO top | the frozen top's limits, layout unchanged | the frozen top's database with the ECO lane's views and GDS; static drop 1.23% on VDD and 1.42% on VSS with 303.5 mW | `signoff run signoff/harq_eco.toml` |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) in both designs | bench `test=workload` in each sign-off run |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) in both designs | same runs |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | lane: 15 of 15 runs, 100% lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 16 of 16 runs, coverage and mutants pass; the same in the ECO design | the four sign-off runs |
-| Insertion a lane | at most 350 ps from the lane's clock pin at SS | **open.** 270.5 to 420.3 ps, mean 347.9 ps, in the lane alone; flat from the top's trunk buffer 425.1 to 425.5 ps (ECO 427.0 to 427.4 ps), latest at the front's gated registers | `build/harq_lane/final/final.rpt`, `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Insertion from `clk` | at most 600 ps at SS | 568.2 ps latest, flat (ECO 570.1 ps) | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Skew across the hierarchy | at most 100 ps at SS | **open.** 108.1 ps (ECO 108.6 ps), latest minus earliest late arrival over every `clk` sink | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | lane 55.7 ps at TT at register clock pins, top 43.9 ps. Every clock-path pin: the top passes at every corner (59.4 ps at SS); **open** in the lane, 101.6 ps at SS (ECO 103.6 ps) at the input of bank 5's clock feed, 63 pins over | sign-off `clocks`, `make check-clock-slew` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Port skew | port registers within 5% of the period of the mean arrival | lane 32.6 ps at SS against 47.05 ps; top 33.3 ps | sign-off `clocks`, both designs |
-| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.29% on VDD; top 1.20% on VDD and 1.38% on VSS with the four lanes' 295.4 mW (ECO 1.18% and 1.36% with 291.6 mW) | sign-off `ir`, both designs |
-| Power | none given | lane 72.8 mW at TT on the workload (ECO 71.9 mW); top 295.4 mW with the four lanes (ECO 291.6 mW) | sign-off `power`, both designs |
-| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 47,364 routed (4,336 hold buffers and 17 delay cells); top 15,690 (2,403 um2) | sign-off `size`, `scripts/cell_report.tcl` (clean run 1, b131b29) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | bench items pass (lane 15 of 15, top 16 of 16); lane: 100% of lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 99.8% of lines and 99.6% of branches, 30 of 30 mutants, 19 of 20 control mutants; ECO lane 29 of 30 and 18 of 20, ECO top 30 of 30 and 19 of 20 | the four sign-off runs |
+| Insertion a lane | at most 350 ps from the lane's clock pin at SS | 317.3 ps flat in all four placements, from the top's buffer at each pair of lane pins (317.4 ps in `u_lane1`); ECO 317.9 ps | `make check-hierarchy` |
+| Insertion from `clk` | at most 600 ps at SS | 501.9 ps latest, flat (ECO 501.9 ps) | `make check-hierarchy` |
+| Skew across the hierarchy | at most 100 ps at SS | 78.5 ps (ECO 78.8 ps), latest minus earliest late arrival over every `clk` sink | `make check-hierarchy` |
+| Clock pin slew | at most 60 ps at TT (sign-off); 60 ps at every clock-path pin and corner (SDC) | registers at TT: lane 32.3 ps, top 26.5 ps. Every clock-path pin, flat: 56.9 ps at SS at the top's `clkbuf_trunk_2_0/A` (ECO 56.9 ps at the same pin); the lane alone 52.7 ps | sign-off `clocks`, `make check-hierarchy`, `make check-clock-slew` |
+| Port skew | port registers within 5% of the period of the mean arrival | lane 22.6 ps at SS against 47.05 ps; top 23.2 ps | sign-off `clocks` |
+| Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.22% on VDD and 0.23% on VSS; top 1.25% on VDD and 1.44% on VSS with the four lanes' 306.9 mW (ECO 1.23% and 1.42% with 303.5 mW) | sign-off `ir` |
+| Power | none given | lane 75.6 mW at TT on the workload (ECO 74.8 mW); top 306.9 mW with the four lanes (ECO 303.5 mW) | sign-off `power` |
+| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 45,956 routed (3,162 hold buffers and 2 delay cells); top 15,565 (2,395 um2) | sign-off `size`, `scripts/cell_report.tcl` |
 | Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um) | sign-off `goals` |
-| Utilization | 54% a partition | lane 53.8% (cells, taps and banks over the core) | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| SLVT share | at most 32% of cells | lane 0.6% (ECO 0.7%), top 0.0% | `make check-hierarchy` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
-| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187 in clock-tree order; top 40 chains; the shift simulation passes on all 48 chains, and the four-state reset simulation on the final netlists, in both designs | `make scan-shift`, `make reset-xcheck-netlist` (clean run 1, b131b29; clean ECO run 1, 9e08d79) |
+| Utilization | 54% a partition | lane 53.3% (cells, taps and banks over the core) | `make check-hierarchy` |
+| Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
+| SLVT share | at most 32% of cells | lane 0.1% (ECO 0.1%), top 0.0% | `make check-hierarchy` |
+| Scan | full scan, chains of about 1,000 | lane 8 chains of 1,186 or 1,187; top 40 chains; the shift simulation passes on all 48 chains, and the four-state reset simulation on the final netlists, in both designs | `make scan-shift`, `make reset-xcheck-netlist` |
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels of both designs | the four sign-off runs |
+
+The runs are clean run 2 for the frozen design and clean ECO run 2 for the ECO
+design, both from commit 16b9a60. The final lane of clean run 2 is byte for
+byte that of build 13 in `runs/harq_lane_route_5.rst`, its top that of build 12,
+and its ECO lane that of build 13.
 
 ## RTL freeze
 
@@ -197,9 +140,9 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make gds-lane`, `make views-lane` | the lane's GDS, abstract LEF, and Liberty of each corner written in a session of its own |
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top` | the top on the routed lane's views, to GDS (`make ci-top` places it on the lane's early abstract instead) |
-| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 5 h 16 min on 8 threads from an empty build folder |
-| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; 3 h 20 min on 8 threads once the frozen design is built |
-| `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs; 38 minutes once both sign-off runs of each design exist |
+| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 3 h 46 min on 8 threads from an empty build folder, beside `make signoff-eco` (clean run 2) |
+| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; 4 h 47 min on 8 threads from an empty build folder, the frozen lane and top included, beside `make signoff` (clean ECO run 2) |
+| `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs; 35 minutes once both sign-off runs of each design exist |
 | `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
 | `make eco-src`, `make eco-bench-check` | the ECO design's patched sources, and its directed test, which must fail on the frozen RTL and pass on the ECO's |
 | `make eco-synth`, `make eco-patch`, `make eco-patch-check`, `make eco-lane` | the ECO lane's synthesis, the netlist patch on the frozen lane (changed registers found by proof, their cones, the patch proved against the ECO netlist), its check without routing, and the ECO lane placed and routed by the change stage |
@@ -219,8 +162,9 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 0c75348, with an
-empty home folder, where it took 12 minutes and ended with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 39f1fb3, with an
+empty home folder, where it took 19.5 minutes beside the release runs and ended
+with `9 passed, 0 failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
@@ -244,6 +188,15 @@ draw leaves two, both control mutants. One keeps the readout's `active` flag at
 nothing can be fetched or sent until the next readout or reset sets it again.
 The other holds bit 3 of `below_stop` at 0 in the write-slot logic of row 1's
 walk (`rtl/harq_row_walk.sv`), and has not been looked into yet.
+
+The ECO lane's draw leaves a third survivor among all mutants (29 of 30), and
+it has survived every ECO lane sign-off run since release 1.0 without being
+listed until now. It sets bit 3 of the erased count that a completion-list
+entry of `u_control` gets when its command starts
+(`entry_erased[list_tail] <= '0` in `rtl/harq_lane_control.sv`). By the RTL,
+every command but a clear overwrites that count when it retires, so only a
+clear's status word could show the mutant. Why the ECO bench misses it there
+has not been looked into, and no test has been added for it.
 
 A second top-level mutant sets bit 12 of the upper half of `CB_COUNT`'s
 increment. It shows only after 65,536 status words and survived every run up
@@ -305,8 +258,15 @@ equal to the final one; that its layout is the frozen top's rests on `make
 eco-top` copying the database unchanged. The sign-off runs write one
 extraction for SS, TT and FF (one set of RC rules serves every corner), so the
 hand-off's three flat SPEF files differ only in their date line. The top's
-setup margin at SS is 13.5 ps, on `desc_data` inputs behind two hold buffers,
-and its worst electrical slew is 318.8 ps against 320 ps.
+static drop on VSS is 1.44% against its 1.5% share, so about 4% more current
+than the workload's 306.9 mW would reach the share. A lane's late arrivals
+reach 64.2 ps after its mean, 4.2 ps past the 60 ps that the specification
+budgets for the late side of a lane's spread. The skew across the hierarchy
+still passes at 78.5 ps. `make signoff` and `make signoff-eco` call the
+sign-off command directly and write no stamps of the sign-off configurations,
+so a `make handoff` after them reruns all four sign-off runs unless those
+stamps are written first, as was done for both releases
+(`runs/harq_signoff_clean_2.rst`).
 
 ## Hand-off
 
@@ -325,22 +285,14 @@ changed instances. The folder is replaced only when every item passes.
 `doc/integration.rst` describes how the block is integrated.
 
 The release's folder was built by `make handoff` in a clean checkout of commit
-5892f51 on the build folder of the two clean runs: every item passed, and it
-holds 48 files, 1.5 GB in `frozen/` and 1.8 GB in `eco/`
-(`runs/excerpts/handoff_clean_1.txt`, `runs/excerpts/handoff_manifest_clean_1.txt`).
+39f1fb3 on the build folder of clean run 2, into which the ECO design of clean
+ECO run 2 had been copied, since the two clean runs used a build folder each.
+Every item passed, and it holds 48 files, 1.5 GB in `frozen/` and 1.7 GB in
+`eco/` (`runs/excerpts/handoff_clean_2.txt`,
+`runs/excerpts/handoff_manifest_clean_2.txt`, `runs/harq_signoff_clean_2.rst`).
 
 ## Open items
 
-Release 1.1 is open: the lane's fix stage, the late branches of the lane's trunk
-into the bank channels, the bank feeds' arrivals after routing, the top on the
-final lane's views, both sign-off runs, the ECO on the 1.1 lane, the release
-runs and the hand-off (`runs/harq_lane_route_4.rst`).
-
-Every miss of release 1.0 stands in `signoff/pending` with its figure and reason:
-
-- The lane's register insertion (425.5 ps flat against 350 ps, 427.4 ps in the
-  ECO design), the skew across the hierarchy (108.1 ps and 108.6 ps against
-  100 ps) and the 60 ps clock-path slew at SS at the inputs of the lane's leaf
-  buffers and bank clock feeds (101.6 ps and 103.6 ps), which three attempts
-  have not met (`runs/harq_lane_cts_2.rst`). Both `make signoff` and
-  `make signoff-eco` fail our hierarchy and clock-slew checks on them alone.
+`signoff/pending` is empty: nothing of the specification is open in release
+1.1. The known weaknesses above stay, among them the ECO lane's surviving
+mutant in the completion list, which has no test yet.
