@@ -19,7 +19,7 @@ orange, and the spine's cells in the middle. `make picture` drew it with
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`, whose README first marks it. It is
+Release 1.1 is commit 183f618 (tagged `v1.1` where the tag was kept). It is
 signed off. One `make signoff` and one `make signoff-eco`, each in a fresh
 clone of commit 16b9a60 with an empty build folder on 8 threads, ended in
 `SIGNOFF PASS` at `harq_lane` and `harq` and at `harq_lane_eco` and `harq_eco`
