@@ -162,9 +162,9 @@ reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
 checks, and `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 39f1fb3, with an
-empty home folder, where it took 19.5 minutes beside the release runs and ended
-with `9 passed, 0 failed`.
+The whole of `make ci` last ran in a clean clone of commit 040afe4, with an
+empty home folder, where it took 13 minutes and ended with `9 passed, 0 failed`
+(and in one of 39f1fb3, 19.5 minutes beside the release runs).
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
