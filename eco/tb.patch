@@ -48,7 +48,7 @@
  
 --- a/tb/harq_tb.sv
 +++ b/tb/harq_tb.sv
-@@ -1756,6 +1756,124 @@
+@@ -1800,6 +1800,124 @@
      rows_test_mode();
    endtask
  
@@ -173,7 +173,7 @@
    // Core reset swept over an APB access, with traffic on lanes 0 to 2
    task automatic core_reset_during_access(int offset, real lead_ns, bit write);
      apb_result_t result;
-@@ -1960,6 +2078,18 @@
+@@ -2004,6 +2122,18 @@
  
    //--------------------------------------------------------------------------
  
@@ -192,7 +192,7 @@
    initial begin : clocks
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("seed=%d", seed));
-@@ -1979,8 +2109,10 @@
+@@ -2023,8 +2153,10 @@
    end
  
    initial begin : main
@@ -204,7 +204,7 @@
      void'($value$plusargs("cycle_limit=%d", cycle_limit));
      model = new();
      for (int i = 0; i < 5; i++) counter_model[i] = 0;
-@@ -2001,21 +2133,24 @@
+@@ -2045,21 +2177,24 @@
      #0.01;
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
      start_run();

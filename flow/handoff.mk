@@ -33,11 +33,14 @@ check-hierarchy: $(LANE_PIN_ORDER)
 signoff_exports = $(SIGNOFF_DIR)/$(1)/layout/final.v $(SIGNOFF_DIR)/$(1)/report.json \
   $(foreach corner,SS TT FF,$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef)
 
-# A configuration with the files that it includes
-signoff_config = signoff/$(1).toml $(shell sed -n 's/^include = \[\(.*\)\]/\1/p' signoff/$(1).toml | tr -d '",')
-
-$(SIGNOFF_DIR)/stamp/%: FORCE
-	$(call stamp,$(call signoff_config,$*),$(SIGNOFF_VERSION))
+# A configuration's stamp covers the configuration, the files that it includes and names, and the
+# RTL, bench and constraints that its design file lists. scripts/signoff.sh writes it before each
+# run, so that a later make finds the run's exports up to date.
+$(SIGNOFF_DIR)/stamp/%: scripts/signoff_inputs.py FORCE
+	@mkdir -p $(@D)
+	@inputs=$$(python3 scripts/signoff_inputs.py signoff/$*.toml) && \
+	  { printf '%s\n' '$(SIGNOFF_VERSION)'; sha256sum $$inputs scripts/signoff_inputs.py; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 
 $(call signoff_exports,$(LANE)) &: $(LANE_DIR)/final/$(LANE).odb $(LANE_DIR)/final/$(LANE).gds $(SIGNOFF_DIR)/stamp/$(LANE)
 	signoff run signoff/$(LANE).toml -j 4 --record; test -f $(SIGNOFF_DIR)/$(LANE)/report.json

@@ -3,6 +3,13 @@
 # error on any miss.
 
 read_db $::env(CHECK_ODB)
+
+# A case from tests/cases named by CHECK_EDITS edits the database in memory, never on disk
+set edits [expr {[info exists ::env(CHECK_EDITS)] ? $::env(CHECK_EDITS) : ""}]
+if {$edits ne ""} {
+  source $edits
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,6 +30,9 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+if {$edits ne ""} {
+  lappend lines "edits $edits"
+}
 lappend lines [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
 
 # Lanes: four copies, mirrored about the spine and the middle channel
@@ -304,19 +314,25 @@ if {[dict size $pin_order]} {
   }
 }
 
-# Channels of at most 12 um; the spine is the top's own region
+# Channels of at most 12 um, lane by lane
+# Each lane is measured to its outer die edge and to its north or south die edge, and each middle
+# channel between the two lanes that face it. The spine is the top's own region, not a channel.
 if {[dict size $boxes] == 4} {
   set limit [expr {12 * $dbu}]
-  set channels [dict create \
-    "west edge" [expr {min([[dict get $boxes u_lane0] xMin], [[dict get $boxes u_lane1] xMin]) - [$die xMin]}] \
-    "east edge" [expr {[$die xMax] - max([[dict get $boxes u_lane2] xMax], [[dict get $boxes u_lane3] xMax])}] \
-    "south edge" [expr {min([[dict get $boxes u_lane1] yMin], [[dict get $boxes u_lane3] yMin]) - [$die yMin]}] \
-    "north edge" [expr {[$die yMax] - max([[dict get $boxes u_lane0] yMax], [[dict get $boxes u_lane2] yMax])}] \
-    "west middle" [expr {[[dict get $boxes u_lane0] yMin] - [[dict get $boxes u_lane1] yMax]}] \
-    "east middle" [expr {[[dict get $boxes u_lane2] yMin] - [[dict get $boxes u_lane3] yMax]}]]
-  dict for {name width} $channels {
+  set channels {}
+  foreach {name side vertical} {u_lane0 west north u_lane1 west south u_lane2 east north u_lane3 east south} {
+    set box [dict get $boxes $name]
+    lappend channels "$name $side edge" \
+      [expr {$side eq "west" ? [$box xMin] - [$die xMin] : [$die xMax] - [$box xMax]}]
+    lappend channels "$name $vertical edge" \
+      [expr {$vertical eq "south" ? [$box yMin] - [$die yMin] : [$die yMax] - [$box yMax]}]
+  }
+  lappend channels "u_lane0 to u_lane1" [expr {[[dict get $boxes u_lane0] yMin] - [[dict get $boxes u_lane1] yMax]}]
+  lappend channels "u_lane2 to u_lane3" [expr {[[dict get $boxes u_lane2] yMin] - [[dict get $boxes u_lane3] yMax]}]
+  foreach {name width} $channels {
     result [expr {$width > 0 && $width <= $limit}] [format "%s channel %.3f um, at most 12" $name [um $width]]
   }
+
   set spine_left [expr {max([[dict get $boxes u_lane0] xMax], [[dict get $boxes u_lane1] xMax])}]
   set spine_right [expr {min([[dict get $boxes u_lane2] xMin], [[dict get $boxes u_lane3] xMin])}]
   lappend lines [format "spine %.3f um wide, from %.3f to %.3f um" \

@@ -308,8 +308,7 @@ if {$master eq "NULL"} {
 
 # Channels, lane by lane
 # Each lane's channel to the die edge beside it and above or below it, and the channel between
-# the north and south lane on each side. check_floorplan_top.tcl takes the narrower of two lanes
-# for an edge, which hides a single lane moved away from it.
+# the north and south lane on each side
 set die [$top_block getDieArea]
 set boxes [dict create]
 foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {

@@ -36,6 +36,18 @@ start() {
   ( "$@" > "$LOGS/$name.log" 2>&1; echo $? > "$LOGS/$name.status" ) &
 }
 
+# The top's floorplan check must refuse a lane moved off its edge, on that lane's channel alone
+check_top_case() {
+  local report=$LOGS/check_top_case.rpt
+  if CHECK_ODB=build/harq/place/harq.odb CHECK_EDITS=tests/cases/top_lane_off_edge.tcl CHECK_REPORT=$report \
+      openroad -no_init -no_splash -exit scripts/check_floorplan_top.tcl; then
+    echo "the check passed a lane moved off its edge"
+    return 1
+  fi
+  grep "^FAIL" "$report" || return 1
+  [ "$(grep -c '^FAIL' "$report")" = 1 ] && grep -q "^FAIL  u_lane0 north edge channel " "$report"
+}
+
 # Plain kit views first, since the stages below unpack them side by side
 make kit > "$LOGS/kit.log" 2>&1
 echo $? > "$LOGS/kit.status"
@@ -62,6 +74,8 @@ if [ "$(cat "$LOGS/ci_lane.status")" = 0 ]; then
     make ci-top THREADS="$THREADS" > "$LOGS/ci_top.log" 2>&1
     echo $? > "$LOGS/ci_top.status"
     if [ "$(cat "$LOGS/ci_top.status")" = 0 ]; then
+      check_top_case > "$LOGS/check_top_case.log" 2>&1
+      echo $? > "$LOGS/check_top_case.status"
       signoff run signoff/harq.toml --early build/harq/place/harq.odb --out build/signoff/ci_harq_early \
         -D lane_lef=build/harq_lane/abstract/harq_lane.lef -D lane_views=build/harq/lane_views \
         > "$LOGS/signoff_harq_early.log" 2>&1
@@ -72,7 +86,7 @@ fi
 wait
 
 for name in kit signoff_harq_function signoff_harq_lane_function reset_xcheck ci_lane synth_top \
-            signoff_harq_lane_early ci_top signoff_harq_early; do
+            signoff_harq_lane_early ci_top check_top_case signoff_harq_early; do
   record "$name"
 done
 

@@ -26,6 +26,12 @@ step() {
   fi
 }
 
+# One sign-off run. Its configuration's stamp is written first, so that make handoff later finds
+# the run's exports up to date and does not run it again.
+signoff_level() {
+  make --no-print-directory "build/signoff/stamp/$1" && signoff run "signoff/$1.toml" -j 4 --record
+}
+
 case $DESIGN in
 frozen)
   # Lane to GDS and views, then its sign-off
@@ -33,14 +39,14 @@ frozen)
 
   # The lane's sign-off runs beside the top's layout, which reads only the lane's views. The top's
   # sign-off reads the lane's report, so it waits for both.
-  step signoff_harq_lane signoff run signoff/harq_lane.toml -j 4 --record &
+  step signoff_harq_lane signoff_level harq_lane &
   step top_layout make gds-top THREADS="$THREADS"
   wait
 
   # The netlist simulations need only the final netlists
   step scan_shift make scan-shift &
   step reset_xcheck_netlist make reset-xcheck-netlist &
-  step signoff_harq signoff run signoff/harq.toml -j 4 --record
+  step signoff_harq signoff_level harq
   wait
 
   # Checks on both levels' sign-off outputs
@@ -55,8 +61,8 @@ eco)
   # frozen design is built first where it is missing.
   step eco_layout make kit eco-lane eco-top THREADS="$THREADS"
   wait
-  step signoff_harq_lane_eco signoff run signoff/harq_lane_eco.toml -j 4 --record
-  step signoff_harq_eco signoff run signoff/harq_eco.toml -j 4 --record
+  step signoff_harq_lane_eco signoff_level harq_lane_eco
+  step signoff_harq_eco signoff_level harq_eco
 
   # Our own checks on the ECO design's sign-off outputs
   ECO_RUNS=(FLAT_TOP_RUN=build/signoff/harq_eco FLAT_LANE_RUN=build/signoff/harq_lane_eco
