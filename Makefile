@@ -241,6 +241,9 @@ include eco/eco.mk
 # Hand-off views of both designs
 include flow/handoff.mk
 
+# Proofs of the surviving control mutants
+include formal/formal.mk
+
 # Layout picture of the README, drawn from the ECO top and the ECO lane
 .PHONY: picture
 picture: $(ECO_TOP_DIR)/final/$(TOP).gds $(ECO_LANE_DIR)/final/$(LANE).odb scripts/layout_picture.py

@@ -58,6 +58,7 @@ start signoff_harq_function \
 start signoff_harq_lane_function \
   signoff run signoff/harq_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_harq_lane
 start reset_xcheck scripts/reset_xcheck.sh
+start mutant_proofs make mutant-proofs
 
 # Lane through global placement with its floorplan and constraint checks, top synthesis beside it
 start ci_lane make ci-lane THREADS="$THREADS"
@@ -85,7 +86,7 @@ if [ "$(cat "$LOGS/ci_lane.status")" = 0 ]; then
 fi
 wait
 
-for name in kit signoff_harq_function signoff_harq_lane_function reset_xcheck ci_lane synth_top \
+for name in kit signoff_harq_function signoff_harq_lane_function reset_xcheck mutant_proofs ci_lane synth_top \
             signoff_harq_lane_early ci_top check_top_case signoff_harq_early; do
   record "$name"
 done

@@ -153,6 +153,36 @@ Each stage reruns when the content of its inputs or settings changes, not their
 dates. `THREADS` is part of every stage's settings, so that runs repeat
 exactly; the runs in `runs/` used 8.
 
+### Building a release
+
+A release is built in a fresh clone of its commit with an empty build folder,
+by three commands in one checkout and in this order:
+
+```
+make signoff
+make signoff-eco
+make handoff
+```
+
+`make signoff` builds and signs off the frozen design, `make signoff-eco` the
+ECO design on the frozen one, and `make handoff` writes `build/handoff/` from
+both. From release 1.2 on, `scripts/signoff.sh` writes each sign-off
+configuration's stamp just before its run. The stamp covers the configuration,
+the files that it includes and names, and the RTL, bench and constraints of its
+design file (`scripts/signoff_inputs.py`), so `make handoff` reruns a sign-off
+run only when one of those has changed since.
+
+| Release | Commit | Before `make handoff` |
+|---|---|---|
+| 1.2 | see Status | nothing |
+| 1.1 | 183f618 | `make build/signoff/stamp/harq_lane build/signoff/stamp/harq build/signoff/stamp/harq_lane_eco build/signoff/stamp/harq_eco`, then `touch -r build/harq_lane/final/harq_lane.gds build/signoff/stamp/*` |
+| 1.0 | 5892f51 | the same as for 1.1 |
+
+Releases 1.0 and 1.1 write no stamps in their sign-off script, so the two
+commands in their row write the stamps and date them before the sign-off runs.
+Without them, their `make handoff` runs all four sign-off runs again, about
+four hours on 8 threads, and then builds the same folder.
+
 ## Testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
@@ -161,7 +191,10 @@ levels (coverage at 90% of lines and branches is part of it), the four-state
 reset simulation on the RTL, the lane and the top through global placement
 (each stage stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply pin), our floorplan and scan
-checks, and `signoff run --early` on both placed databases.
+checks, the top's floorplan check on a case with one lane moved off its edge
+(`tests/cases/top_lane_off_edge.tcl`), where it must fail on that lane's channel
+alone, the proofs of the surviving control mutants (`make mutant-proofs`), and
+`signoff run --early` on both placed databases.
 The whole of `make ci` last ran in a clean clone of commit 040afe4, with an
 empty home folder, where it took 13 minutes and ended with `9 passed, 0 failed`
 (and in one of 39f1fb3, 19.5 minutes beside the release runs).
@@ -179,24 +212,34 @@ slew at every clock-path pin of each level against the SDC's limit
 
 ## Known weaknesses
 
-One of the top level's drawn mutants survives the bench. It recomputes the
-setup unit's N' in every cycle instead of only in its check state; its inputs
-change only when a descriptor is taken, and every descriptor passes the check
-state before N' is read, so it differs only with `scan_en` at 1. The lane's own
-draw leaves two, both control mutants. One keeps the readout's `active` flag at
-1 after the last word, when every reorder-queue entry is already idle, so
-nothing can be fetched or sent until the next readout or reset sets it again.
-The other holds bit 3 of `below_stop` at 0 in the write-slot logic of row 1's
-walk (`rtl/harq_row_walk.sv`), and has not been looked into yet.
+Three control mutants of the sign-off draws survive the bench, and we hold
+that no input the specification allows shows them. `make mutant-proofs`
+(`scripts/mutant_proofs.sh`, in CI) proves each on its module with
+SymbiYosys, as a miter of the RTL against the mutated copy with every output
+compared in every cycle, and each proof also has a second case that shows at
+an output and must fail (`runs/harq_mutants_1.rst`).
 
-The ECO lane's draw leaves a third survivor among all mutants (29 of 30), and
-it has survived every ECO lane sign-off run since release 1.0 without being
-listed until now. It sets bit 3 of the erased count that a completion-list
-entry of `u_control` gets when its command starts
-(`entry_erased[list_tail] <= '0` in `rtl/harq_lane_control.sv`). By the RTL,
-every command but a clear overwrites that count when it retires, so only a
-clear's status word could show the mutant. Why the ECO bench misses it there
-has not been looked into, and no test has been added for it.
+| Mutant | Module and assumptions | Proof and the case that must fail |
+|---|---|---|
+| lane 92 (also ECO lane): the readout's `active` set to 1 instead of 0 after the last word | `harq_readout`, `scan_en` at 0, a readout starts only after the previous one's `done` or a reset | proved by k-induction; fails without the start rule |
+| lane 96 (also ECO lane): bit 3 of `below_stop` held at 0 in row 1's next-word slots | `harq_row_walk` with `ROW` = 1, `scan_en` at 0, Qm one of its five codes, the front's order of start, setup, plan and step | proved by PDR; `below_stop[2]` held at 0 fails |
+| top 99 (also ECO top): the setup unit's rule terms, N' among them, recomputed in every cycle | `harq_setup`, `scan_en` at 0 | proved by k-induction; fails with `scan_en` free |
+
+The proofs cover each module alone. Their assumptions were read from the RTL
+of the lane control and the front and from the specification, and no proof
+checks that those modules keep them. The readout mutant was not checked in
+scan shift.
+
+The ECO lane's mutant 21, which survived every ECO lane sign-off up to release
+1.1, is caught since release 1.2. It clears bit 10 of completion-list entry
+3's erased count whenever another command starts, so it shows in the status
+word of any codeblock in that entry with 1,024 or more erased LLRs when the
+next codeblock starts during its readout. Release 1.1's README said wrongly
+that only a clear could show it. The `readout_bank` run now ends with five such
+codeblocks in a row on lane 2, and the mutant is caught at `harq_lane_eco` and
+`harq_lane` (`runs/harq_mutants_1.rst`). The sign-off command's own analysis
+set lane mutant 96 aside in one run of that record and not in the others, so
+we count it as a survivor.
 
 A second top-level mutant sets bit 12 of the upper half of `CB_COUNT`'s
 increment. It shows only after 65,536 status words and survived every run up
@@ -246,10 +289,7 @@ budgets count from, where sign-off under OpenROAD leaves macros out, so its
 reference register can differ slightly. In our own flow's view of `shift`,
 OpenSTA passes no clock edge through a clock gate whose SE pin is held at 1, so
 the flow's reports leave the gated registers untimed in that mode; sign-off
-times them. `scripts/check_floorplan_top.tcl` in CI reads the narrower of the
-two lanes on an edge as the edge channel, so it would pass a lane moved away
-from the edge; the hierarchy check of `make signoff` measures every channel lane
-by lane. The picture shows an empty stretch of the lane's logic strip between
+times them. The picture shows an empty stretch of the lane's logic strip between
 the readout at the west end and the combine logic in the middle; the lane's
 utilization is at its limit, so it stays until the next outline review.
 
@@ -262,11 +302,7 @@ static drop on VSS is 1.44% against its 1.5% share, so about 4% more current
 than the workload's 306.9 mW would reach the share. A lane's late arrivals
 reach 64.2 ps after its mean, 4.2 ps past the 60 ps that the specification
 budgets for the late side of a lane's spread. The skew across the hierarchy
-still passes at 78.5 ps. `make signoff` and `make signoff-eco` call the
-sign-off command directly and write no stamps of the sign-off configurations,
-so a `make handoff` after them reruns all four sign-off runs unless those
-stamps are written first, as was done for both releases
-(`runs/harq_signoff_clean_2.rst`).
+still passes at 78.5 ps.
 
 ## Hand-off
 
