@@ -59,7 +59,7 @@ Release 1.1 changes the clock and nothing in the RTL's function:
 |---|---|---|
 | Late clock arrivals at the registers | 270.5 to 420.3 ps | 249.1 to 320.5 ps |
 | Worst clock-path slew | 101.6 ps | 52.7 ps |
-| Hold buffers | 4,336 and 17 delay cells | 3,162 and 2 delay cells |
+| Hold buffers (clock tree and global routing stages) | 4,336 and 17 delay cells | 3,292 and 2 delay cells |
 | Cells, cell area | 47,364, 7,627.7 um2 | 45,956, 7,478.5 um2 |
 | Setup, hold at FF | +11.4 ps, +10.3 ps | +12.3 ps, +10.5 ps |
 | Power on the workload at TT | 72.8 mW (clock 3.4 mW) | 75.6 mW (clock 6.2 mW) |
@@ -86,7 +86,7 @@ Release 1.1 changes the clock and nothing in the RTL's function:
 | Port skew | port registers within 5% of the period of the mean arrival | lane 22.6 ps at SS against 47.05 ps; top 23.2 ps | sign-off `clocks` |
 | Static IR drop | 0.5% a lane, 1.5% at the top | lane 0.22% on VDD and 0.23% on VSS; top 1.25% on VDD and 1.44% on VSS with the four lanes' 306.9 mW (ECO 1.23% and 1.42% with 303.5 mW) | sign-off `ir` |
 | Power | none given | lane 75.6 mW at TT on the workload (ECO 74.8 mW); top 306.9 mW with the four lanes (ECO 303.5 mW) | sign-off `power` |
-| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 45,956 routed (3,162 hold buffers and 2 delay cells); top 15,565 (2,395 um2) | sign-off `size`, `scripts/cell_report.tcl` |
+| Cells | about 23,000 a lane and 15,000 at the top planned | lane 42,343 after synthesis, 45,956 routed (3,292 hold buffers and 2 delay cells); top 15,565 (2,395 um2) | sign-off `size`, `scripts/cell_report.tcl` |
 | Die area | at most 37,000 um2 a lane and 171,000 um2 at the top | lane 35,940 um2 (274.320 x 131.016 um); top 165,506 um2 (590.544 x 280.260 um) | sign-off `goals` |
 | Utilization | 54% a partition | lane 53.3% (cells, taps and banks over the core) | `make check-hierarchy` |
 | Channels | at most 12 um | 6.0 to 6.2 um | `make check-hierarchy` |
