@@ -205,3 +205,40 @@ who worked its budgets, the four placements and what it could break.
      - moderate
      - Gate parts are sized by load, with ICGx8DC only where a part needs it. The trunk's BUFx16f keep 20 sites clear each side, and each part stands at the centroid of its own registers. The static drop is recorded for each trial.
      - Closed on the routed lane of build 12. The static drop on placement estimates fell from 0.77% to 0.57 to 0.64% over the trials (``runs/harq_lane_cts_3.rst``). Sign-off's IR check on the routed lane reads 0.22% on VDD at a tap (``clkbuf_trunk_7_52``) and 0.23% on VSS at a bank's clock buffer, against 0.29% in release 1.0 and the lane's 0.5% (``runs/harq_lane_route_5.rst``).
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read as an integrator reads a delivered block, from its README,
+run records and reports, and four things were found open. Release 1.2 answers
+them without changing the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Outcome
+   * - V1
+     - Mutants survive with no test. The lane's draw leaves two control mutants (the readout's ``active`` flag and bit 3 of row 1's ``below_stop``), the ECO lane's draw leaves mutant 21 in the completion list's erased count, and the top's survivor (the setup unit's rule terms recomputed in every cycle) is argued only in prose.
+     - moderate
+     - Mutant 21 shows whenever a codeblock starts while the one in list entry 3 reads out with 1,024 or more erased LLRs, which release 1.1's README had wrongly limited to a clear. The ``readout_bank`` run now sends five such codeblocks in a row. The three control mutants are proved with SymbiYosys to change no output under the specification's inputs, each proof beside a case that shows and must fail (``make mutant-proofs``, in CI).
+     - Mutant 21 is caught at ``harq_lane_eco`` (30 of 30) and at ``harq_lane``, and the three proofs pass with their failing cases failing (``runs/harq_mutants_1.rst``). The proofs cover each module alone, with assumptions read from the modules around it.
+   * - V2
+     - ``make signoff`` and ``make signoff-eco`` write no stamps of the sign-off configurations, so ``make handoff`` runs all four sign-off runs again unless the stamps are written by hand, as they were for releases 1.0 and 1.1.
+     - moderate
+     - ``scripts/signoff.sh`` writes each configuration's stamp just before its run, and the stamp covers the configuration, its includes and named files and its design file's RTL, bench and constraints. The README gives the three commands for each release, with the two stamp commands that 1.0 and 1.1 need.
+     - In progress. ``make signoff`` in a fresh clone of commit 0ea52bb wrote both frozen stamps before their runs, and making them again afterwards left both files as they were (``runs/harq_signoff_clean_3.rst``). ``make signoff-eco`` and ``make handoff`` in that checkout have not yet run.
+   * - V3
+     - CI's top floorplan check reads the narrower of two lanes on an edge as the edge channel, so it passes a lane moved away from its edge while its partner stays.
+     - moderate
+     - The check measures each lane to its own edges and each middle channel on its own, as the hierarchy check does, and CI runs it on ``tests/cases/top_lane_off_edge.tcl``, which moves ``u_lane0`` 5.808 um off the north edge, where it must fail on that lane's line alone.
+     - Closed. The old check passed the case, the new one fails it on ``u_lane0 north edge channel 12.012 um`` alone and passes the real placement with all ten channel lines (``runs/excerpts/check_floorplan_top_case.txt``). ``make ci`` passes with the step. A move of a west lane off its edge also narrows the spine, which the pin-side item refused even before.
+   * - V4
+     - The lane carries 3,162 hold buffers (6.9% of its cells), its clock power went from 3.4 to 6.2 mW at TT, and its late spread is 4.2 ps past its own budget, with no record of where these come from.
+     - moderate
+     - A study on the databases of clean run 2, with no layout change (``runs/harq_lane_clock_study_1.rst``).
+     - Studied on clean run 2 (``runs/harq_lane_clock_study_1.rst``), with nothing changed. The lane holds 3,292 hold buffers, not 3,162 (global routing added 130), in 336 um2 (4.5% of cell area) drawing 0.035 mW, so they are an area matter. Three quarters are on scan steps, 1,658 of them within one leaf, where they serve the 15 ps repair margin rather than skew; at that margin skew accounts for 816, all 572 on functional D paths among them. The clock cells draw 6.177 mW at TT, 4.101 mW of it in the 255 BUFx16f of the trunk and taps, against 0.773 mW in the 987 gates and parts, and the registers' clock pins 2.816 mW. Release 1.0's split was not made, since its rebuild did not reach its final lane in time. Every register beyond +60 ps is under ``clkbuf_trunk_5_13`` in the channel between banks 3 and 2, and without the 8.2 ps excess of ``clkbuf_trunk_4_6``, which also drives bank 3's feed, the late side would be +56.5 ps. None of these estimates was confirmed by a rebuild.

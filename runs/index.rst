@@ -361,3 +361,30 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 2,395 (spine)
      - ``harq_signoff_clean_2.rst``
+   * - clean 3
+     - ``harq_lane``
+     - 0ea52bb
+     - ``make signoff`` in one fresh clone with an empty build folder (release 1.2), the first of the three release commands: every stage to GDS, full sign-off, databases equal to clean run 2
+     - +12.3 (sign-off)
+     - 0.0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,479
+     - ``harq_signoff_clean_3.rst``
+   * - clean 3
+     - ``harq``
+     - 0ea52bb
+     - the same run: top to GDS on that lane, full sign-off, database equal to clean run 2
+     - +18.5 (sign-off)
+     - 0.0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,395 (spine)
+     - ``harq_signoff_clean_3.rst``
+
+Two records read runs without making one: ``harq_mutants_1.rst`` (the
+surviving mutants of release 1.1, answered by a bench case and by proofs) and
+``harq_lane_clock_study_1.rst`` (hold cells, clock power and the late spread of
+clean run 2's lane).

@@ -1,0 +1,103 @@
+Release 1.2 from one clean checkout
+===================================
+
+Release 1.1 was built by two clean runs in two clones, each with a build folder
+of its own, and the hand-off needed the ECO design copied into one of them and
+the sign-off stamps written by hand (``harq_signoff_clean_2.rst``). For release
+1.2 we built it as a new user would: one fresh clone of commit 0ea52bb with an
+empty build folder, and the three commands of the README's section Building a
+release in that checkout, on 8 threads. Commit 0ea52bb changes nothing that a
+layout stage reads. Its sign-off script writes each configuration's stamp just
+before the run, and its bench has the case that catches the ECO lane's mutant
+21 (``harq_mutants_1.rst``).
+
+make signoff
+------------
+
+``make signoff`` started at 19:25:52 UTC and ended at 21:42:47 with ``signoff
+frozen: 8 passed, 0 failed`` after 136 min 55 s. Other runs shared the machine
+for part of it (a rebuild of release 1.0's lane on 8 threads and studies on up
+to 4), and none ran beside it in the way that clean run 2's two clones did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+     - Result
+   * - lane to GDS and views (``make kit gds-lane views-lane``)
+     - 19:25
+     - 20:18
+     - pass
+   * - lane sign-off, stamp then ``signoff run signoff/harq_lane.toml -j 4 --record``
+     - 20:18
+     - 20:44
+     - ``SIGNOFF PASS harq_lane``, 27 passed
+   * - top to GDS on the lane's views (``make gds-top``)
+     - 20:18
+     - 20:35
+     - pass
+   * - top sign-off, stamp then ``signoff run signoff/harq.toml -j 4 --record``
+     - 20:44
+     - 21:26
+     - ``SIGNOFF PASS harq``, 29 passed
+   * - scan shift simulation, 8 lane and 40 top chains
+     - 20:44
+     - 20:50
+     - pass
+   * - four-state reset simulation on the final netlists
+     - 20:44
+     - 20:45
+     - pass
+   * - hierarchy checks (``make check-hierarchy``)
+     - 21:26
+     - 21:39
+     - pass, 51 items
+   * - clock-path slew (``make check-clock-slew``)
+     - 21:39
+     - 21:42
+     - pass
+
+The stamps were written at 20:18:04 and 20:44:56, before their runs, and a
+second ``make build/signoff/stamp/harq_lane build/signoff/stamp/harq`` during
+the top's run left both files as they were.
+
+The layouts are release 1.1's. The final lane database, the lane's Liberty at
+SS and its LEF, and the final top database are byte for byte those of clean run
+2. The two GDS files differ from clean run 2's only in the dates of their
+library and structure records: read record by record with those dates left out,
+both levels give the same 8,600,835 and 11,795,174 records with the same
+checksum. Every figure of both sign-off reports equals clean run 2's apart from
+the run times and the control mutants of the lane (95% against 90%), where the
+sign-off command's analysis set mutant 96 aside, as it did once before
+(``harq_mutants_1.rst``). The hierarchy report is clean run 2's line for line,
+apart from the count of the top check's other floorplan items (53 against 49),
+since the top check now measures channels lane by lane.
+
+.. list-table:: Mutants at the two levels
+   :header-rows: 1
+
+   * - Level
+     - All drawn
+     - Control
+     - Not caught
+   * - ``harq_lane``
+     - 30 of 30 (100%)
+     - 19 of 20 (95%)
+     - 13 equivalent, 24 set aside, 92 survives (proved), 96 set aside (proved); 21 caught by ``test=readout_bank``
+   * - ``harq``
+     - 30 of 30
+     - 19 of 20
+     - 17 equivalent, 99 survives (proved)
+
+The clone sits in the cache folder, where no locked copy of the limits lies
+beside the checkout, so both runs report ``lock`` and ``record`` as not
+applicable, as in clean run 2. The ``--release`` runs are made from a checkout
+beside the locked copy, on this build folder, as for release 1.1.
+
+make signoff-eco and make handoff
+---------------------------------
+
+``make signoff-eco`` started in the same checkout at 21:43:01 UTC, as soon as
+``make signoff`` had ended.

@@ -19,6 +19,21 @@ orange, and the spine's cells in the middle. `make picture` drew it with
 
 ## Status
 
+Release 1.2 is in progress. It keeps release 1.1's layout and answers the four
+findings of a review of release 1.1 (`doc/design_review.rst`, rows V1 to V4):
+the surviving mutants have a bench case or a proof (`runs/harq_mutants_1.rst`),
+`make signoff` and `make signoff-eco` write the sign-off stamps that `make
+handoff` needs, CI's top floorplan check measures each lane's channels, and a
+study of the lane's hold cells, clock power and late spread is recorded
+(`runs/harq_lane_clock_study_1.rst`). Its build follows the section Building a
+release in one fresh clone of commit 0ea52bb with an empty build folder
+(`runs/harq_signoff_clean_3.rst`). The first command, `make signoff`, took
+2 h 17 min on 8 threads and ended `8 passed, 0 failed`, with `SIGNOFF PASS` at
+`harq_lane` and `harq` and both databases byte for byte those of release 1.1
+(the GDS apart from their date records). `make signoff-eco`, `make handoff`, the
+`--release` runs and the release commit are still to come, so release 1.1
+remains the signed-off release, and the figures below are its own.
+
 Release 1.1 is commit 183f618 (tagged `v1.1` where the tag was kept). It is
 signed off. One `make signoff` and one `make signoff-eco`, each in a fresh
 clone of commit 16b9a60 with an empty build folder on 8 threads, ended in
@@ -302,7 +317,9 @@ static drop on VSS is 1.44% against its 1.5% share, so about 4% more current
 than the workload's 306.9 mW would reach the share. A lane's late arrivals
 reach 64.2 ps after its mean, 4.2 ps past the 60 ps that the specification
 budgets for the late side of a lane's spread. The skew across the hierarchy
-still passes at 78.5 ps.
+still passes at 78.5 ps. Every register beyond +60 ps hangs under one trunk
+branch into the channel between banks 3 and 2, whose level-4 buffer also drives
+bank 3's feed (`runs/harq_lane_clock_study_1.rst`).
 
 ## Hand-off
 
