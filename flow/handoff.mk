@@ -87,10 +87,13 @@ ECO_HANDOFF_INPUTS := $(ECO_LANE_DIR)/final/$(LANE).gds $(ECO_TOP_DIR)/final/$(T
 HANDOFF_SCRIPTS := scripts/handoff.sh scripts/pin_order.tcl scripts/standalone_sdc.tcl scripts/port_budgets.tcl \
   $(FLAT_VIEWS)
 
-# The folder is replaced only when every item passes
+# The folder is replaced only when every item passes. The manifest names the commit and whether
+# the tree was clean, so either one changing makes the folder again; no sign-off run follows from
+# that alone.
 HANDOFF_SOURCES := $(LANE_SDC) $(TOP_SDC) $(HANDOFF_SCRIPTS)
+HANDOFF_COMMIT := $(shell git describe --always --abbrev=40 --dirty 2>/dev/null)
 $(HANDOFF_DIR).stamp: $(HANDOFF_SOURCES) FORCE
-	$(call stamp,$(HANDOFF_SOURCES),$(TOOL_VERSIONS))
+	$(call stamp,$(HANDOFF_SOURCES),$(TOOL_VERSIONS) $(HANDOFF_COMMIT))
 
 $(HANDOFF_DIR)/manifest.txt: $(FROZEN_HANDOFF_INPUTS) $(ECO_HANDOFF_INPUTS) $(LANE_PIN_ORDER) $(HANDOFF_DIR).stamp
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) ECO_LANE_DIR=$(ECO_LANE_DIR) ECO_TOP_DIR=$(ECO_TOP_DIR) \

@@ -185,7 +185,9 @@ both. From release 1.2 on, `scripts/signoff.sh` writes each sign-off
 configuration's stamp just before its run. The stamp covers the configuration,
 the files that it includes and names, and the RTL, bench and constraints of its
 design file (`scripts/signoff_inputs.py`), so `make handoff` reruns a sign-off
-run only when one of those has changed since.
+run only when one of those has changed since. The hand-off folder itself is
+made again whenever the commit or the tree's cleanliness changes, since its
+manifest names both.
 
 | Release | Commit | Before `make handoff` |
 |---|---|---|
