@@ -241,4 +241,4 @@ them without changing the layout.
      - The lane carries 3,162 hold buffers (6.9% of its cells), its clock power went from 3.4 to 6.2 mW at TT, and its late spread is 4.2 ps past its own budget, with no record of where these come from.
      - moderate
      - A study on the databases of clean run 2, with no layout change (``runs/harq_lane_clock_study_1.rst``).
-     - Studied on clean run 2 (``runs/harq_lane_clock_study_1.rst``), with nothing changed. The lane holds 3,292 hold buffers, not 3,162 (global routing added 130), in 336 um2 (4.5% of cell area) drawing 0.035 mW, so they are an area matter. Three quarters are on scan steps, 1,658 of them within one leaf, where they serve the 15 ps repair margin rather than skew; at that margin skew accounts for 816, all 572 on functional D paths among them. The clock cells draw 6.177 mW at TT, 4.101 mW of it in the 255 BUFx16f of the trunk and taps, against 0.773 mW in the 987 gates and parts, and the registers' clock pins 2.816 mW. Release 1.0's split was not made, since its rebuild did not reach its final lane in time. Every register beyond +60 ps is under ``clkbuf_trunk_5_13`` in the channel between banks 3 and 2, and without the 8.2 ps excess of ``clkbuf_trunk_4_6``, which also drives bank 3's feed, the late side would be +56.5 ps. None of these estimates was confirmed by a rebuild.
+     - Studied on clean run 2 (``runs/harq_lane_clock_study_1.rst``), with nothing changed. The lane holds 3,292 hold buffers, not 3,162 (global routing added 130), in 336 um2 (4.5% of cell area) drawing 0.035 mW, so they are an area matter. Three quarters are on scan steps, 1,658 of them within one leaf, where they serve the 15 ps repair margin rather than skew; at that margin skew accounts for 816, all 572 on functional D paths among them. The clock cells draw 6.177 mW at TT, 4.101 mW of it in the 255 BUFx16f of the trunk and taps, against 0.773 mW in the 987 gates and parts, and the registers' clock pins 2.816 mW. Against release 1.0's 3.359 mW, the gates moved down to their registers leave the trunk ungated down to 987 gate clock pins, so the clock nets behave as 5.9 pF toggling in every cycle against 3.4 pF. Every register beyond +60 ps is under ``clkbuf_trunk_5_13`` in the channel between banks 3 and 2, and without the 8.2 ps excess of ``clkbuf_trunk_4_6``, which also drives bank 3's feed, the late side would be +56.5 ps. None of these estimates was confirmed by a rebuild.

@@ -179,16 +179,70 @@ clock edge of an ungated bank clock, so it rests on a typical-only SRAM model
 and is an estimate. The 40 mW that sign-off adds for the banks does not depend
 on the clock at all.
 
-Release 1.0 was to be split the same way on a lane rebuilt from a clean clone
-of commit 5892f51. That rebuild was stopped during detailed routing to free
-memory for another run, and it had not reached its final lane when this record
-was written, so its power check did not run and the 1.0 column is missing. Its
-clock tree stage inserted 4,069 hold buffers, as the record "Lane route for
-closure" gives for release 1.0, which is as far as its agreement with clean
-run 1 could be told. The command for the split is the one above with
-``STUDY_SIGNOFF_DIR`` set to the folder of ``signoff run
-signoff/harq_lane.toml --only power`` in that clone. The recorded figures of
-clean run 1 remain 3.4 mW of clock power and 72.8 mW in all.
+Release 1.0 is split the same way on its lane, rebuilt by ``make kit
+gds-lane THREADS=8`` in a clean clone of commit 5892f51 and then judged by
+``signoff run signoff/harq_lane.toml --only power -j 4`` in that clone, whose
+folder is the script's ``STUDY_SIGNOFF_DIR``
+(``runs/excerpts/clock_study_power_1_0.txt``). The rebuild's clock tree and
+route stages inserted 4,069 and 267 hold buffers and the power check reads
+72.844 mW, which are clean run 1's figures. Its databases were not compared
+with clean run 1's, which are no longer kept. Release 1.0's tree came from the
+tree builder: 198 gates high in the tree with 1,517 buffers under them, a tree
+of 13 buffers and 77 leaves for the ungated registers, and 31 balancing
+buffers.
+
+.. list-table:: Clock power at TT on the workload, release 1.0 against release 1.1 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Release 1.1
+   * - Clock gates
+     - 198 ICGx4, 0.135
+     - 987 ICGx5 and ICGx8DC, 0.773
+   * - Trunk and taps (1.1), tree and leaves of the ungated registers (1.0)
+     - 90 BUFx16f, 1.789
+     - 255 BUFx16f, 4.101
+   * - Leaf buffers
+     - none
+     - 151 BUFx5, 1.052
+   * - Buffers under the gates
+     - 1,517, 0.773
+     - none
+   * - Balancing buffers
+     - 31 BUFx12, 0.434
+     - none
+   * - Bank feeds
+     - 16, 0.228
+     - 16, 0.251
+   * - Clock cells, the sign-off's clock power
+     - 1,852, 3.359
+     - 1,409, 6.177
+   * - Clock nets: pin and wire capacitance
+     - 7.871 and 7.216 pF
+     - 7.945 and 5.237 pF
+   * - Clock nets: switching on pins and wires
+     - 1.102 and 0.642
+     - 2.279 and 0.789
+   * - Registers' clock pins
+     - 2.820
+     - 2.816
+   * - Lane
+     - 72.844
+     - 75.612
+
+The two trees load about the same pin capacitance and release 1.1 has less
+wire, yet its clock nets switch 3.068 mW against 1.744 mW. A clock net that
+toggles in every cycle switches 0.52 mW for each pF at 0.7 V and 1.0625 GHz,
+so 1.1's clock nets behave as 5.9 pF toggling in every cycle and 1.0's as
+3.4 pF. In release 1.0 the gates sat high in the tree, and the 1,517 buffers
+and their nets below them toggled only while enabled. In release 1.1 the gates
+are split down to their registers, so the ungated trunk reaches 987 gate clock
+pins and 151 leaves, and its 255 BUFx16f (4.101 mW, half of it internal) toggle
+in every cycle. The increase of 2.818 mW in clock cells is the trunk's 2.312 mW
+over 1.0's tree and leaves, 1.052 mW of leaf buffers and 0.638 mW of gates,
+and 0.023 mW in the bank feeds, less the 1.207 mW of buffers under the gates
+and balancing buffers that release 1.1 no longer has.
 
 Late side of the spread at SS
 -----------------------------
@@ -503,8 +557,8 @@ README now gives.
 Not run and not checked
 -----------------------
 
-- The release 1.0 power split did not run, because the rebuild's final lane was
-  not ready in time (see above).
+- Release 1.0's rebuilt lane agrees with clean run 1 in its hold buffer counts
+  and its power, but its databases were not compared with clean run 1's.
 - Every estimate above is a reading of the final layout's timing. No tree,
   chain order or margin was changed and rebuilt, so none of them is confirmed,
   and the repair that ran at the clock tree stage worked on placement
