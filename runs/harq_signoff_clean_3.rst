@@ -100,4 +100,100 @@ make signoff-eco and make handoff
 ---------------------------------
 
 ``make signoff-eco`` started in the same checkout at 21:43:01 UTC, as soon as
-``make signoff`` had ended.
+``make signoff`` had ended, and ended at 23:37:16 with ``signoff eco: 8
+passed, 0 failed`` after 114 min 15 s. It found the frozen lane and top built
+and rebuilt neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+     - Result
+   * - directed run of the late change (``make eco-bench-check``)
+     - 21:43
+     - 21:44
+     - pass: fails on the frozen RTL, passes on the ECO RTL
+   * - ECO lane and its views, ECO top (``make kit eco-lane eco-top``)
+     - 21:43
+     - 22:07
+     - pass
+   * - ECO lane sign-off, stamp then ``signoff run signoff/harq_lane_eco.toml -j 4 --record``
+     - 22:07
+     - 22:33
+     - ``SIGNOFF PASS harq_lane_eco``, 29 passed
+   * - ECO top sign-off, stamp then ``signoff run signoff/harq_eco.toml -j 4 --record``
+     - 22:33
+     - 23:15
+     - ``SIGNOFF PASS harq_eco``, 28 passed
+   * - hierarchy checks
+     - 23:15
+     - 23:28
+     - pass
+   * - clock-path slew
+     - 23:28
+     - 23:31
+     - pass
+   * - four-state reset simulation and scan shift simulation on the ECO netlists
+     - 23:31
+     - 23:37
+     - pass
+
+The ECO lane's database, its Liberty at SS and its [frozen] table, and the ECO
+top's database, are byte for byte those of clean ECO run 2, and the two GDS
+files equal it apart from their dates (8,684,357 and 11,878,696 records). Both
+reports give clean ECO run 2's figures apart from run times and the ECO lane's
+mutants, now 30 of 30 (100%) where mutant 21 had survived (96.7%). The ECO
+hierarchy report is clean ECO run 2's apart from the same count of the top
+check's other floorplan items.
+
+.. list-table:: Mutants at the ECO levels
+   :header-rows: 1
+
+   * - Level
+     - All drawn
+     - Control
+     - Not caught
+   * - ``harq_lane_eco``
+     - 30 of 30
+     - 18 of 20
+     - 13 equivalent, 24 set aside, 92 and 96 survive (both proved); 21 caught by ``test=readout_bank,clear_overlap``
+   * - ``harq_eco``
+     - 30 of 30
+     - 19 of 20
+     - 17 equivalent, 99 survives (proved)
+
+``make handoff`` started in the same checkout at 23:37:35. It made the ECO
+lane's final clock report, which nothing had needed before, and went on to
+the hand-off script with all four sign-off runs taken as they were::
+
+  handoff.stamp: inputs changed
+  == frozen
+  pass  frozen: sign-off run harq_lane (PASS) on the current inputs
+  pass  frozen: sign-off run harq (PASS) on the current inputs
+
+It ended at 00:08:17 after 30 min 42 s with ``handoff: PASS, 48 files in
+build/handoff`` (``runs/excerpts/handoff_clean_3.txt``). Its manifest names
+commit 0ea52bb with a clean working tree
+(``runs/excerpts/handoff_manifest_clean_3.txt``), and the folder holds 1.5 GB
+in ``frozen/`` and 1.7 GB in ``eco/``. Of its 48 files, 36 are byte for byte
+those of release 1.1's folder. The other 12 are the four GDS files, which
+differ in their dates, the six flat SPEF files, which differ in their date line
+alone, and the two flat-view reports, which give run times.
+
+The three commands took 4 h 42 min from the empty build folder, and nothing was
+done by hand between them. Release 1.1's two clean runs took 3 h 46 min and
+4 h 47 min side by side in two clones, and its hand-off needed the ECO design
+copied into one build folder and the stamps written by hand.
+
+Not run here
+------------
+
+- ``signoff run --release`` at the four levels, which needs a checkout beside
+  the locked copy of the limits, and ``make ci`` in a clean clone of the release
+  commit.
+- The commits after 0ea52bb (the proofs, CI steps, records and documents)
+  change nothing that a layout stage, a sign-off run or the hand-off reads, but
+  the folder was made from 0ea52bb itself. Since commit a070624 a new commit
+  makes the hand-off folder again, without a sign-off run.

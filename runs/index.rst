@@ -383,6 +383,28 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 2,395 (spine)
      - ``harq_signoff_clean_3.rst``
+   * - clean 3
+     - ``harq_lane_eco``
+     - 0ea52bb
+     - ``make signoff-eco`` after ``make signoff`` in the same checkout (release 1.2): the patch placed and routed by the change stage, full sign-off, databases equal to clean ECO run 2
+     - +10.0 (sign-off)
+     - 0.0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 7,499
+     - ``harq_signoff_clean_3.rst``
+   * - clean 3
+     - ``harq_eco``
+     - 0ea52bb
+     - the same run: the frozen top's database with the ECO lane, full sign-off
+     - +18.5 (sign-off)
+     - 0.0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 2,395 (spine)
+     - ``harq_signoff_clean_3.rst``
 
 Two records read runs without making one: ``harq_mutants_1.rst`` (the
 surviving mutants of release 1.1, answered by a bench case and by proofs) and

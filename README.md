@@ -27,12 +27,16 @@ handoff` needs, CI's top floorplan check measures each lane's channels, and a
 study of the lane's hold cells, clock power and late spread is recorded
 (`runs/harq_lane_clock_study_1.rst`). Its build follows the section Building a
 release in one fresh clone of commit 0ea52bb with an empty build folder
-(`runs/harq_signoff_clean_3.rst`). The first command, `make signoff`, took
-2 h 17 min on 8 threads and ended `8 passed, 0 failed`, with `SIGNOFF PASS` at
-`harq_lane` and `harq` and both databases byte for byte those of release 1.1
-(the GDS apart from their date records). `make signoff-eco`, `make handoff`, the
-`--release` runs and the release commit are still to come, so release 1.1
-remains the signed-off release, and the figures below are its own.
+(`runs/harq_signoff_clean_3.rst`). `make signoff` took 2 h 17 min on 8
+threads, `make signoff-eco` 1 h 54 min and `make handoff` 31 min, with nothing
+done by hand. Both sign-off commands ended `8 passed, 0 failed`, with `SIGNOFF
+PASS` at all four levels, and `make handoff` reran no sign-off run and passed
+every item. Every database is byte for byte release 1.1's (the GDS apart from
+their date records), and every sign-off figure is release 1.1's apart from the
+mutants: mutant 21 is caught at `harq_lane_eco`, and the three survivors left
+are proved. The `--release` runs and the release commit are still to come, so
+release 1.1 remains the signed-off release, and the figures below are its
+own.
 
 Release 1.1 is commit 183f618 (tagged `v1.1` where the tag was kept). It is
 signed off. One `make signoff` and one `make signoff-eco`, each in a fresh
@@ -155,9 +159,9 @@ the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make gds-lane`, `make views-lane` | the lane's GDS, abstract LEF, and Liberty of each corner written in a session of its own |
 | `make check-lane`, `make check-top` | floorplan, scan and constraint checks on the placed designs |
 | `make gds-top` | the top on the routed lane's views, to GDS (`make ci-top` places it on the lane's early abstract instead) |
-| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 3 h 46 min on 8 threads from an empty build folder, beside `make signoff-eco` (clean run 2) |
-| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them; 4 h 47 min on 8 threads from an empty build folder, the frozen lane and top included, beside `make signoff` (clean ECO run 2) |
-| `make handoff` | the hand-off folder `build/handoff/` (see below), with the sign-off runs that it needs; 35 minutes once both sign-off runs of each design exist |
+| `make signoff` | every level from its sources to GDS, `signoff run` at each level, and our own checks; 2 h 17 min on 8 threads from an empty build folder (clean run 3) |
+| `make signoff-eco` | the ECO's bench check, the ECO lane and its views, the ECO top, `signoff run` at both ECO levels, and our own checks on them, building the frozen design first where it is missing; 1 h 54 min on 8 threads after `make signoff` in the same checkout (clean run 3) |
+| `make handoff` | the hand-off folder `build/handoff/` (see below), with any sign-off run whose inputs changed since its stamp; 31 min after the two commands above in the same checkout, with no sign-off run (clean run 3) |
 | `make check-hierarchy`, `make check-clock-slew`, `make scan-shift`, `make reset-xcheck-netlist` | our own checks on the sign-off layouts and final netlists |
 | `make eco-src`, `make eco-bench-check` | the ECO design's patched sources, and its directed test, which must fail on the frozen RTL and pass on the ECO's |
 | `make eco-synth`, `make eco-patch`, `make eco-patch-check`, `make eco-lane` | the ECO lane's synthesis, the netlist patch on the frozen lane (changed registers found by proof, their cones, the patch proved against the ECO netlist), its check without routing, and the ECO lane placed and routed by the change stage |
@@ -349,5 +353,7 @@ Every item passed, and it holds 48 files, 1.5 GB in `frozen/` and 1.7 GB in
 ## Open items
 
 `signoff/pending` is empty: nothing of the specification is open in release
-1.1. The known weaknesses above stay, among them the ECO lane's surviving
-mutant in the completion list, which has no test yet.
+1.1 or in the work for release 1.2. For release 1.2, `signoff run --release` at
+the four levels, `make ci` in a clean clone of the release commit and the
+hand-off folder of that commit are still to be made. The known weaknesses above
+stay.
