@@ -8,12 +8,15 @@ hardened partition ``harq_lane`` (274.320 x 131.016 um, eight
 interface document. It takes ``clk`` at 1.0625 GHz and ``pclk`` at 250 MHz,
 ends its power grid on M9 under the SoC's bumps, and routes signals up to M7.
 
-Figures in these notes are those of release 1.1, from one ``make signoff``
-and one ``make signoff-eco``, each from a clean checkout of commit 16b9a60
-(clean run 2 and clean ECO run 2 of the table of runs). The sign-off command
-passes at both levels of both designs, flat timing passes in both modes at SS,
-TT and FF, and every clock target of the specification is met. Release 1.0 is
-commit 5892f51, and section Known limits says what differs in it.
+These notes describe release 1.2, whose layout is release 1.1's. Their
+figures come from one ``make signoff`` and one ``make signoff-eco`` of release
+1.1, each from a clean checkout of commit 16b9a60 (clean run 2 and clean ECO
+run 2 of the table of runs). Release 1.2's clean run 3, from commit 0ea52bb,
+rebuilt every database of both designs byte for byte and gave the same
+sign-off figures. The sign-off command passes at both levels of both designs,
+flat timing passes in both modes at SS, TT and FF, and every clock target of
+the specification is met. Release 1.1 is commit 183f618 and release 1.0 is
+commit 5892f51, and section Known limits says what differs in 1.0.
 
 Hand-off
 --------
@@ -46,10 +49,11 @@ ECO database        in ``eco/`` only: the ECO lane's routed database and the
 ==================  ==========================================================
 
 Because the reference pin is resolved, the SDC reads in any STA session without
-the sign-off command's helper. ``make handoff`` built the release 1.1 folder
-from commit 39f1fb3 with every item passing, 48 files, 1.5 GB in ``frozen/``
-and 1.7 GB in ``eco/``, and the manifest of that build is kept with the run
-records.
+the sign-off command's helper. In clean run 3, ``make handoff`` built the
+folder from commit 0ea52bb with every item passing, 48 files, 1.5 GB in
+``frozen/`` and 1.7 GB in ``eco/``, and the manifest of that build is kept
+with the run records. Apart from dates and run times, its files are those of
+release 1.1's folder.
 
 Clocks and insertion
 --------------------
@@ -363,14 +367,14 @@ design passes in both modes at SS, TT and FF (setup +10.0 ps at SS in
 Known limits
 ------------
 
-The pending list (``signoff/pending``) is empty in release 1.1. Release 1.0
+The pending list (``signoff/pending``) is empty in release 1.2. Release 1.0
 (commit 5892f51) differs in its clock: a lane's insertion was 425.5 ps flat
 against 350 ps, the skew across the hierarchy 108.1 ps against 100 ps, and the
 lane's clock-path slew 101.6 ps at SS against 60 ps, so it is not signed off.
 Its pins, outline, budgets and function are those of release 1.1, apart from
 the lane's clock pin, which was on its east edge.
 
-The limits of release 1.1:
+The limits of releases 1.1 and 1.2:
 
 - A lane's late arrivals reach 64.2 ps after its mean, against the 60 ps that
   the specification budgets for the late side of a lane's spread. The skew

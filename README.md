@@ -19,36 +19,42 @@ orange, and the spine's cells in the middle. `make picture` drew it with
 
 ## Status
 
-Release 1.2 is in progress. It keeps release 1.1's layout and answers the four
-findings of a review of release 1.1 (`doc/design_review.rst`, rows V1 to V4):
-the surviving mutants have a bench case or a proof (`runs/harq_mutants_1.rst`),
-`make signoff` and `make signoff-eco` write the sign-off stamps that `make
-handoff` needs, CI's top floorplan check measures each lane's channels, and a
-study of the lane's hold cells, clock power and late spread is recorded
-(`runs/harq_lane_clock_study_1.rst`). Its build follows the section Building a
-release in one fresh clone of commit 0ea52bb with an empty build folder
-(`runs/harq_signoff_clean_3.rst`). `make signoff` took 2 h 17 min on 8
-threads, `make signoff-eco` 1 h 54 min and `make handoff` 31 min, with nothing
-done by hand. Both sign-off commands ended `8 passed, 0 failed`, with `SIGNOFF
-PASS` at all four levels, and `make handoff` reran no sign-off run and passed
-every item. Every database is byte for byte release 1.1's (the GDS apart from
-their date records), and every sign-off figure is release 1.1's apart from the
-mutants: mutant 21 is caught at `harq_lane_eco`, and the three survivors left
-are proved. The `--release` runs and the release commit are still to come, so
-release 1.1 remains the signed-off release, and the figures below are its
-own.
+Release 1.2 is the commit tagged `v1.2`. It keeps release 1.1's layout and
+answers the four findings of a review of release 1.1 (`doc/design_review.rst`,
+rows V1 to V4): the surviving mutants have a bench case or a proof
+(`runs/harq_mutants_1.rst`), `make signoff` and `make signoff-eco` write the
+sign-off stamps that `make handoff` needs, CI's top floorplan check measures
+each lane's channels, and a study of the lane's hold cells, clock power and
+late spread is recorded (`runs/harq_lane_clock_study_1.rst`).
+
+It was built as the section Building a release says, in one fresh clone of
+commit 0ea52bb with an empty build folder (clean run 3,
+`runs/harq_signoff_clean_3.rst`). `make signoff` took 2 h 17 min on 8 threads,
+`make signoff-eco` 1 h 54 min and `make handoff` 31 min, with nothing done by
+hand. Both sign-off commands ended `8 passed, 0 failed`, with `SIGNOFF PASS`
+under `--record` at all four levels and every own check passing, and `make
+handoff` reran no sign-off run and passed every item. Every database is byte
+for byte release 1.1's (the GDS apart from their date records), and every
+sign-off figure is release 1.1's apart from the mutants: mutant 21 is caught at
+`harq_lane_eco`, and the three survivors left are proved. The commits after
+0ea52bb add proofs, CI steps, run records and documents, and change nothing
+that a layout stage or a sign-off run reads. `signoff run --release` at the
+four levels, `make handoff` and `make ci` in a clean clone are made from the
+tagged commit itself, and the commit after it records them.
 
 Release 1.1 is commit 183f618 (tagged `v1.1` where the tag was kept). It is
-signed off. One `make signoff` and one `make signoff-eco`, each in a fresh
-clone of commit 16b9a60 with an empty build folder on 8 threads, ended in
-`SIGNOFF PASS` at `harq_lane` and `harq` and at `harq_lane_eco` and `harq_eco`
+signed off, and its layout is release 1.2's. One `make signoff` and one `make
+signoff-eco`, each in a fresh clone of commit 16b9a60 with an empty build
+folder on 8 threads, ended in `SIGNOFF PASS` at `harq_lane` and `harq` and at `harq_lane_eco` and `harq_eco`
 under `--record`, and our own checks passed in both designs, the three clock
 targets that release 1.0 left open included (`runs/harq_signoff_clean_2.rst`).
 `signoff run --release` then passed at all four levels, and `make handoff`
 built the hand-off folder with every item passing. The commits after 16b9a60
 change only documents, run records, excerpts, the recorded figures, the layout
-picture and `signoff/pending`, which is now empty. Every figure in this README and in
-`doc/integration.rst` comes from those two runs unless a row names another.
+picture and `signoff/pending`, which is now empty. The figures in this README
+and in `doc/integration.rst` come from those two runs unless a row names
+another. Clean run 3 of release 1.2 gave the same figures apart from the
+mutants, whose row below is clean run 3's.
 
 Release 1.0 is commit 5892f51 (tagged `v1.0` where the tag was kept). To build
 it, check out 5892f51 and run `make signoff`, then `make signoff-eco` and
@@ -97,7 +103,7 @@ Release 1.1 changes the clock and nothing in the RTL's function:
 | ECO top | the frozen top's limits, layout unchanged | the frozen top's database with the ECO lane's views and GDS; static drop 1.23% on VDD and 1.42% on VSS with 303.5 mW | `signoff run signoff/harq_eco.toml` |
 | LLR input rate | at least 98% of cycles | 99 (`FIGURE llr_rate_pct`) in both designs | bench `test=workload` in each sign-off run |
 | Readout rate | at least 95% of cycles | 99 (`FIGURE readout_rate_pct`) in both designs | same runs |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | bench items pass (lane 15 of 15, top 16 of 16); lane: 100% of lines and branches, 30 of 30 mutants, 18 of 20 control mutants; top: 99.8% of lines and 99.6% of branches, 30 of 30 mutants, 19 of 20 control mutants; ECO lane 29 of 30 and 18 of 20, ECO top 30 of 30 and 19 of 20 | the four sign-off runs |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | bench items pass (lane 15 of 15, top 16 of 16); lane: 100% of lines and branches, 30 of 30 mutants, 19 of 20 control mutants; top: 99.8% of lines and 99.6% of branches, 30 of 30 mutants, 19 of 20 control mutants; ECO lane 30 of 30 and 18 of 20, ECO top 30 of 30 and 19 of 20. The control mutants left (lane 92 and 96, top 99) are proved, see Known weaknesses | the four sign-off runs of clean run 3 |
 | Insertion a lane | at most 350 ps from the lane's clock pin at SS | 317.3 ps flat in all four placements, from the top's buffer at each pair of lane pins (317.4 ps in `u_lane1`); ECO 317.9 ps | `make check-hierarchy` |
 | Insertion from `clk` | at most 600 ps at SS | 501.9 ps latest, flat (ECO 501.9 ps) | `make check-hierarchy` |
 | Skew across the hierarchy | at most 100 ps at SS | 78.5 ps (ECO 78.8 ps), latest minus earliest late arrival over every `clk` sink | `make check-hierarchy` |
@@ -114,7 +120,7 @@ Release 1.1 changes the clock and nothing in the RTL's function:
 | DRC, LVS | no class of error beyond a stock block's | pass at both levels of both designs | the four sign-off runs |
 
 The runs are clean run 2 for the frozen design and clean ECO run 2 for the ECO
-design, both from commit 16b9a60. The final lane of clean run 2 is byte for
+design, both from commit 16b9a60, apart from the mutants row. The final lane of clean run 2 is byte for
 byte that of build 13 in `runs/harq_lane_route_5.rst`, its top that of build 12,
 and its ECO lane that of build 13.
 
@@ -195,7 +201,7 @@ manifest names both.
 
 | Release | Commit | Before `make handoff` |
 |---|---|---|
-| 1.2 | see Status | nothing |
+| 1.2 | tag `v1.2` (see Status) | nothing |
 | 1.1 | 183f618 | `make build/signoff/stamp/harq_lane build/signoff/stamp/harq build/signoff/stamp/harq_lane_eco build/signoff/stamp/harq_eco`, then `touch -r build/harq_lane/final/harq_lane.gds build/signoff/stamp/*` |
 | 1.0 | 5892f51 | the same as for 1.1 |
 
@@ -216,9 +222,9 @@ checks, the top's floorplan check on a case with one lane moved off its edge
 (`tests/cases/top_lane_off_edge.tcl`), where it must fail on that lane's channel
 alone, the proofs of the surviving control mutants (`make mutant-proofs`), and
 `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 040afe4, with an
-empty home folder, where it took 13 minutes and ended with `9 passed, 0 failed`
-(and in one of 39f1fb3, 19.5 minutes beside the release runs).
+The whole of `make ci` last ran in a clean clone of commit 817cec1, with an
+empty home folder, where it took 13 min 18 s and ended with `11 passed, 0
+failed`.
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
@@ -281,6 +287,11 @@ bench run on commit 1712001 (after), each by `signoff run signoff/harq.toml
 their times include the builds, so only the run times compare closely. The
 twelve runs now take 37.5 s together on RTL, near the 40 s that the sign-off
 command asks for, so a longer run elsewhere must come with a shorter one.
+Release 1.2's five combines at the end of `readout_bank` take it from 11 to
+13 us simulated, and no run was shortened for them. In clean run 3 the twelve
+runs took 30.0 s together on RTL at `harq` and 20.9 s at `harq_lane` (the
+sign-off command's `rtl_simulation_s`; clean run 2 read 51.7 s and 34.4 s with
+a second clean run beside it).
 
 | Item | Before (7ef4310) | After (1712001) |
 |---|---|---|
@@ -343,17 +354,15 @@ holds the routed ECO lane and the top on it (odb and DEF) with the list of
 changed instances. The folder is replaced only when every item passes.
 `doc/integration.rst` describes how the block is integrated.
 
-The release's folder was built by `make handoff` in a clean checkout of commit
-39f1fb3 on the build folder of clean run 2, into which the ECO design of clean
-ECO run 2 had been copied, since the two clean runs used a build folder each.
-Every item passed, and it holds 48 files, 1.5 GB in `frozen/` and 1.7 GB in
-`eco/` (`runs/excerpts/handoff_clean_2.txt`,
-`runs/excerpts/handoff_manifest_clean_2.txt`, `runs/harq_signoff_clean_2.rst`).
+In clean run 3, `make handoff` built the folder from commit 0ea52bb in the
+checkout of the two sign-off commands, with every item passing, 48 files,
+1.5 GB in `frozen/` and 1.7 GB in `eco/` (`runs/excerpts/handoff_clean_3.txt`,
+`runs/excerpts/handoff_manifest_clean_3.txt`). 36 of its files are byte for
+byte those of release 1.1's folder, and the other 12 differ only in dates and
+run times (`runs/harq_signoff_clean_3.rst`). The release's own folder is made
+in the same checkout from the tagged commit.
 
 ## Open items
 
 `signoff/pending` is empty: nothing of the specification is open in release
-1.1 or in the work for release 1.2. For release 1.2, `signoff run --release` at
-the four levels, `make ci` in a clean clone of the release commit and the
-hand-off folder of that commit are still to be made. The known weaknesses above
-stay.
+1.2. The known weaknesses above stay.
