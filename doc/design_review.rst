@@ -231,7 +231,7 @@ them without changing the layout.
      - ``make signoff`` and ``make signoff-eco`` write no stamps of the sign-off configurations, so ``make handoff`` runs all four sign-off runs again unless the stamps are written by hand, as they were for releases 1.0 and 1.1.
      - moderate
      - ``scripts/signoff.sh`` writes each configuration's stamp just before its run, and the stamp covers the configuration, its includes and named files and its design file's RTL, bench and constraints. The README gives the three commands for each release, with the two stamp commands that 1.0 and 1.1 need.
-     - Closed. In one fresh clone of commit 0ea52bb with an empty build folder, ``make signoff`` (2 h 17 min), ``make signoff-eco`` (1 h 54 min) and ``make handoff`` (31 min) ran in turn with nothing done by hand. Each sign-off run's stamp was written before it, ``make handoff`` reran none of the four runs, and every hand-off item passed with 48 files and a manifest naming 0ea52bb (``runs/harq_signoff_clean_3.rst``).
+     - Closed. In one fresh clone of commit 0ea52bb with an empty build folder, ``make signoff`` (2 h 17 min), ``make signoff-eco`` (1 h 54 min) and ``make handoff`` (31 min) ran in turn with nothing done by hand. Each sign-off run's stamp was written before it, ``make handoff`` reran none of the four runs, and every hand-off item passed with 48 files and a manifest naming 0ea52bb. At the release commit d7f5d23 the same checkout made the folder again in 30 min, with no sign-off run and a manifest naming d7f5d23 (``runs/harq_signoff_clean_3.rst``).
    * - V3
      - CI's top floorplan check reads the narrower of two lanes on an edge as the edge channel, so it passes a lane moved away from its edge while its partner stays.
      - moderate

@@ -49,11 +49,11 @@ ECO database        in ``eco/`` only: the ECO lane's routed database and the
 ==================  ==========================================================
 
 Because the reference pin is resolved, the SDC reads in any STA session without
-the sign-off command's helper. In clean run 3, ``make handoff`` built the
-folder from commit 0ea52bb with every item passing, 48 files, 1.5 GB in
-``frozen/`` and 1.7 GB in ``eco/``, and the manifest of that build is kept
-with the run records. Apart from dates and run times, its files are those of
-release 1.1's folder.
+the sign-off command's helper. ``make handoff`` built the release 1.2 folder
+from commit d7f5d23 on the layouts of clean run 3, with every item passing, 48
+files, 1.5 GB in ``frozen/`` and 1.7 GB in ``eco/``, and the manifest of that
+build is kept with the run records. Apart from dates and run times, its files
+are those of release 1.1's folder.
 
 Clocks and insertion
 --------------------

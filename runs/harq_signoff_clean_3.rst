@@ -187,13 +187,66 @@ done by hand between them. Release 1.1's two clean runs took 3 h 46 min and
 4 h 47 min side by side in two clones, and its hand-off needed the ECO design
 copied into one build folder and the stamps written by hand.
 
+Release runs, hand-off and CI of the release commit
+----------------------------------------------------
+
+The release commit is d7f5d23 (tag ``v1.2``). Against 0ea52bb it changes
+proofs, CI steps, run records and documents, and ``make handoff`` found every
+stamp of the four sign-off runs unchanged. ``signoff run --release`` ran at
+each level, each with ``-j 4`` and its own ``--out``, from a checkout of
+d7f5d23 beside the locked copy of the limits, on the build folder of clean run
+3. Three runs started together and the fourth once the two lane runs had
+ended. All four pass ``lock``, and ``record`` finds every figure within its
+band of ``runs/signoff.csv``. The mutant draws gave the figures of clean run
+3, with lane mutant 96 again set aside by the command's analysis at
+``harq_lane`` and a survivor at ``harq_lane_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start and end (UTC)
+     - Verdict
+     - Excerpt
+   * - ``harq_lane``
+     - 00:23 to 00:49
+     - ``SIGNOFF PASS``, 29 passed
+     - ``runs/excerpts/harq_lane_release_clean_3.txt``
+   * - ``harq``
+     - 00:23 to 01:07
+     - ``SIGNOFF PASS``, 31 passed
+     - ``runs/excerpts/harq_release_clean_3.txt``
+   * - ``harq_lane_eco``
+     - 00:23 to 00:50
+     - ``SIGNOFF PASS``, 31 passed
+     - ``runs/excerpts/harq_lane_eco_release_clean_3.txt``
+   * - ``harq_eco``
+     - 00:50 to 01:33
+     - ``SIGNOFF PASS``, 30 passed
+     - ``runs/excerpts/harq_eco_release_clean_3.txt``
+
+The clone of clean run 3 was then fast-forwarded to d7f5d23, and ``make
+handoff`` ran there from 00:50 to 01:20 beside the ECO top's release run. It
+made the folder again because the commit had changed, ran no sign-off run, and
+ended with ``handoff: PASS, 48 files in build/handoff``. Its manifest is headed
+``commit d7f5d233e427c6dc65973e70f4d16851926d3544 (working tree clean)``
+(``runs/excerpts/handoff_release_1_2.txt``,
+``runs/excerpts/handoff_manifest_release_1_2.txt``). Against release 1.1's
+folder, 36 files are byte for byte the same, and the other 12 are the same
+four GDS files, six flat SPEF files and two flat-view reports as in the folder
+of 0ea52bb.
+
+``.ci/run`` ran in a fresh clone of d7f5d23, under ``env -i`` with only
+``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set and ``HOME`` a new
+empty folder. It ran from 01:20 to 01:31 beside the ECO top's release run and
+ended with ``11 passed, 0 failed`` in 11 min 28 s
+(``runs/excerpts/ci_release_1_2.txt``).
+
 Not run here
 ------------
 
-- ``signoff run --release`` at the four levels, which needs a checkout beside
-  the locked copy of the limits, and ``make ci`` in a clean clone of the release
-  commit.
-- The commits after 0ea52bb (the proofs, CI steps, records and documents)
-  change nothing that a layout stage, a sign-off run or the hand-off reads, but
-  the folder was made from 0ea52bb itself. Since commit a070624 a new commit
-  makes the hand-off folder again, without a sign-off run.
+- No layout stage or ``--record`` run was made from d7f5d23 itself. Its
+  hand-off folder holds the layouts and sign-off runs of 0ea52bb, whose inputs
+  to those steps d7f5d23 leaves unchanged, as the stamps show.
+- The release runs, the hand-off of d7f5d23 and CI shared the machine with
+  each other, so their times are not those of a run alone.

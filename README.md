@@ -19,8 +19,8 @@ orange, and the spine's cells in the middle. `make picture` drew it with
 
 ## Status
 
-Release 1.2 is the commit tagged `v1.2`. It keeps release 1.1's layout and
-answers the four findings of a review of release 1.1 (`doc/design_review.rst`,
+Release 1.2 is commit d7f5d23 (tagged `v1.2`). It is signed off. It keeps
+release 1.1's layout and answers the four findings of a review of release 1.1 (`doc/design_review.rst`,
 rows V1 to V4): the surviving mutants have a bench case or a proof
 (`runs/harq_mutants_1.rst`), `make signoff` and `make signoff-eco` write the
 sign-off stamps that `make handoff` needs, CI's top floorplan check measures
@@ -38,9 +38,13 @@ for byte release 1.1's (the GDS apart from their date records), and every
 sign-off figure is release 1.1's apart from the mutants: mutant 21 is caught at
 `harq_lane_eco`, and the three survivors left are proved. The commits after
 0ea52bb add proofs, CI steps, run records and documents, and change nothing
-that a layout stage or a sign-off run reads. `signoff run --release` at the
-four levels, `make handoff` and `make ci` in a clean clone are made from the
-tagged commit itself, and the commit after it records them.
+that a layout stage or a sign-off run reads. From a checkout of d7f5d23 on the
+build folder of clean run 3, `signoff run --release` passed at all four
+levels (`runs/excerpts/*_release_clean_3.txt`), and `make handoff`, in the clone of clean run 3 fast-forwarded to
+d7f5d23, reran no sign-off run and passed every item with a manifest naming
+d7f5d23. `make ci` passed in a clean clone of d7f5d23 with an empty home
+folder. The commits after d7f5d23 change only the README, run records and
+excerpts.
 
 Release 1.1 is commit 183f618 (tagged `v1.1` where the tag was kept). It is
 signed off, and its layout is release 1.2's. One `make signoff` and one `make
@@ -201,7 +205,7 @@ manifest names both.
 
 | Release | Commit | Before `make handoff` |
 |---|---|---|
-| 1.2 | tag `v1.2` (see Status) | nothing |
+| 1.2 | d7f5d23 | nothing |
 | 1.1 | 183f618 | `make build/signoff/stamp/harq_lane build/signoff/stamp/harq build/signoff/stamp/harq_lane_eco build/signoff/stamp/harq_eco`, then `touch -r build/harq_lane/final/harq_lane.gds build/signoff/stamp/*` |
 | 1.0 | 5892f51 | the same as for 1.1 |
 
@@ -222,9 +226,9 @@ checks, the top's floorplan check on a case with one lane moved off its edge
 (`tests/cases/top_lane_off_edge.tcl`), where it must fail on that lane's channel
 alone, the proofs of the surviving control mutants (`make mutant-proofs`), and
 `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit 817cec1, with an
-empty home folder, where it took 13 min 18 s and ended with `11 passed, 0
-failed`.
+The whole of `make ci` last ran in a clean clone of commit d7f5d23 (release
+1.2), with an empty home folder, where it took 11 min 28 s beside a sign-off
+run and ended with `11 passed, 0 failed` (`runs/excerpts/ci_release_1_2.txt`).
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
@@ -359,8 +363,12 @@ checkout of the two sign-off commands, with every item passing, 48 files,
 1.5 GB in `frozen/` and 1.7 GB in `eco/` (`runs/excerpts/handoff_clean_3.txt`,
 `runs/excerpts/handoff_manifest_clean_3.txt`). 36 of its files are byte for
 byte those of release 1.1's folder, and the other 12 differ only in dates and
-run times (`runs/harq_signoff_clean_3.rst`). The release's own folder is made
-in the same checkout from the tagged commit.
+run times (`runs/harq_signoff_clean_3.rst`). The release's folder was then
+made again in the same checkout at commit d7f5d23, in 30 min with no sign-off
+run, with every item passing, the same 48 files and a manifest headed `commit
+d7f5d233e427c6dc65973e70f4d16851926d3544 (working tree clean)`
+(`runs/excerpts/handoff_release_1_2.txt`,
+`runs/excerpts/handoff_manifest_release_1_2.txt`).
 
 ## Open items
 
