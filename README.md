@@ -268,9 +268,10 @@ word of any codeblock in that entry with 1,024 or more erased LLRs when the
 next codeblock starts during its readout. Release 1.1's README said wrongly
 that only a clear could show it. The `readout_bank` run now ends with five such
 codeblocks in a row on lane 2, and the mutant is caught at `harq_lane_eco` and
-`harq_lane` (`runs/harq_mutants_1.rst`). The sign-off command's own analysis
-set lane mutant 96 aside in one run of that record and not in the others, so
-we count it as a survivor.
+`harq_lane` (`runs/harq_mutants_1.rst`). The sign-off command's own analysis,
+which is bounded in time, set lane mutant 96 aside at `harq_lane` in one run of
+that record, in clean run 3 and in the release run, and left it a survivor in
+every other run, so we count it as a survivor.
 
 A second top-level mutant sets bit 12 of the upper half of `CB_COUNT`'s
 increment. It shows only after 65,536 status words and survived every run up
