@@ -37,6 +37,7 @@ module harq_banks
   logic [7:0][7:0]   bank_address;
   logic [7:0][127:0] bank_write_data;
   logic [7:0][127:0] bank_read_data;
+  logic [7:0]        bank_clk;
   logic              combine_mux_clk;
   logic              readout_mux_clk;
 
@@ -65,9 +66,66 @@ module harq_banks
     end
   end
 
+  // Bank clocks, gated by the access in the cycle
+  harq_clock_gate u_gate_bank0 (
+    .clk         (clk),
+    .enable      (bank_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[0])
+  );
+
+  harq_clock_gate u_gate_bank1 (
+    .clk         (clk),
+    .enable      (bank_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[1])
+  );
+
+  harq_clock_gate u_gate_bank2 (
+    .clk         (clk),
+    .enable      (bank_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[2])
+  );
+
+  harq_clock_gate u_gate_bank3 (
+    .clk         (clk),
+    .enable      (bank_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[3])
+  );
+
+  harq_clock_gate u_gate_bank4 (
+    .clk         (clk),
+    .enable      (bank_enable[4]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[4])
+  );
+
+  harq_clock_gate u_gate_bank5 (
+    .clk         (clk),
+    .enable      (bank_enable[5]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[5])
+  );
+
+  harq_clock_gate u_gate_bank6 (
+    .clk         (clk),
+    .enable      (bank_enable[6]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[6])
+  );
+
+  harq_clock_gate u_gate_bank7 (
+    .clk         (clk),
+    .enable      (bank_enable[7]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[7])
+  );
+
   // Banks
   harq_sram u_bank0 (
-    .clk        (clk),
+    .clk        (bank_clk[0]),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -76,7 +134,7 @@ module harq_banks
   );
 
   harq_sram u_bank1 (
-    .clk        (clk),
+    .clk        (bank_clk[1]),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -85,7 +143,7 @@ module harq_banks
   );
 
   harq_sram u_bank2 (
-    .clk        (clk),
+    .clk        (bank_clk[2]),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -94,7 +152,7 @@ module harq_banks
   );
 
   harq_sram u_bank3 (
-    .clk        (clk),
+    .clk        (bank_clk[3]),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
@@ -103,7 +161,7 @@ module harq_banks
   );
 
   harq_sram u_bank4 (
-    .clk        (clk),
+    .clk        (bank_clk[4]),
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
@@ -112,7 +170,7 @@ module harq_banks
   );
 
   harq_sram u_bank5 (
-    .clk        (clk),
+    .clk        (bank_clk[5]),
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
@@ -121,7 +179,7 @@ module harq_banks
   );
 
   harq_sram u_bank6 (
-    .clk        (clk),
+    .clk        (bank_clk[6]),
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
@@ -130,7 +188,7 @@ module harq_banks
   );
 
   harq_sram u_bank7 (
-    .clk        (clk),
+    .clk        (bank_clk[7]),
     .enable     (bank_enable[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),
