@@ -406,7 +406,8 @@ standard-cell area without the SRAMs.
      - 2,395 (spine)
      - ``harq_signoff_clean_3.rst``
 
-Two records read runs without making one: ``harq_mutants_1.rst`` (the
-surviving mutants of release 1.1, answered by a bench case and by proofs) and
+Three records read runs without making one: ``harq_mutants_1.rst`` (the
+surviving mutants of release 1.1, answered by a bench case and by proofs),
 ``harq_lane_clock_study_1.rst`` (hold cells, clock power and the late spread of
-clean run 2's lane).
+clean run 2's lane) and ``harq_lane_hold_margin_1.rst`` (the clock tree and
+route stages' hold estimates against the routed wires of clean run 3's lane).
