@@ -41,7 +41,9 @@ proc finish {} {
 # scripts/flat_timing.tcl writes MODE_CORNER_clock.txt beside its timing report. Arrivals there are
 # late arrivals of the rising edge of clk with the SDC's derates.
 proc figures {mode corner} {
-  set file $::flat_dir/${mode}_${corner}_clock.txt
+  return [read_figures $::flat_dir/${mode}_${corner}_clock.txt]
+}
+proc read_figures {file} {
   if {![file readable $file]} {
     return {}
   }
@@ -105,6 +107,59 @@ if {![dict size $slow]} {
   foreach entry [entries $slow level_arrival] {
     lassign $entry level soonest latest
     info_line "late arrival at SS in $level: $soonest to $latest ps"
+  }
+}
+
+# Lane spread at SS
+# The lane alone on its final layout and extracted SS parasitics, with the SDC's mean: the mean
+# over the registers of the midpoint between early and late arrival, bank clock pins left out as
+# sdc.tcl does under OpenROAD. Every register's late arrival must lie within 30 ps before and
+# 60 ps after it, so the banks and the early arrivals are only printed.
+set lane_run [setting FLAT_LANE_RUN build/signoff/harq_lane]
+set arrivals_file [file rootname $report_file]_lane_arrivals.txt
+set arrivals_log [file rootname $report_file]_lane_arrivals.log
+file delete $arrivals_file
+set ::env(ARRIVALS_ODB) $lane_odb
+set ::env(ARRIVALS_SPEF) [setting HIER_LANE_SPEF $lane_run/parasitics/SS.spef]
+set ::env(ARRIVALS_SDC) [setting HIER_LANE_SDC constraints/harq_lane_func.sdc]
+set ::env(ARRIVALS_OUT) $arrivals_file
+catch {exec [setting OPENROAD openroad] -no_init -no_splash -threads [setting THREADS 1] -exit scripts/lane_arrivals.tcl \
+  > $arrivals_log 2>@1}
+set arrivals [read_figures $arrivals_file]
+lassign [lindex [entries $arrivals mean] 0] mean
+lassign [lindex [entries $arrivals registers] 0] registers counted
+set registers_measured [entries $arrivals register]
+if {![string is double -strict $mean] || ![llength $registers_measured]} {
+  set cause "no figures"
+  catch {set cause [lindex [split [string trim [exec grep -a -E {lane_arrivals:|^Error} $arrivals_log]] "\n"] end]}
+  item 0 "harq_lane late arrivals at SS: not measured ($cause, log $arrivals_log)"
+} else {
+  set by_late [lsort -real -index 1 $registers_measured]
+  lassign [lindex $by_late 0] earliest_pin earliest
+  lassign [lindex $by_late end] latest_pin latest
+  set before 0
+  set after 0
+  foreach entry $registers_measured {
+    lassign $entry pin late
+    if {$late < $mean - 30.0} {
+      incr before
+    }
+    if {$late > $mean + 60.0} {
+      incr after
+    }
+  }
+  set left_out [expr {[llength [entries $arrivals uncounted]] + [llength [entries $arrivals unclocked]]}]
+  item [expr {!$before && !$after && !$left_out && $counted eq [llength $registers_measured]}] [format \
+    "harq_lane late arrivals at SS %.1f to %.1f ps against the mean %.1f ps: %+.1f ps at %s, %+.1f ps at %s; %d before -30 ps and %d after +60 ps of %d registers (%d left out of the mean), limits -30 and +60 ps" \
+    $earliest $latest $mean [expr {$earliest - $mean}] $earliest_pin [expr {$latest - $mean}] $latest_pin \
+    $before $after [llength $registers_measured] $left_out]
+  lassign [lindex [lsort -real -index 2 $registers_measured] 0] early_pin late early
+  info_line [format "harq_lane earliest early arrival at SS %.1f ps (%+.1f ps) at %s, not judged" $early [expr {$early - $mean}] $early_pin]
+  set banks [lsort -real -index 1 [entries $arrivals bank]]
+  if {[llength $banks]} {
+    info_line [format "harq_lane bank clock pins at SS, outside the mean: late %.1f to %.1f ps (%+.1f to %+.1f ps), %s to %s" \
+      [lindex $banks 0 1] [lindex $banks end 1] [expr {[lindex $banks 0 1] - $mean}] [expr {[lindex $banks end 1] - $mean}] \
+      [lindex $banks 0 0] [lindex $banks end 0]]
   }
 }
 
