@@ -152,7 +152,7 @@ if {![string is double -strict $mean] || ![llength $registers_measured]} {
   item [expr {!$before && !$after && !$left_out && $counted eq [llength $registers_measured]}] [format \
     "harq_lane late arrivals at SS %.1f to %.1f ps against the mean %.1f ps: %+.1f ps at %s, %+.1f ps at %s; %d before -30 ps and %d after +60 ps of %d registers (%d left out of the mean), limits -30 and +60 ps" \
     $earliest $latest $mean [expr {$earliest - $mean}] $earliest_pin [expr {$latest - $mean}] $latest_pin \
-    $before $after [llength $registers_measured] $left_out]
+    $before $after $registers $left_out]
   lassign [lindex [lsort -real -index 2 $registers_measured] 0] early_pin late early
   info_line [format "harq_lane earliest early arrival at SS %.1f ps (%+.1f ps) at %s, not judged" $early [expr {$early - $mean}] $early_pin]
   set banks [lsort -real -index 1 [entries $arrivals bank]]
