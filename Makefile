@@ -265,7 +265,8 @@ reset-xcheck-netlist:
 	scripts/reset_xcheck_netlist.sh
 
 # Flat timing of the top with its four lanes in every mode at SS, TT and FF, then insertion, skew,
-# clock pin slew, utilization, channels, SLVT share and lane pins, from both levels' sign-off outputs
+# the lane's late arrivals against its mean, clock pin slew, utilization, channels, SLVT share and
+# lane pins, from both levels' sign-off outputs
 check-hierarchy:
 	scripts/check_hierarchy.sh
 

@@ -236,8 +236,9 @@ on a broken input: a scan shift simulation through all 8 lane chains and all 40
 top chains (`scripts/scan_shift.sh`), the four-state reset simulation on the
 final netlists (`scripts/reset_xcheck_netlist.sh`), flat timing of the top with
 its four lanes in both modes at SS, TT and FF, the targets that the sign-off
-command does not measure: insertion, skew, utilization, channels, SLVT share
-and the lane pins in all four placements (`scripts/check_hierarchy.sh`), and the
+command does not measure: insertion, skew, the lane's late arrivals at SS
+against its mean, utilization, channels, SLVT share and the lane pins in all
+four placements (`scripts/check_hierarchy.sh`), and the
 slew at every clock-path pin of each level against the SDC's limit
 (`scripts/check_clock_slew.sh`).
 
