@@ -389,9 +389,10 @@ Clock gating and test
 
 Clock gates (``harq_clock_gate``, an ICGx1_ASAP7_75t_R with SE on ``scan_en``)
 sit on the gather words, staged words, pipeline registers, reorder queue and
-register file. Full scan stitches every flip-flop except the reset synchronizers
-and the first stages of the crossing synchronizers into chains of about 1,000
-flip-flops, each chain in one clock domain. A lane's chains come out on its own
+register file, and on the clock of every SRAM bank (section Bank clocks). Full
+scan stitches every flip-flop except the reset synchronizers and the first
+stages of the crossing synchronizers into chains of about 1,000 flip-flops,
+each chain in one clock domain. A lane's chains come out on its own
 scan ports.
 
 Floorplan
@@ -534,6 +535,33 @@ are balanced to the lanes' register latency. Port budgets count from the mean
 clock arrival at our registers, because the demapper and the decoders sit on the
 same clock root with matched insertion.
 
+Bank clocks
+~~~~~~~~~~~
+
+Each SRAM bank takes its clock through a clock gate of its own
+(``u_banks.u_gate_bank0`` to ``u_banks.u_gate_bank7``). The gate's enable is the
+bank's ``bank_enable``, the signal that also drives the bank's ``ce_in``, so it
+is 1 in every cycle in which the bank serves a write, a read, a fetch or a
+clear (section Bank cycles). It is decoded in a few gates from registers of the
+combine pipeline, the readout and the clear engine. The gate passes the rising
+edge at the end of each such cycle and no other, and in ``shift`` it is forced
+open through its SE pin by ``scan_en``, as every other gate is. In the layout
+the gate stands beside the bank's clock pin, in place of the last buffer of the
+bank's feed (section Clock trees).
+
+The banks are gated because the SRAM view charges its clock pin's energy on
+every rising edge, whether ``ce_in`` is set or not, while a bank serves an
+access in only 6.4% to 6.6% of the workload's cycles (each bank's ``ce_in`` in
+the activity of clean run 3's sign-off power check). Ungated, the eight clock
+pins drew 22.869 mW of the release 1.1 lane's 75.6 mW at TT, an estimate on
+the typical-only SRAM view (``runs/harq_lane_clock_study_1.rst``).
+
+Between accesses a gated bank keeps its last read data on ``rd_out``, where
+the ungated bank's view gave an unknown value after an idle edge. The two read
+mux registers take a bank's data only in the cycle after that bank was read
+for them (C2, and the cycle after a readout fetch), so neither value is ever
+used.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -569,11 +597,11 @@ once routed (``runs/harq_lane_route_5.rst``). The trunk's cells are put on their
 first and the cells around them are moved aside, then they are legalized
 with 20 free sites on each side, because two BUFx16f side by side draw about
 100 uA from one stretch of rail. The eight banks' clock pins are kept off the
-trunk, and each gets a BUFx8 beside its pin, fed by a BUFx16f at the mouth of
-its channel from the trunk buffer within 60 um whose arrival lands nearest the
-registers' mean. A clock pin that is still over 50 ps at TT in the estimate gets a buffer
-next to it, and the repair stage after routing does the same on the extracted
-wires with a limit of 55 ps.
+trunk, and each gets its bank's clock gate beside its pin, fed by a BUFx16f at
+the mouth of its channel from the trunk buffer within 60 um whose arrival lands
+nearest the registers' mean. A clock pin that is still over 50 ps at TT in
+the estimate gets a buffer next to it, and the repair stage after routing does
+the same on the extracted wires with a limit of 55 ps.
 
 For a lane, the registers' late arrivals at SS must lie within 30 ps before and
 60 ps after the lane's mean, so that with the spine centred on the lanes the
