@@ -45,11 +45,12 @@ The tool's lines are in ``runs/excerpts/harq_lane_rtl_bank_gates.txt``,
 Results
 -------
 
-Bench, coverage and mutants pass at both levels with the same figures as in
-clean run 3, apart from one control mutant of the lane that the sign-off
+Bench, coverage and mutants pass at all four levels with the same figures as
+in clean run 3, apart from one control mutant of the lane that the sign-off
 command's analysis treated differently (see Mutants). Every bench run simulates
-exactly as many microseconds as before, and ``bench_cycles`` is 57,070 at both
-levels, so the gates change no cycle of the workload.
+exactly as many microseconds as before, and ``bench_cycles`` stays 57,070 at
+the frozen levels and 60,381 at the ECO levels, so the gates change no cycle of
+the workload.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +88,18 @@ levels, so the gates change no cycle of the workload.
    * - ``harq`` RTL bench time (``rtl_simulation_s``)
      - 30.0 s
      - 29.0 s
+   * - ``harq_lane_eco`` bench, coverage
+     - 15 of 15 items, 60,381 cycles, lines and branches 100%
+     - 15 of 15 items, 60,381 cycles, lines and branches 100%
    * - ``harq_lane_eco`` mutants, all and control
      - 30 of 30, 18 of 20 (92 and 96 survive)
      - 30 of 30, 18 of 20 (92 and 96 survive)
+   * - ``harq_eco`` bench, coverage
+     - 16 of 16 items, 60,381 cycles, lines 99.81%, branches 99.56%
+     - 16 of 16 items, 60,381 cycles, lines 99.81%, branches 99.56%
+   * - ``harq_eco`` mutants, all and control
+     - 30 of 30, 19 of 20 (99 survives)
+     - 30 of 30, 19 of 20 (99 survives)
 
 The check times (lane bench 559 s against 128 s, lane mutants 1,607 s against
 302 s, top mutants 1,878 s against 774 s) follow the machine's load, which was
@@ -100,7 +110,7 @@ sign-off's ``size`` passes with 38,655 logic cells (38,501 in clean run 3).
 Mutants
 -------
 
-The draws at ``harq_lane``, ``harq`` and ``harq_lane_eco`` are clean run 3's,
+The draws at all four levels are clean run 3's,
 mutant for mutant, apart from line numbers in ``harq_banks.sv``. No mutant was
 drawn in the new lines, so no mutant holds a bank gate's enable at 1, and no
 new proof was needed. At ``harq_lane`` the command's bounded analysis left
@@ -172,5 +182,3 @@ Not run or not checked
 - No bench run or proof shows that a bank's gate closes in idle cycles. A gate
   held open changes no output, so only the power check on the workload will
   see it.
-- The top's ECO level (``harq_eco``) ran bench, coverage and mutants after
-  this record's table was made, see the excerpt.
