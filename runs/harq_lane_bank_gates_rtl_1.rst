@@ -21,7 +21,7 @@ All ran in a checkout of a8c403a whose ``build/`` is a folder of our own. Its
 only link is ``build/harq_lane/final/harq_lane.odb``, which points read-only
 at clean run 3's final lane so that equiv has a final netlist to compare.
 Every sign-off run had its own output folder (``$OUT``). At most four threads
-ran at once, on a machine shared with other runs.
+ran at once, on a machine busy with other runs.
 
 .. code-block:: sh
 
