@@ -27,8 +27,8 @@ export LANE_HALO ?= 2.0
 # The clock pin's x on the south edge, at the centroid of the lane's clock sinks
 export LANE_CLOCK_X ?= 156.6
 
-# Levels of the lane's clock trunk: 128 taps of about nine leaves each
-export LANE_TRUNK_LEVELS ?= 7
+# Levels of the lane's clock trunk above the taps and cluster gates, about four of them a branch
+export LANE_TRUNK_LEVELS ?= 5
 
 # Synthesis maps logic in LVT alone, with Kogge-Stone carry lookahead for adders and
 # comparators. SLVT is left to timing repair, where our cell report holds it to 32% of cells.
@@ -112,7 +112,7 @@ $(LANE_DIR)/place/check_floorplan.rpt: $(LANE_DIR)/stamp/check
 check-lane: $(LANE_DIR)/place/check_floorplan.rpt
 
 # Clock tree, detailed placement and timing repair against the built tree
-CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/clock_trunk.tcl flow/clock_gates.tcl \
+CTS_INPUTS := $(LANE_DIR)/place/$(LANE).odb flow/cts_lane.tcl flow/clock_trunk.tcl flow/clock_gates.tcl flow/clock_drive.tcl \
   flow/corners.tcl flow/clock_slew.tcl \
   flow/bank_clocks.tcl flow/scan_restitch.tcl flow/scan_enable_tree.tcl \
   flow/report_lane.tcl constraints/$(LANE)_func.sdc scripts/cell_report.tcl

@@ -1,7 +1,7 @@
 # Banks on the register tree
 # A bank's clock pin sits at the top of its pin channel, 84 um above the logic strip where the
-# register tree's buffers stand. Each bank gets a BUFx8 beside its pin and a BUFx16f feed at the
-# channel's mouth, which takes the clock from an ungated buffer of the register tree near the
+# register tree's buffers stand. Each bank's clock gate is moved beside its pin, where an ICGx8DC
+# drives the pin's 25 fF as the BUFx8 of release 1.2 did, and gets a BUFx16f feed at the channel's mouth, which takes the clock from an ungated buffer of the register tree near the
 # mouth and drives it up the channel. The source is chosen so that the bank's clock arrives
 # with the registers' mean at SS: first on an estimate, then twice more with each bank's error
 # from a timed pass, and the best of the three passes is kept. In the first full pass the feed
@@ -10,7 +10,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set vt $::env(PRIMARY_VT)
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$vt]
 set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
 
 proc ungated {inst} {
@@ -55,25 +55,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bank and feed buffers
+# Bank gates and feed buffers
+# The gate's scan enable is taken from the leaf of its tree nearest the pin.
 set banks {}
-foreach {iterm net} $bank_clocks {
-  set bank [$iterm getInst]
+foreach {bank gate} $bank_gates {
   set name [$bank getName]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_$name"]
-  set bank_net [odb::dbNet_create $block "clk_$name"]
-  $bank_net setSigType CLOCK
-  [$buffer findITerm Y] connect $bank_net
-  $iterm connect $bank_net
+  set iterm [$bank findITerm clk]
+  $gate swapMaster $gate_master
   lassign [centre_of [$iterm getBBox]] pin_x pin_y
-  $buffer setLocation $pin_x [expr {$pin_y - round(2.7 * $dbu)}]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $pin_x [expr {$pin_y - round(2.7 * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set enable [[$gate findITerm SE] getNet]
+  set leaf [nearest_enable_leaf $enable [list $pin_x $pin_y]]
+  if {$leaf ne $enable} {
+    foreach net [list $enable $leaf] {
+      set kept($net) [$net isDoNotTouch]
+      $net setDoNotTouch 0
+    }
+    [$gate findITerm SE] disconnect
+    [$gate findITerm SE] connect $leaf
+    foreach net [list $enable $leaf] {
+      $net setDoNotTouch $kept($net)
+    }
+  }
 
   set feed [odb::dbInst_create $block $feed_master "clkfeed_$name"]
   set feed_net [odb::dbNet_create $block "clkfeed_$name"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
-  [$buffer findITerm A] connect $feed_net
+  [$gate findITerm CLK] connect $feed_net
   set mouth_y [expr {[[$bank getBBox] yMin] - round(($::env(LANE_HALO) + 1.0) * $dbu)}]
   $feed setLocation $pin_x $mouth_y
   $feed setPlacementStatus PLACED

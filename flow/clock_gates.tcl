@@ -118,43 +118,141 @@ proc nearest_enable_leaf {net point} {
   return $best
 }
 
+# A copy of a gate, on the gate's clock, enable and nearest scan enable leaf
+# The scan enable tree's nets are dont_touch, so each is opened for the copy's SE pin.
+proc gate_copy {gate name point} {
+  global block small_gate
+  set copy [odb::dbInst_create $block $small_gate $name]
+  foreach pin {CLK ENA SE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {$pin eq "SE"} {
+      set net [nearest_enable_leaf $net $point]
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$copy findITerm $pin] connect $net
+    $net setDoNotTouch $kept
+  }
+  return $copy
+}
+
+proc move_sinks {items net} {
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Gates above their parts
+# With gate_clusters set (the lane), a gate with more than one part stands above its parts:
+# each part gets a buffer at its centroid, and the parts are grouped into clusters of at most
+# $cluster_parts within $cluster_extent um and $cluster_load fF of estimated load, each driven
+# by the gate or a copy of it at the cluster's centroid. A cluster's gate is an ICGx5 up to 14 fF of load and an ICGx8DC above it,
+# and in a lane a gate whose centroid lies up a bank channel stands at the channel's mouth,
+# where the trunk reaches it. Up the channel, a trunk branch of 40 um brought 50 ps of slew to
+# an ICGx8DC's clock pin and a slew buffer in front of it. The tree above then sees one clock pin a cluster, and everything below
+# the gate toggles only while it is enabled. A BUFx5 has an ICGx5's delay at a part's load.
+set strip_top ""
+if {[info exists trunk_channels_below]} {
+  set bank_bottoms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend bank_bottoms [[$inst getBBox] yMin]
+    }
+  }
+  set strip_top [expr {[tcl::mathfunc::min {*}$bank_bottoms] - round($trunk_channels_below * $dbu)}]
+}
+set part_buffer [[ord::get_db] findMaster BUFx5_ASAP7_75t_$vt]
+set large_part_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
+set cluster_parts 16
+set cluster_extent 70.0
+set cluster_load 30.0
 set copies 0
+set part_buffers 0
+set clustered 0
+set cluster_gates [dict create]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
   set items [sink_items $gated_net]
   if {![llength $items]} {
     continue
   }
   set parts [split_to_size $items $gate_sinks $part_extent]
+
+  if {![info exists gate_clusters] || [llength $parts] == 1} {
+    set index 0
+    foreach part $parts {
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [gate_copy $gate "[$gate getName]_part$index" [mean_point $part]]
+        set part_net [new_clock_net $block "[$gated_net getName]_part$index"]
+        [$copy findITerm GCLK] connect $part_net
+        move_sinks $part $part_net
+        incr copies
+      }
+      $copy swapMaster [expr {[part_load $part] > 18.0 ? $large_gate : $small_gate}]
+      place_at $copy [mean_point $part]
+      incr index
+    }
+    continue
+  }
+
+  set part_items {}
   set index 0
   foreach part $parts {
+    lappend part_items [list {*}[mean_point $part] $index]
+    incr index
+  }
+  set index 0
+  set clusters {}
+  set pending [split_to_size $part_items $cluster_parts $cluster_extent]
+  while {[llength $pending]} {
+    set cluster [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $cluster] > 1 && [part_load $cluster] > $cluster_load} {
+      lappend pending {*}[halves $cluster]
+    } else {
+      lappend clusters $cluster
+    }
+  }
+  foreach cluster $clusters {
+    set point [mean_point $cluster]
     if {$index == 0} {
       set copy $gate
+      set cluster_net $gated_net
     } else {
-      set copy [odb::dbInst_create $block $small_gate "[$gate getName]_part$index"]
-      # The scan enable tree's nets are dont_touch, so each is opened for the copy's SE pin.
-      foreach pin {CLK ENA SE} {
-        set net [[$gate findITerm $pin] getNet]
-        if {$pin eq "SE"} {
-          set net [nearest_enable_leaf $net [mean_point $part]]
-        }
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$copy findITerm $pin] connect $net
-        $net setDoNotTouch $kept
-      }
-      set part_net [new_clock_net $block "[$gated_net getName]_part$index"]
-      [$copy findITerm GCLK] connect $part_net
-      foreach item $part {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $part_net
-      }
+      set copy [gate_copy $gate "[$gate getName]_part$index" $point]
+      set cluster_net [new_clock_net $block "[$gated_net getName]_part$index"]
+      [$copy findITerm GCLK] connect $cluster_net
       incr copies
     }
-    $copy swapMaster [expr {[part_load $part] > 18.0 ? $large_gate : $small_gate}]
-    place_at $copy [mean_point $part]
+    foreach item $cluster {
+      set part [lindex $parts [lindex $item 2]]
+      set buffer [odb::dbInst_create $block \
+        [expr {[part_load $part] > 18.0 ? $large_part_buffer : $part_buffer}] "[$gate getName]_buf$part_buffers"]
+      set part_net [new_clock_net $block "[$gated_net getName]_buf$part_buffers"]
+      [$buffer findITerm A] connect $cluster_net
+      [$buffer findITerm Y] connect $part_net
+      move_sinks $part $part_net
+      place_at $buffer [mean_point $part]
+      incr part_buffers
+    }
+    $copy swapMaster [expr {[part_load $cluster] > 14.0 ? $large_gate : $small_gate}]
+    if {$strip_top ne "" && [lindex $point 1] > $strip_top} {
+      lset point 1 $strip_top
+    }
+    place_at $copy $point
+    dict set cluster_gates [$copy getName] 1
+    incr clustered
     incr index
   }
 }
 puts "clock gates: [llength $gates] in the netlist, $copies copies added"
+if {[info exists gate_clusters]} {
+  puts "clock gates: $clustered clusters above $part_buffers part buffers"
+}

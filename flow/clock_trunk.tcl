@@ -42,6 +42,56 @@ proc weighted_halves {items} {
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
+# Halving that keeps small groups whole
+# Where the caller gives trunk_group (the lane), the items of a group that weighs at most 40% of
+# the set are halved as one block at their centroid, so registers that talk to each other part
+# low in the tree. The combine pipeline's c1 and c2 gate parts hung on opposite halves of the
+# trunk and their paths saw 33 ps of skew.
+proc trunk_halves {items} {
+  if {![llength [info procs trunk_group]]} {
+    return [weighted_halves $items]
+  }
+  set total 0
+  foreach item $items {
+    incr total [lindex $item 3]
+  }
+  set members [dict create]
+  set loose 0
+  foreach item $items {
+    set key [trunk_group [lindex $item 2]]
+    if {$key eq ""} {
+      set key "loose [incr loose]"
+    }
+    dict lappend members $key $item
+  }
+  set blocks {}
+  dict for {key group} $members {
+    set weight 0
+    foreach item $group {
+      incr weight [lindex $item 3]
+    }
+    if {[llength $group] > 1 && 5 * $weight <= 2 * $total} {
+      lappend blocks [list {*}[mean_point $group] $group $weight]
+    } else {
+      foreach item $group {
+        lappend blocks [list [lindex $item 0] [lindex $item 1] [list $item] [lindex $item 3]]
+      }
+    }
+  }
+  if {[llength $blocks] < 2} {
+    return [weighted_halves $items]
+  }
+  set halves {}
+  foreach half [weighted_halves $blocks] {
+    set expanded {}
+    foreach block $half {
+      lappend expanded {*}[lindex $block 2]
+    }
+    lappend halves $expanded
+  }
+  return $halves
+}
+
 # Trunk cells are put on the nearest row at their point and made firm, so that legalization
 # moves the cells around them rather than them. A tap left to the legalizer in the dense logic
 # strip landed 32 um from its point.
@@ -91,8 +141,9 @@ foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $root_net
 }
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
-set root [odb::dbInst_create $block $trunk_master clkbuf_${prefix}root]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+set trunk_master [[ord::get_db] findMaster [expr {[info exists trunk_cell] ? $trunk_cell : "BUFx16f"}]_ASAP7_75t_$vt]
+set root [odb::dbInst_create $block $root_master clkbuf_${prefix}root]
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -120,6 +171,29 @@ foreach group [split_to_size $registers $gate_sinks $part_extent] {
   incr index
 }
 puts "clock leaves of $trunk_port: $index buffers for [llength $registers] ungated registers"
+
+# Taps of the loose leaves
+# With gate clusters (the lane), a cluster's gate stands where a tap would, so the leaves that
+# hang straight on the trunk, the ungated registers' leaf buffers and the gates of one part, get
+# taps of their own. Every register is then a trunk, a tap or cluster gate, and a leaf below the
+# trunk's last level.
+if {[info exists tap_leaves]} {
+  set tap_master [[ord::get_db] findMaster ${tap_cell}_ASAP7_75t_$vt]
+  set loose {}
+  foreach item [sink_items $root_net] {
+    if {![dict exists $cluster_gates [[[lindex $item 2] getInst] getName]]} {
+      lappend loose $item
+    }
+  }
+  set index 0
+  foreach group [split_to_size $loose $tap_leaves $tap_extent] {
+    lassign [tree_buffer $tap_master clkbuf_${prefix}tap_$index clknet_${prefix}tap_$index \
+      $root_net $group] tap net
+    place_firm $tap [mean_point $group]
+    incr index
+  }
+  puts "clock taps of $trunk_port: $index buffers for [llength $loose] leaves, [dict size $cluster_gates] cluster gates beside them"
+}
 
 # Trunk and taps
 # Each level halves every group of leaves by their weight, so that every tap drives about the
@@ -168,7 +242,7 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
   set index 0
   foreach group $groups {
     lassign $group parent_net parent_point items
-    foreach half [weighted_halves $items] {
+    foreach half [trunk_halves $items] {
       lassign [tree_buffer $trunk_master clkbuf_${prefix}trunk_${level}_$index \
         clknet_${prefix}trunk_${level}_$index $parent_net $half] buffer net
       lassign [mean_point $half] centre_x centre_y

@@ -41,22 +41,54 @@ detailed_placement
 check_placement -verbose
 
 # Clock tree
-# The banks' clock pins are taken off the clock net, so that the trunk is built over the
-# registers alone. Each bank is hung on the trunk afterwards.
-set bank_clocks {}
+# Each bank's clock gate is taken off the clock net, so that the trunk is built over the
+# registers alone. The gate is moved to the bank's clock pin and hung on the trunk afterwards.
+set bank_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend bank_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match "ICG*" [[$gate getMaster] getName]]} {
+      error "cts_lane: the clock of [$inst getName] does not come from a clock gate"
+    }
+    lappend bank_gates $inst $gate
+    [$gate findITerm CLK] disconnect
   }
 }
 
+# Gates above their parts, taps of BUFx12f for the loose leaves, and five trunk levels of
+# BUFx16f above them. A BUFx12f drives a tap's 30 fF in about the delay of an ICGx8DC driving a
+# cluster's.
+set gate_clusters 1
+set trunk_channels_below [expr {$::env(LANE_HALO) + 1.0}]
 source flow/clock_gates.tcl
+set tap_leaves 10
+set tap_extent 60.0
+set tap_cell BUFx12f
+set trunk_cell BUFx16f
 set trunk_port clk
 set trunk_levels $::env(LANE_TRUNK_LEVELS)
-set trunk_channels_below [expr {$::env(LANE_HALO) + 1.0}]
+
+# Pipeline groups for the trunk's halving
+proc trunk_group {iterm} {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^u_combine\.|^u_banks\.u_gate_combine_mux} $name]} {
+    return combine
+  }
+  if {[regexp {^u_readout\.|^u_banks\.u_gate_readout_mux} $name]} {
+    return readout
+  }
+  if {[regexp {^u_front\.g_row\\?\[(\d+)\\?\]} $name -> row]} {
+    return "row $row"
+  }
+  return ""
+}
 source flow/clock_trunk.tcl
+source flow/clock_drive.tcl
 
 source flow/bank_clocks.tcl
 global_connect
@@ -102,9 +134,12 @@ estimate_parasitics -placement
 
 # Hold repair at every corner
 # scan_en is released again, so that the shift paths from QN to SI get their hold buffers.
-# The fakeram's 50 ps of hold is in its view.
+# The fakeram's 50 ps of hold is in its view. The margin is 13 ps: on clean run 3, 99% of the
+# endpoints within 20 ps of hold slack read at most 2.6 ps less on the sign-off extraction of
+# the final lane than on this stage's estimate, so 13 ps leaves them at the repair stage's 10 ps
+# (runs/harq_lane_hold_margin_1.rst).
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 13 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -65,7 +65,8 @@ while {[llength $queue]} {
 
 # Part of the design an instance belongs to
 # Release 1.1's scripts name the trunk clkbuf_root and clkbuf_trunk_L_N and the leaves
-# clkbuf_leaf_regs_N. Release 1.0's tree builder named the tree of the ungated registers
+# clkbuf_leaf_regs_N. Release 1.3 adds the taps clkbuf_tap_N, the part buffers under a gate
+# GATE_bufN, and each bank's own clock gate u_banks.u_gate_bankN, counted with the bank feeds. Release 1.0's tree builder named the tree of the ungated registers
 # clkbuf_L_N_..._clk_root*, its leaves clkbuf_leaf_N_*, the buffers under each gate clkbuf_* after
 # the gated net, and its balancing buffers delaybuf_*.
 proc part_of {inst} {
@@ -80,17 +81,20 @@ proc part_of {inst} {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $clock_nets [[$iterm getNet] getName]]} {
+      if {[regexp {^(clkfeed_|clkbuf_u_banks|u_banks\.u_gate_bank)} $name]} {
+        return bank_feed
+      }
       if {[string match "ICG*" $master]} {
         return clock_gate
-      }
-      if {[regexp {^(clkfeed_|clkbuf_u_banks)} $name]} {
-        return bank_feed
       }
       if {[string match "clkbuf_leaf_*" $name]} {
         return leaf
       }
-      if {[regexp {^clkbuf_(root$|trunk_|\d+_\d+(_\d+)?_clk_root)} $name]} {
+      if {[regexp {^clkbuf_(root$|trunk_|tap_|\d+_\d+(_\d+)?_clk_root)} $name]} {
         return trunk
+      }
+      if {[regexp {_buf\d+$} $name]} {
+        return below_gate
       }
       if {[string match "clkbuf_*" $name]} {
         return below_gate

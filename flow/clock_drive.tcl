@@ -1,0 +1,66 @@
+# Cluster gates and taps near the trunk
+# A cluster's gate or a tap whose clock pin sees more than $drive_slew ps at SS on the estimate
+# is moved halfway toward the trunk buffer that drives it, twice over. On the trunk's last
+# level such a pin lay up to 30 um from its driver, and the slew repair below then put a
+# buffer in front of it, which brought its registers 28 ps after the rest. The gate's own
+# net is driven by a stronger cell, so the added wire costs less there, but a gate whose own
+# loads are within 5 ps of the limit stays. A cluster's gate whose output then sees more than
+# $drive_slew ps is made an ICGx8DC.
+set drive_slew 45.0
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock_drive: [$net getName] has no driver"
+}
+
+proc sink_slew {net} {
+  set slew 0.0
+  foreach pin [get_pins -of [get_nets [string map {\[ \\\[ \] \\\]} [$net getName]]] -filter "direction==input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_tap_*" [$inst getName]] || [dict exists $cluster_gates [$inst getName]]} {
+    lappend drivers $inst
+  }
+}
+
+# The clock nets get no estimate while the clock is ideal
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach inst $drivers {
+    set pin_name [expr {[string match "ICG*" [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set input [$inst findITerm $pin_name]
+    if {[get_property [get_pins -of [sta::find_instance [$inst getName]] -filter "name==$pin_name"] slew_max] <= $drive_slew} {
+      continue
+    }
+    if {[string match "ICG*" [[$inst getMaster] getName]] && [sink_slew [[$inst findITerm GCLK] getNet]] > $drive_slew - 5.0} {
+      continue
+    }
+    set parent [driver_inst [$input getNet]]
+    lassign [inst_centre $inst] x y
+    lassign [inst_centre $parent] parent_x parent_y
+    place_at $inst [list [expr {($x + $parent_x) / 2}] [expr {($y + $parent_y) / 2}]]
+    incr moved
+  }
+  puts "clock drive, pass $pass: $moved cells moved toward the trunk"
+}
+estimate_parasitics -placement
+set stronger 0
+foreach inst $drivers {
+  if {[string match "ICGx5*" [[$inst getMaster] getName]] && [sink_slew [[$inst findITerm GCLK] getNet]] > $drive_slew} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$vt]
+    incr stronger
+  }
+}
+puts "clock drive: $stronger cluster gates made ICGx8DC"
+
