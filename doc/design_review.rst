@@ -242,3 +242,47 @@ them without changing the layout.
      - moderate
      - A study on the databases of clean run 2, with no layout change (``runs/harq_lane_clock_study_1.rst``).
      - Studied on clean run 2 (``runs/harq_lane_clock_study_1.rst``), with nothing changed. The lane holds 3,292 hold buffers, not 3,162 (global routing added 130), in 336 um2 (4.5% of cell area) drawing 0.035 mW, so they are an area matter. Three quarters are on scan steps, 1,658 of them within one leaf, where they serve the 15 ps repair margin rather than skew; at that margin skew accounts for 816, all 572 on functional D paths among them. The clock cells draw 6.177 mW at TT, 4.101 mW of it in the 255 BUFx16f of the trunk and taps, against 0.773 mW in the 987 gates and parts, and the registers' clock pins 2.816 mW. Against release 1.0's 3.359 mW, the gates moved down to their registers leave the trunk ungated down to 987 gate clock pins, so the clock nets behave as 5.9 pF toggling in every cycle against 3.4 pF. Every register beyond +60 ps is under ``clkbuf_trunk_5_13`` in the channel between banks 3 and 2, and without the 8.2 ps excess of ``clkbuf_trunk_4_6``, which also drives bank 3's feed, the late side would be +56.5 ps. None of these estimates was confirmed by a rebuild.
+
+Review of the power and area plan for release 1.3
+--------------------------------------------------
+
+Release 1.3 takes back the lane's power and area in the same outline: each
+bank's clock is gated by its access, the clock trunk is made lighter, and hold
+cells are removed at their cause. The plan was given, with the requirements, the
+design as built and the clock study of release 1.1, to a reviewer who worked its
+function, its mode changes and its budgets. These rows are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Outcome
+   * - P1
+     - Hold margins sized from the study's check of chains on the final parasitics say nothing about how far a stage's estimate lies from the routed wires. Applied to the repair and fix stages they cut 10 ps to about 1.6 ps, and the top's flat hold, 2.3 ps below the lane alone, would land near -0.7 ps.
+     - serious
+     - The repair and fix stages keep 10 ps. The clock tree and route stages' margins come from each endpoint's hold slack on the stage's estimate against the sign-off extraction of the same build.
+     - On clean run 3, 99% of the endpoints within 20 ps of hold slack read at most 2.6 ps (clock tree stage) and 2.2 ps (route stage) less once routed, so both stages repair to 13 ps (``runs/harq_lane_hold_margin_1.rst``). Flat hold in all four placements and the hold cell count of a routed release 1.3 lane are still to come.
+   * - P2
+     - Resizing the trunk alone cannot reach 4.5 mW of clock cells: the smaller buffers that save enough add about 46 ps against 32.7 ps of insertion room.
+     - serious
+     - A budget by means before any layout run, with the enable duties under each tap, the banks' access duties, fewer levels and gates above the taps.
+     - The budget (``runs/harq_lane_clock_budget_1.rst``) finds bank gates and gates above the taps the only combination that meets every goal (3.40 mW estimated, with insertion 10.2 ps shorter); resizing costs 82.7 ps and fewer levels alone break the slew. The tree built on it reads 3.81 mW at the clock tree stage (``runs/harq_lane_cts_4.rst``), against 6.26 mW for release 1.2's tree on the same measure.
+   * - P3
+     - A trunk sized to the 60 ps limit gives away the fix stage's trigger: branches reach 71 ps once routed, and the fix stage's buffers then land 42 to 48 ps late on one branch.
+     - serious
+     - The trunk is built to 50 ps at SS on estimates.
+     - The trunk is BUFx16f and every clock pin reads at most 49.4 ps at SS at the clock tree stage. Two cluster nets under the front rows' walk gates, whose registers stand up a bank channel, read up to 64.4 ps at their part buffers, and are left to the fix stage (``runs/harq_lane_cts_4.rst``).
+   * - P4
+     - Nothing checks the late side of a lane's spread: the hierarchy check printed +64.2 ps and passed.
+     - serious
+     - An item of ``make check-hierarchy`` for each lane's late arrivals within 30 ps before and 60 ps after its mean, seen to fail on release 1.2's lane.
+     - Closed. The item fails on clean run 3's lane alone, 255.0 to 320.5 ps against a mean of 256.3 ps (+64.2 ps, 36 registers past +60 ps), and on its ECO lane at +64.9 ps (``runs/harq_check_hierarchy_late_1.rst``).
+   * - P5
+     - The study's scripts need a finished sign-off run keyed by final instance names, so they cannot judge a tree at the clock tree stage, and every trial would cost a route and a sign-off power run.
+     - serious
+     - Trees are judged at the clock tree stage on estimates (late arrivals against the mean, insertion, slew and a clock power estimate from the propagated clock with the budget's enable duties), with at most three routed trees.
+     - ``scripts/tree_power.tcl`` gives the clock power of a tree at the clock tree stage with the workload's enable duties, and reads 6.26 mW on release 1.2's tree against the sign-off's 6.18 mW once routed. Twelve trees were judged that way (``runs/harq_lane_cts_4.rst``), and the first of them is being routed.

@@ -572,36 +572,59 @@ from its clock port. The tree builder is not used.
 Every register hangs on a leaf. A clock gate of the RTL is split into parts of
 at most 16 registers within 30 um (half the perimeter of the part's box), found
 by halving its registers across the longer side of their box until each part
-fits. The gate keeps the first part, and each further part is a copy named
-after the gate with ``_partN`` appended, placed at the centroid of its registers
-and fed from the same enable. A part's gate is an ICGx5, which drives 16
-registers of such a part within about 50 ps of slew at SS, or an ICGx8DC where
-the estimated load (0.6 fF a register and 0.4 fF a micron of half perimeter)
-is above 18 fF. The ICGx8DC is not used everywhere because its 5.7 fF clock
-input loads the tap above it nearly three times as much as an ICGx5. Ungated
-registers are grouped the same way under a BUFx5, whose delay at 12 fF (34 ps
-at SS) matches the ICGx5's, so gated and ungated registers arrive together.
-The parts take ``scan_en`` from the nearest leaf of the scan enable tree.
+fits. Ungated registers are grouped the same way under a BUFx5, whose delay at
+12 fF (34 ps at SS) matches an ICGx5's, so gated and ungated registers arrive
+together. What stands above the parts differs between the levels.
+
+At the top, each part is a gate of its own. The gate keeps the first part, and
+each further part is a copy named after the gate with ``_partN`` appended,
+placed at the centroid of its registers and fed from the same enable. A part's
+gate is an ICGx5, which drives 16 registers of such a part within about 50 ps
+of slew at SS, or an ICGx8DC where the estimated load (0.6 fF a register and
+0.4 fF a micron of half perimeter) is above 18 fF.
+
+In the lane, a gate with more than one part stands above its parts, so that the
+ungated trunk reaches one clock pin a group of parts and everything below the
+gate toggles only while it is enabled. Each part gets a BUFx5 at its centroid
+(a BUFx8 above 18 fF), and the parts are grouped into clusters of at most 16
+parts within 70 um and 30 fF of estimated load. Each cluster is driven by the
+gate or a copy of it (``_partN``) at the cluster's centroid, an ICGx5 up to
+14 fF and an ICGx8DC above. A gate of one part stays a gate part. A cluster
+whose centroid lies up a bank channel has its gate at the channel's mouth. The
+leaves that hang straight on the trunk, the ungated registers' BUFx5 and the
+gates of one part, get taps of their own, a BUFx12f for at most 10 leaves
+within 60 um. On the workload a gate's enable is 1 in 5.6% of cycles on average
+and most of them in under 1%, so the 851 part buffers and their nets draw about
+a tenth of what the same cells draw ungated (``runs/harq_lane_cts_4.rst``).
+Every part and gate takes ``scan_en`` from the nearest leaf of the scan enable
+tree.
 
 The trunk starts at a BUFx16f 1.5 um inside the clock pin. Each level halves
-every group of leaves across the longer side of the group's box, by weight,
-and puts a BUFx16f toward each half's centroid, at most 70 um of wire from the
-buffer above it. A leaf's weight is its input capacitance plus its share of
-wire, taken as the distance to its nearest neighbour at 0.2 fF a micron, so
-every tap drives about the same load. The lane's trunk has seven levels, so 128
-taps drive about nine leaves each. In the lane, a buffer whose half has leaves
-both in the logic strip and above it, in the bank channels, is held at the
-strip's top, 3 um below the banks, since its centroid would put it up a
-channel with wires running up and back down. Such a branch came 30 ps late
-once routed (``runs/harq_lane_route_5.rst``). The trunk's cells are put on their rows
-first and the cells around them are moved aside, then they are legalized
-with 20 free sites on each side, because two BUFx16f side by side draw about
-100 uA from one stretch of rail. The eight banks' clock pins are kept off the
-trunk, and each gets its bank's clock gate beside its pin, fed by a BUFx16f at
-the mouth of its channel from the trunk buffer within 60 um whose arrival lands
-nearest the registers' mean. A clock pin that is still over 50 ps at TT in
-the estimate gets a buffer next to it, and the repair stage after routing does
-the same on the extracted wires with a limit of 55 ps.
+every group of leaves (in the lane, of taps and cluster gates) across the
+longer side of the group's box, by weight, and puts a BUFx16f toward each
+half's centroid, at most 70 um of wire from the buffer above it. A leaf's
+weight is its input capacitance plus its share of wire, taken as the distance
+to its nearest neighbour at 0.2 fF a micron, so every buffer of a level drives
+about the same load. The lane's trunk has five levels, whose last 32 buffers
+drive about six taps and cluster gates each. In the lane the halving keeps the
+combine pipeline, the readout and each front row whole while the group weighs
+at most 40% of the set, so that the stage pairs of a pipeline part low in the
+tree rather than at the root. A trunk buffer whose half has leaves both in the
+logic strip and above it, in the bank channels, is held at the strip's top,
+3 um below the banks, since its centroid would put it up a channel with wires
+running up and back down. Such a branch came 30 ps late once routed
+(``runs/harq_lane_route_5.rst``). The trunk's cells are put on their rows first
+and the cells around them are moved aside, then they are legalized with 20
+free sites on each side, because two BUFx16f side by side draw about 100 uA
+from one stretch of rail. In the lane, a tap or cluster gate whose clock pin
+then sees more than 45 ps at SS on the estimate is moved halfway toward its
+trunk buffer, twice over, and an ICGx5 cluster gate whose loads see more than
+45 ps becomes an ICGx8DC. The eight banks' clock pins are kept off the trunk,
+and each gets its bank's clock gate beside its pin, fed by a BUFx16f at the
+mouth of its channel from the trunk buffer within 60 um whose arrival lands
+nearest the registers' mean. A clock pin that is still over 50 ps at TT in the
+estimate gets a buffer next to it, and the repair stage after routing does the
+same on the extracted wires with a limit of 55 ps.
 
 For a lane, the registers' late arrivals at SS must lie within 30 ps before and
 60 ps after the lane's mean, so that with the spine centred on the lanes the
