@@ -17,9 +17,14 @@ proc driver_inst {net} {
   error "clock_drive: [$net getName] has no driver"
 }
 
+# Names from the netlist carry escaped brackets already, names of new nets may not
 proc sink_slew {net} {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {![llength $sta_net]} {
+    set sta_net [get_nets [string map {\[ \\\[ \] \\\]} [$net getName]]]
+  }
   set slew 0.0
-  foreach pin [get_pins -of [get_nets [string map {\[ \\\[ \] \\\]} [$net getName]]] -filter "direction==input"] {
+  foreach pin [get_pins -of $sta_net -filter "direction==input"] {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
   return $slew
