@@ -133,18 +133,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hold repair at every corner
-# Functional paths first, with scan_en held at 0 as in the SDC, then the shift paths from QN to
-# SI with scan_en released. Each margin is 10 ps, the repair stage's, less the 1% point of what
-# its endpoints lost from this stage's estimate to the sign-off extraction of clean run 3
-# (runs/harq_lane_hold_margin_1.rst): 5.6 ps on D pins and 1.9 ps on SI pins within 20 ps of
-# slack. On the placement of the first routed tree of release 1.3, one margin of 13 ps with
-# scan_en released took 1,390 hold buffers, and these two took 193 and left 12.1 ps of hold at
-# FF on the estimate. The fakeram's 50 ps of hold is in its view.
-repair_timing -hold -hold_margin 16 -verbose
-detailed_placement
-estimate_parasitics -placement
+# scan_en is released again, so that the shift paths from QN to SI get their hold buffers.
+# The fakeram's 50 ps of hold is in its view. The margin is 13 ps: on clean run 3, 99% of the
+# endpoints within 20 ps of hold slack read at most 2.6 ps less on the sign-off extraction of
+# the final lane than on this stage's estimate, so 13 ps leaves them at the repair stage's 10 ps
+# (runs/harq_lane_hold_margin_1.rst). Separate passes, functional paths to 16 ps and shift
+# paths to 12 ps by the same rule for each kind, took 4,910 hold buffers on this tree, where
+# 5,380 endpoints lie under 16 ps on the estimate against 1,373 under 13 ps.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 13 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -34,12 +34,11 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 
-# Hold on the global route's estimate, functional paths and then shift paths, each to 10 ps
-# less the 1% point of what its endpoints lost from this estimate to the sign-off extraction
-# of clean run 3 (runs/harq_lane_hold_margin_1.rst): 5.0 ps on D pins, 1.8 ps on SI pins.
-repair_timing -hold -hold_margin 15 -verbose
+# Hold to 13 ps on the global route's estimate. On clean run 3, 99% of the endpoints within
+# 20 ps of hold slack read at most 2.2 ps less on the sign-off extraction of the final lane
+# (runs/harq_lane_hold_margin_1.rst).
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 13 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
