@@ -75,6 +75,10 @@ puts "lane_fix: $slew_swaps slew drivers to SLVT, $slow_left drivers still over 
 # wire ahead of it, which errs to the safe side for hold and not for setup. On a scan input's
 # 290 um wire an HB4 judged so took 200 ps at SS once routed, 113 ps more than judged, and broke
 # func-mode setup by 13 ps. So the cells stop at HB3, and setup at SS keeps 120 ps as judged.
+# A cell that leaves setup under its own margin even as the smallest is taken out again. At a
+# bank's address pins HB1 cells placed at the bank's origin were routed up to 84 um to the pin,
+# and reached 507 ps of slew and -253 ps of setup at sign-off, so a bank pin's cell now stands
+# at the pin.
 foreach corner {SS TT FF} {
   puts [format "lane_fix: %s before the delay cells, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack $corner max] [worst_slack $corner min]]
@@ -110,8 +114,13 @@ foreach pin [lsort -unique $pins] {
   for {set stage 1} {$stage <= 2 && $hold < $hold_margin} {incr stage} {
     set hold_before $hold
     set setup_before $setup
+    # A bank's pin is on its west edge, up to 84 um from the bank's origin
     set inst [sta::sta_to_db_inst [get_cells -of [get_pins $pin]]]
     lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+      lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    }
     set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name fix_hold_$index -net_name fix_hold_net_$index]
@@ -136,6 +145,17 @@ foreach pin [lsort -unique $pins] {
     }
     $buffer swapMaster [[ord::get_db] findMaster $chosen]
     lassign [endpoint_slacks $pin] hold setup
+    if {$setup < $setup_margin} {
+      set input_net [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      set load [sta::sta_to_db_pin [get_pins $pin]]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      $load connect $input_net
+      lassign [endpoint_slacks $pin] hold setup
+      puts [format "lane_fix: no delay cell at %s, the smallest leaves setup under the margin, hold %.1f ps" $pin $hold]
+      break
+    }
     puts [format "lane_fix: fix_hold_%d %s at %s, hold %.1f -> %.1f ps, setup at SS %.1f -> %.1f ps" \
       $index $chosen $pin $hold_before $hold $setup_before $setup]
     incr index
