@@ -71,14 +71,14 @@ puts "lane_fix: $slew_swaps slew drivers to SLVT, $slow_left drivers still over 
 # Hold
 # Every endpoint under the margin at any corner gets a delay cell at its own pin: the smallest
 # that brings it over the margin, and a second one where the largest is not enough. A net that
-# an edit changes loses its extracted wires in the timer, so a candidate is judged without the
-# wire ahead of it, which errs to the safe side for hold and not for setup. On a scan input's
-# 290 um wire an HB4 judged so took 200 ps at SS once routed, 113 ps more than judged, and broke
-# func-mode setup by 13 ps. So the cells stop at HB3, and setup at SS keeps 120 ps as judged.
-# A cell that leaves setup under its own margin even as the smallest is taken out again. At a
-# bank's address pins HB1 cells placed at the bank's origin were routed up to 84 um to the pin,
-# and reached 507 ps of slew and -253 ps of setup at sign-off, so a bank pin's cell now stands
-# at the pin.
+# an edit changes loses its extracted wires in the timer, so the wire ahead of a candidate is
+# given back as a load of its extracted capacitance. Judged without it, an HB4 on a scan
+# input's 290 um wire took 200 ps at SS once routed, 113 ps more than judged, and an HB3 behind
+# a scan input's port buffer took 231 ps and left func-mode setup at -14.9 ps where 146 ps had
+# been judged. The cells stop at HB3, setup at SS keeps 120 ps as judged, and a cell that leaves
+# setup under its own margin even as the smallest is taken out again. At a bank's address pins
+# HB1 cells placed at the bank's origin were routed up to 84 um to the pin, and reached 507 ps
+# of slew and -253 ps of setup at sign-off, so a bank pin's cell stands at the pin.
 foreach corner {SS TT FF} {
   puts [format "lane_fix: %s before the delay cells, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack $corner max] [worst_slack $corner min]]
@@ -121,6 +121,7 @@ foreach pin [lsort -unique $pins] {
       set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
       lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
     }
+    set wire [[get_nets -of [get_pins $pin]] wire_capacitance [sta::cmd_scene] max]
     set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name fix_hold_$index -net_name fix_hold_net_$index]
@@ -129,6 +130,10 @@ foreach pin [lsort -unique $pins] {
     set buffer [$block findInst [get_full_name $buffer]]
     $buffer rename fix_hold_$index
     [[$buffer findITerm Y] getNet] rename fix_hold_net_$index
+
+    # The cell stands at the load, so its input net keeps the old net's wire, which the timer
+    # no longer reads from the extraction. It is given back as a load.
+    set_load [expr {$wire * 1e15}] [get_nets -of [get_pins -of [sta::find_instance fix_hold_$index] -filter "direction==input"]]
 
     set chosen ""
     foreach cell $delay_cells {
