@@ -69,3 +69,14 @@ foreach inst $drivers {
 }
 puts "clock drive: $stronger cluster gates made ICGx8DC"
 
+# A tap whose loads see more than $drive_slew ps is made a BUFx16f. A BUFx12f tap over the gather
+# slots of rows 6 and 7 reached 55 ps once routed and took three of the fix stage's buffers.
+set stronger 0
+foreach inst $drivers {
+  if {[string match "BUFx12f*" [[$inst getMaster] getName]] && [sink_slew [[$inst findITerm Y] getNet]] > $drive_slew} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    incr stronger
+  }
+}
+puts "clock drive: $stronger taps made BUFx16f"
+

@@ -148,11 +148,15 @@ proc move_sinks {items net} {
 # With gate_clusters set (the lane), a gate with more than one part stands above its parts:
 # each part gets a buffer at its centroid, and the parts are grouped into clusters of at most
 # $cluster_parts within $cluster_extent um and $cluster_load fF of estimated load, each driven
-# by the gate or a copy of it at the cluster's centroid. A cluster's gate is an ICGx5 up to 14 fF of load and an ICGx8DC above it,
-# and in a lane a gate whose centroid lies up a bank channel stands at the channel's mouth,
-# where the trunk reaches it. Up the channel, a trunk branch of 40 um brought 50 ps of slew to
-# an ICGx8DC's clock pin and a slew buffer in front of it. The tree above then sees one clock pin a cluster, and everything below
-# the gate toggles only while it is enabled. A BUFx5 has an ICGx5's delay at a part's load.
+# by the gate or a copy of it at the cluster's centroid. The tree above then sees one clock pin
+# a cluster, and everything below the gate toggles only while it is enabled. A BUFx5 has an
+# ICGx5's delay at a part's load, and a cluster's gate is an ICGx5 up to 14 fF of load and an
+# ICGx8DC above it. In a lane, a gate whose parts lie partly in the logic strip and partly up a
+# bank channel stands at the channel's mouth, where the trunk reaches it: up the channel, a
+# trunk branch of 40 um brought 50 ps of slew to an ICGx8DC's clock pin and a slew buffer in
+# front of it. A gate whose parts all lie up a channel stands among them, since from the mouth
+# its own net ran up to 50 um up the channel, reached 74 ps once routed, and the fix stage's
+# buffers on it brought the combine pipeline's c5 registers 23 ps after the rest.
 set strip_top ""
 if {[info exists trunk_channels_below]} {
   set bank_bottoms {}
@@ -243,7 +247,13 @@ foreach gate $gates {
       incr part_buffers
     }
     $copy swapMaster [expr {[part_load $cluster] > 14.0 ? $large_gate : $small_gate}]
-    if {$strip_top ne "" && [lindex $point 1] > $strip_top} {
+    set below 0
+    foreach item $cluster {
+      if {$strip_top ne "" && [lindex $item 1] <= $strip_top} {
+        incr below
+      }
+    }
+    if {$strip_top ne "" && [lindex $point 1] > $strip_top && $below > 0} {
       lset point 1 $strip_top
     }
     place_at $copy $point
