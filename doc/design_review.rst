@@ -265,7 +265,7 @@ function, its mode changes and its budgets. These rows are its findings.
      - Hold margins sized from the study's check of chains on the final parasitics say nothing about how far a stage's estimate lies from the routed wires. Applied to the repair and fix stages they cut 10 ps to about 1.6 ps, and the top's flat hold, 2.3 ps below the lane alone, would land near -0.7 ps.
      - serious
      - The repair and fix stages keep 10 ps. The clock tree and route stages' margins come from each endpoint's hold slack on the stage's estimate against the sign-off extraction of the same build.
-     - On clean run 3, 99% of the endpoints within 20 ps of hold slack read at most 2.6 ps (clock tree stage) and 2.2 ps (route stage) less once routed, so both stages repair to 13 ps (``runs/harq_lane_hold_margin_1.rst``). Flat hold in all four placements and the hold cell count of a routed release 1.3 lane are still to come.
+     - On clean run 3, 99% of the endpoints within 20 ps of hold slack read at most 2.6 ps (clock tree stage) and 2.2 ps (route stage) less once routed, so both stages repair to 13 ps (``runs/harq_lane_hold_margin_1.rst``). Separate margins for D and SI pins by the same rule (16 and 12 ps) took 4,910 hold buffers at the clock tree stage and were dropped. The lane of build 4 ends with 1,568 hold cells against 3,294 and +2.8 ps of hold at FF in sign-off (``runs/harq_lane_route_6.rst``). Flat hold in all four placements has not yet run on a release 1.3 lane.
    * - P2
      - Resizing the trunk alone cannot reach 4.5 mW of clock cells: the smaller buffers that save enough add about 46 ps against 32.7 ps of insertion room.
      - serious
@@ -275,7 +275,7 @@ function, its mode changes and its budgets. These rows are its findings.
      - A trunk sized to the 60 ps limit gives away the fix stage's trigger: branches reach 71 ps once routed, and the fix stage's buffers then land 42 to 48 ps late on one branch.
      - serious
      - The trunk is built to 50 ps at SS on estimates.
-     - The trunk is BUFx16f and every clock pin reads at most 49.4 ps at SS at the clock tree stage. Two cluster nets under the front rows' walk gates, whose registers stand up a bank channel, read up to 64.4 ps at their part buffers, and are left to the fix stage (``runs/harq_lane_cts_4.rst``).
+     - The trunk is BUFx16f and every clock pin reads at most 49.4 ps at SS at the clock tree stage. Cluster nets up the channel between banks 3 and 2 still reached 74 ps once routed, and the fix stage's 8 slew buffers on them and on one tap put the c5 registers at +83.6 ps after the lane's mean (build 4). With those cluster gates among their parts the estimate reads 53.8 ps and the fix stage put 3 buffers, but the late side still ends at +78.2 ps (build 5, ``runs/harq_lane_route_6.rst``). Open.
    * - P4
      - Nothing checks the late side of a lane's spread: the hierarchy check printed +64.2 ps and passed.
      - serious
@@ -285,4 +285,4 @@ function, its mode changes and its budgets. These rows are its findings.
      - The study's scripts need a finished sign-off run keyed by final instance names, so they cannot judge a tree at the clock tree stage, and every trial would cost a route and a sign-off power run.
      - serious
      - Trees are judged at the clock tree stage on estimates (late arrivals against the mean, insertion, slew and a clock power estimate from the propagated clock with the budget's enable duties), with at most three routed trees.
-     - ``scripts/tree_power.tcl`` gives the clock power of a tree at the clock tree stage with the workload's enable duties, and reads 6.26 mW on release 1.2's tree against the sign-off's 6.18 mW once routed. Twelve trees were judged that way (``runs/harq_lane_cts_4.rst``), and the first of them is being routed.
+     - ``scripts/tree_power.tcl`` gives the clock power of a tree at the clock tree stage with the workload's enable duties, and reads 6.26 mW on release 1.2's tree against the sign-off's 6.18 mW once routed. Thirteen trees were judged that way (``runs/harq_lane_cts_4.rst``) and three were routed; the sign-off of build 4 reads 3.78 mW of clock cells where trial 11, its tree on estimates, read 3.81 mW (``runs/harq_lane_route_6.rst``).

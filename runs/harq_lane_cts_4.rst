@@ -39,7 +39,8 @@ Trials
 
 Each trial ran the clock tree stage up to its slew repair (``CTS_TREE_ONLY``) on
 the placement of commit 845e1a2 (the gated banks' RTL), with working states of
-the scripts between that commit and af1f791. Trial 11 is commit af1f791. The
+the scripts between that commit and af1f791. Trial 11 is commit af1f791, and
+trial 13 was run after the first routed builds (``harq_lane_route_6.rst``). The
 arrivals are late arrivals at SS on placement estimates with the clock wires as
 M5, against the SDC's mean (``mean_clock_arrival``), as ``flow/report_lane.tcl``
 gives them. The clock power is ``scripts/tree_power.tcl``: the cells that drive
@@ -116,6 +117,11 @@ banks' access duty. On release 1.2's clock tree stage database it reads
      - -6.2 to +68.0
      - 49.4, 64.4
      - 3.863
+   * - 13
+     - as 11, with a cluster gate whose parts all lie up a bank channel among them, and taps over 45 ps made BUFx16f (commit 529c73d)
+     - -5.8 to +44.6
+     - 47.6, 53.8
+     - 3.799
 
 Release 1.2's tree on its own placement read -3.8 to +48.9 ps about the mean
 at the end of the same stage, and 6.261 mW.

@@ -405,6 +405,50 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 2,395 (spine)
      - ``harq_signoff_clean_3.rst``
+   * - 1.3 build 1
+     - ``harq_lane``
+     - af1f791
+     - route stage, its database lost (the script was edited while it ran)
+     - -13.6
+     - 
+     - -11.4 (before repair)
+     - 
+     - 
+     - 
+     - ``harq_lane_route_6.rst``
+   * - 1.3 build 3
+     - ``harq_lane``
+     - ee174e7
+     - final lane, sign-off with ``--record``
+     - -253.4 (sign-off)
+     - 1.9
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 7,179.7
+     - ``harq_lane_route_6.rst``
+   * - 1.3 build 4
+     - ``harq_lane``
+     - a29b6de
+     - final lane from build 3's repair stage, sign-off
+     - +20.4 (sign-off)
+     - 0.0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 7,179.6
+     - ``harq_lane_route_6.rst``
+   * - 1.3 build 5
+     - ``harq_lane``
+     - 529c73d
+     - final lane, sign-off
+     - 
+     - 
+     - -1.8 (sign-off, SS)
+     - 0
+     - 
+     - 7,178.5
+     - ``harq_lane_route_6.rst``
 
 Four records read runs without making one: ``harq_mutants_1.rst`` (the
 surviving mutants of release 1.1, answered by a bench case and by proofs),

@@ -19,6 +19,43 @@ orange, and the spine's cells in the middle. `make picture` drew it with
 
 ## Status
 
+Release 1.3, which takes back the lane's power and area in the same outline,
+is in work on this branch and is not signed off. Release 1.2 is the last
+signed-off release. The limits of release 1.3 add four goals: at `harq_lane`
+(and so at `harq_lane_eco`) power at most 60.0 mW, clock cells at most 4.5 mW
+and cell area at most 7,300 um2, and at `harq` power at most 250.0 mW. The
+earlier releases' copies of the limits and bench predate them, so their `lock`
+check fails against the release 1.3 limits.
+
+What is done:
+
+- Each bank's clock passes a clock gate enabled by the bank's access (see RTL
+  freeze below), placed at the bank's clock pin in place of the bank feed's
+  last buffer.
+- The lane's clock tree stands the RTL's clock gates above their parts, so the
+  ungated trunk reaches 159 cluster gates and 37 taps instead of 987 gate parts
+  and 151 leaves, on five trunk levels instead of seven
+  (`runs/harq_lane_clock_budget_1.rst`, `runs/harq_lane_cts_4.rst`).
+- The clock tree and route stages repair hold to 13 ps instead of 15 ps, from a
+  comparison of each stage's estimate with the routed wires
+  (`runs/harq_lane_hold_margin_1.rst`).
+- `make check-hierarchy` judges each lane's late arrivals against its budget
+  (`runs/harq_check_hierarchy_late_1.rst`).
+
+The lane of build 4 (commit a29b6de, `runs/harq_lane_route_6.rst`) passes
+every check of the sign-off command but the two kept open by `signoff/pending`
+(its goal rows, now met, and the recorded figures), and meets all three lane
+goals: 51.6 mW on the workload at TT (release 1.1: 75.6 mW), 3.78 mW of clock
+cells (6.18 mW) and 7,179.6 um2 of cells (7,478.5 um2). The eight banks' clock
+pins draw 1.48 mW against 22.87 mW; that saving rests on the SRAM view, which
+charges the clock pin on every edge that reaches it, and a compiled SRAM that
+draws power with its clock running and the bank deselected would make it
+smaller. This branch's head (build 5, commit 529c73d and the documents after
+it) moves the cluster gates up the bank channels among their parts, and its
+lane misses hold by 1.8 ps at one scan input in sign-off. The figures in the
+tables below are still release 1.1's. Open items are listed at the end of this
+README and in `signoff/pending`.
+
 Release 1.2 is commit d7f5d23 (tagged `v1.2`). It is signed off. It keeps
 release 1.1's layout and answers the four findings of a review of release 1.1 (`doc/design_review.rst`,
 rows V1 to V4): the surviving mutants have a bench case or a proof
@@ -139,6 +176,16 @@ and port budgets are frozen from this pass on. The late change of the
 requirements lands as an ECO: its RTL and bench changes are patches in `eco/`
 that `make eco-src` applies to a copy, so that `rtl/` keeps building the frozen
 design.
+
+Release 1.3 changes the frozen RTL once, in commit a8c403a: each SRAM bank's
+clock now passes its own clock gate (`u_banks.u_gate_bank0` to `u_gate_bank7`),
+enabled by the bank's access and forced open by `scan_en`. The SRAM view charges
+its clock pin on every edge, which cost 22.869 mW over the eight banks of the
+release 1.1 lane (`runs/harq_lane_clock_study_1.rst`), while a bank is accessed
+in only about 6.5% of the workload's cycles. Function and interface are
+unchanged: bench, coverage and mutants give release 1.2's figures at all four
+levels, and with the eight gates bypassed the lane's synthesis equals release
+1.2's at every register and bank input (`runs/harq_lane_bank_gates_rtl_1.rst`).
 
 ## Layout of the repository
 
@@ -344,6 +391,10 @@ still passes at 78.5 ps. Every register beyond +60 ps hangs under one trunk
 branch into the channel between banks 3 and 2, whose level-4 buffer also drives
 bank 3's feed (`runs/harq_lane_clock_study_1.rst`).
 
+No bench run or proof shows that a bank's clock gate closes between accesses.
+A gate held open changes no output, so only the sign-off power check on the
+workload would see it.
+
 ## Hand-off
 
 `make handoff` writes `build/handoff/` with two subfolders of the same layout,
@@ -374,5 +425,22 @@ d7f5d233e427c6dc65973e70f4d16851926d3544 (working tree clean)`
 
 ## Open items
 
-`signoff/pending` is empty: nothing of the specification is open in release
-1.2. The known weaknesses above stay.
+Release 1.2 has nothing open. For release 1.3, `signoff/pending` lists what is
+still open on this branch:
+
+- The top on the release 1.3 lane, its power against the 250 mW goal, and the
+  flat checks of `make check-hierarchy` in all four placements have not yet run
+  on a lane that passes its own sign-off.
+- The ECO has been applied to the release 1.3 lane once (build 3 of
+  `runs/harq_lane_route_6.rst`): the patch changed 1,131 cells, 2.5% of the
+  lane's, and the ECO lane meets the three goals (50.4 mW, 7,196 um2), but its
+  [frozen] table is release 1.2's and new ECO cells drive pins at up to 0.93 ns
+  of slew.
+- The lane's hold cells (best 1,568 on build 4, against 1,200) and its late
+  arrivals (best +78.2 ps after the mean on build 5, against +60 ps). Three
+  routed trees have missed both, and the run record gives what limits them.
+- The head's lane (build 5) misses hold by 1.8 ps at SS on the path from
+  `scan_in[5]`, because the fix stage picks the port budgets' reference
+  register before it reads the extracted wires.
+- The figures recorded in `runs/signoff.csv` are release 1.2's until the
+  release run records release 1.3's.
