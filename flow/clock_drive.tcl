@@ -59,24 +59,22 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts "clock drive, pass $pass: $moved cells moved toward the trunk"
 }
-estimate_parasitics -placement
-set stronger 0
-foreach inst $drivers {
-  if {[string match "ICGx5*" [[$inst getMaster] getName]] && [sink_slew [[$inst findITerm GCLK] getNet]] > $drive_slew} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$vt]
-    incr stronger
+# One size stronger where the loads see more than $drive_slew ps, for the drivers of one master
+proc make_stronger {drivers from to output} {
+  global drive_slew vt
+  set stronger 0
+  foreach inst $drivers {
+    if {[string match "$from*" [[$inst getMaster] getName]] && [sink_slew [[$inst findITerm $output] getNet]] > $drive_slew} {
+      $inst swapMaster [[ord::get_db] findMaster ${to}_ASAP7_75t_$vt]
+      incr stronger
+    }
   }
+  return $stronger
 }
-puts "clock drive: $stronger cluster gates made ICGx8DC"
+
+estimate_parasitics -placement
+puts "clock drive: [make_stronger $drivers ICGx5 ICGx8DC GCLK] cluster gates made ICGx8DC"
 
 # A tap whose loads see more than $drive_slew ps is made a BUFx16f. A BUFx12f tap over the gather
 # slots of rows 6 and 7 reached 55 ps once routed and took three of the fix stage's buffers.
-set stronger 0
-foreach inst $drivers {
-  if {[string match "BUFx12f*" [[$inst getMaster] getName]] && [sink_slew [[$inst findITerm Y] getNet]] > $drive_slew} {
-    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
-    incr stronger
-  }
-}
-puts "clock drive: $stronger taps made BUFx16f"
-
+puts "clock drive: [make_stronger $drivers BUFx12f BUFx16f Y] taps made BUFx16f"

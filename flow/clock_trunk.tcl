@@ -223,17 +223,8 @@ foreach leaf $leaves {
 # wire for a 63 by 24 um box and 61 ps of slew, and its 450 registers came 30 ps late. Such a
 # buffer is therefore held at the strip's top, at the channels' mouths. A buffer whose leaves are
 # all above the strip stays at their centroid: holding one whose leaves stood in a channel and
-# beside the bank row's east end put 80 um of wire on its net and 112 ps of slew at a leaf.
-set strip_top ""
-if {[info exists trunk_channels_below]} {
-  set bank_bottoms {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend bank_bottoms [[$inst getBBox] yMin]
-    }
-  }
-  set strip_top [expr {[tcl::mathfunc::min {*}$bank_bottoms] - round($trunk_channels_below * $dbu)}]
-}
+# beside the bank row's east end put 80 um of wire on its net and 112 ps of slew at a leaf. The
+# strip's top is set by flow/clock_gates.tcl, and is empty where no channels are given.
 
 set held 0
 set groups [list [list $root_net $root_point $items]]
