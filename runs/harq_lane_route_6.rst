@@ -187,6 +187,36 @@ past +60 ps are the c5 registers behind them, the latest
 late arrivals are read by ``scripts/lane_arrivals.tcl`` on the final lane and
 sign-off's SS parasitics, as ``make check-hierarchy`` reads them.
 
+Top on build 4's lane
+---------------------
+
+``make gds-top`` in build 4's worktree rebuilt the top from its synthesis on
+build 4's lane views (15 minutes), with the top's scripts as in release 1.2.
+Its sign-off (``signoff run signoff/harq.toml -j 4``) passes 28 checks and fails
+three: ``levels``, because the lane's run ends in FAIL on its pending rows,
+``goals``, because the top's power row now has nothing under it, and ``record``.
+
+.. list-table:: Top at sign-off, release 1.1 (clean run 2) against the top on build 4's lane
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Build 4
+   * - Power at TT on the workload, four lanes
+     - 306.9 mW
+     - 211.0 mW
+   * - Static drop, VDD and VSS
+     - 1.25%, 1.44%
+     - 0.85%, 0.98%
+   * - Setup at SS, hold
+     - +18.5 ps, +11.3 ps at FF
+     - +15.3 ps, +6.1 ps
+   * - Spine cell area
+     - 2,395 um2
+     - 2,393.4 um2
+
+The flat checks of ``make check-hierarchy`` did not run on this top.
+
 Build 5: cluster gates among their parts up a channel
 -----------------------------------------------------
 

@@ -428,9 +428,12 @@ d7f5d233e427c6dc65973e70f4d16851926d3544 (working tree clean)`
 Release 1.2 has nothing open. For release 1.3, `signoff/pending` lists what is
 still open on this branch:
 
-- The top on the release 1.3 lane, its power against the 250 mW goal, and the
-  flat checks of `make check-hierarchy` in all four placements have not yet run
-  on a lane that passes its own sign-off.
+- The top on build 4's lane (`runs/harq_lane_route_6.rst`) passes its sign-off
+  checks at 211.0 mW against the 250 mW goal (release 1.1: 306.9 mW), with a
+  static drop of 0.85% on VDD and 0.98% on VSS (release 1.1: 1.25% and 1.44%),
+  setup +15.3 ps and hold +6.1 ps, but for `levels`, which needs a lane run
+  that ends in a pass, and the recorded figures. The flat checks of `make
+  check-hierarchy` in all four placements have not run on it.
 - The ECO has been applied to the release 1.3 lane once (build 3 of
   `runs/harq_lane_route_6.rst`): the patch changed 1,131 cells, 2.5% of the
   lane's, and the ECO lane meets the three goals (50.4 mW, 7,196 um2), but its
