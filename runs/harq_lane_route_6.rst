@@ -246,11 +246,15 @@ still read 65.1 ps, and the fix stage put 3 slew buffers and 10 delay cells.
    * - Cell area
      - 7,179.6 um2
      - 7,178.5 um2
+   * - Power at TT, clock cells
+     - 51.634 mW, 3.778 mW
+     - 51.586 mW, 3.745 mW
    * - Sign-off's ``slack``
      - passes (setup +20.4 ps at SS, hold +2.8 ps at FF)
-     - hold -1.8 ps at SS, ``scan_in[5]`` to ``u_readout.entry_data[2308]/SI``
+     - setup +10.9 ps at SS; hold -1.8 ps at SS, ``scan_in[5]`` to ``u_readout.entry_data[2308]/SI``
 
-Build 5's hold miss is at a scan input's port path, whose input delay counts
+Sign-off of build 5 passes 26 checks and fails ``slack``, ``goals`` (its
+pending rows) and ``record``. Its hold miss is at a scan input's port path, whose input delay counts
 from the register nearest the lane's mean. Sign-off picks that register on the
 extracted wires (``combine_write_data[118]``, 233.5 ps early arrival at SS) and
 the path misses by 1.8 ps. The fix stage judged the pin at 10 ps or more, since

@@ -442,11 +442,11 @@ standard-cell area without the SRAMs.
      - ``harq_lane``
      - 529c73d
      - final lane, sign-off
-     - 
-     - 
+     - +10.9 (sign-off)
+     - 0.0
      - -1.8 (sign-off, SS)
      - 0
-     - 
+     - 0 (sign-off)
      - 7,178.5
      - ``harq_lane_route_6.rst``
 

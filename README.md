@@ -50,11 +50,14 @@ cells (6.18 mW) and 7,179.6 um2 of cells (7,478.5 um2). The eight banks' clock
 pins draw 1.48 mW against 22.87 mW; that saving rests on the SRAM view, which
 charges the clock pin on every edge that reaches it, and a compiled SRAM that
 draws power with its clock running and the bank deselected would make it
-smaller. This branch's head (build 5, commit 529c73d and the documents after
-it) moves the cluster gates up the bank channels among their parts, and its
-lane misses hold by 1.8 ps at one scan input in sign-off. The figures in the
-tables below are still release 1.1's. Open items are listed at the end of this
-README and in `signoff/pending`.
+smaller. The top on build 4's lane reads 211.0 mW against its 250.0 mW goal
+(release 1.1: 306.9 mW). This branch's head builds the lane of build 5 (commit
+529c73d; the commits after it change documents, and one of them two flow
+scripts without changing the tree at the clock tree stage). It moves the
+cluster gates up the bank channels among their parts, and its lane misses hold
+by 1.8 ps at one scan input in sign-off. The figures in the tables below are
+still release 1.1's. Open items are listed at the end of this README and in
+`signoff/pending`.
 
 Release 1.2 is commit d7f5d23 (tagged `v1.2`). It is signed off. It keeps
 release 1.1's layout and answers the four findings of a review of release 1.1 (`doc/design_review.rst`,
@@ -273,9 +276,10 @@ checks, the top's floorplan check on a case with one lane moved off its edge
 (`tests/cases/top_lane_off_edge.tcl`), where it must fail on that lane's channel
 alone, the proofs of the surviving control mutants (`make mutant-proofs`), and
 `signoff run --early` on both placed databases.
-The whole of `make ci` last ran in a clean clone of commit d7f5d23 (release
-1.2), with an empty home folder, where it took 11 min 28 s beside a sign-off
-run and ended with `11 passed, 0 failed` (`runs/excerpts/ci_release_1_2.txt`).
+The whole of `make ci` last ran in a clean clone of commit f23f6f5 (release 1.3
+in work), with an empty home folder, where it took 11 minutes beside a sign-off
+run and ended with `11 passed, 0 failed` (`runs/excerpts/ci_1_3_work.txt`). On
+release 1.2 it took 11 min 28 s (`runs/excerpts/ci_release_1_2.txt`).
 
 `make signoff` (`scripts/signoff.sh`) runs outside CI. Besides the sign-off
 command at both levels it runs our own checks, each of which was seen to fail
