@@ -13,7 +13,7 @@ database, the sign-off run's ``SS.spef``, the SS Liberty views and
 ``constraints/harq_lane_func.sdc``, which ``check_hierarchy.tcl`` starts after
 the flat sessions. The mean is ``mean_clock_arrival clk``, the mean over the
 registers of the midpoint between early and late arrival, from which the port
-budgets count. Under OpenROAD the SDC's helper leaves macros out of it, so the
+budgets count. Under OpenROAD the SDC's procedure leaves macros out of it, so the
 9,489 register clock pins are judged and the eight bank clock pins are not.
 Their late arrivals and the earliest early arrival are printed as info lines.
 The check fails the item when the session writes no figures (a missing input
