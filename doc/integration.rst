@@ -71,7 +71,8 @@ be driven like a BUFx8_ASAP7_75t_R output. The uncertainty is 30 ps for setup
 and 10 ps for hold, with 5% OCV. Every path between the two clocks ends in a
 two-flop synchronizer or carries data held stable while a toggle crosses, so it
 is bounded by 941 ps with clock latency ignored and has no hold check. The SoC
-can drive ``pclk`` from any source.
+can drive ``pclk`` from any source. Either clock may stop, or run at any
+frequency up to its rated one, while no reset is held.
 
 Inside the top, a trunk runs from the ``clk`` pin down the spine to the middle
 channels, where one buffer between the two clock pins of each mirrored pair
@@ -123,8 +124,11 @@ Resets
 pins, so the SoC can assert and release them at any time. Inside, each passes a
 two-flop synchronizer that takes it on its data input, so assertion and release
 both act at a clock edge, and neighbours on the same clock root see a clean
-handshake when the core alone is reset (design review, row S3). Note that the
-clock must run while a reset is held, since nothing is reset without it. Both
+handshake when the core alone is reset (design review, row S3). Both clocks must
+run while either reset is held, because each end of the register crossing
+leaves reset only after the other end's clock has sampled it. A reset held while
+the other clock is stopped or too slow leaves the crossing waiting, and no
+mapped access completes until a further reset of full length. Both
 pins are timed with a bound of 941 ps, clock latency ignored, and no hold check.
 
 .. list-table::
@@ -135,17 +139,16 @@ pins are timed with a bound of 941 ps, clock latency ignored, and no hold check.
      - Minimum
      - Ports
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and 2 ``pclk`` cycles
      - Every ready and valid output on ``clk`` is 0 within 6 ``clk`` cycles of the falling edge, and still 0 at the first three ``clk`` edges after the rising edge. Traffic in flight is lost, and the words that in-flight codeblocks were writing are undefined. APB accesses from about two ``pclk`` cycles after the falling edge until about two after the rising edge end at once with ``pslverr``.
    * - ``presetn``
-     - 4 ``pclk`` cycles
-     - ``pready`` and ``pslverr`` are 0 within 4 ``pclk`` cycles of the falling edge, until the first access after release, which waits up to eight wait states. The core and its traffic are untouched.
+     - 4 ``pclk`` cycles and 2 ``clk`` cycles
+     - ``pready`` and ``pslverr`` are 0 within 4 ``pclk`` cycles of the falling edge, until the first access after release, which waits until the APB side has left reset, whatever its address, and then completes as an access started at that time would, within eight wait states at the rated clocks. The core and its traffic are untouched.
 
 A transfer accepted before a reset takes effect counts as transferred, and the
 first transfer after a reset may happen in the first cycle in which a ready or
-valid output is 1 again. The 16 cycles cover the five edges that a lane needs
-to enter reset, and are longer than three ``pclk`` periods, so the APB side
-always sees the core's reset. With ``test_mode`` at 1 the synchronizers are
+valid output is 1 again. The specification derives both minimums (section
+Resets). With ``test_mode`` at 1 the synchronizers are
 bypassed and a reset acts two ``clk`` cycles sooner at both edges.
 
 Port budgets

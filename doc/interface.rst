@@ -181,7 +181,8 @@ The buffer of a codeblock, its region, is the ceil(Ncb/16) words from word
 ``base`` of its lane. Position p of the buffer is byte p mod 16 of word
 base + p div 16, and a byte holds one 8-bit two's complement combined LLR.
 Positions from filler_start to filler_start + F - 1 are fillers. They are never
-written by a combine, a new data or a restore.
+written by a combine, a new data or a restore, except that a new data with E
+above Ncb - F sets them to zero with the rest of its region.
 
 Bit selection and deinterleaving
 --------------------------------
@@ -357,13 +358,26 @@ Throughput
 ----------
 
 With every decoder ready and no waits for overlapping regions, the block accepts
-one LLR beat a cycle, except for one extra cycle in a beat where a row meets a
-filler range or the buffer's end, and three cycles between codeblocks of one
-lane.
-Codeblocks of E below about 512 can make the setup unit the limit, and after an
-idle time the first codeblock's beats can wait up to 64 cycles while the setup
-unit works. A readout
-sends one word a cycle while its decoder is ready.
+one LLR beat a cycle while no row meets a filler range or the buffer's end. A
+row meets one either between two of its LLRs in a beat or just before its first
+LLR of a beat, and both kinds count. Each time, the input loses about one cycle
+on average and up to 2·Qm cycles (4 for Qm of 1 or 2), in that beat or in the
+beats after it. Between two codeblocks of one lane the input stops for at least
+3 and at most 3 + 4·Qm cycles, with the earlier codeblock's Qm. A lane holds at
+most four codeblocks that wait for their readout, so a lane whose readouts take
+more words (ceil(Ncb/16)) than its codeblocks take beats is paced by its
+readouts. Codeblocks of E below about 512 can make the setup unit the limit, and
+after an idle time the first codeblock's beats can wait up to 64 cycles while
+the setup unit works.
+
+A readout sends one word a cycle while its decoder is ready and no later
+codeblock of its lane writes. The combine pipeline reads and writes a bank ahead
+of any readout fetch, so a readout pauses while the bank of its next word is
+busy in every cycle. Eight Qm = 8 words in one bank keep it busy for 14 cycles
+in a row. A later combine or new data whose positions all lie in one bank, such
+as one on a region of Ncb = 16, keeps that bank busy for as long as its beats
+flow, so the design keeps no least rate for a readout beside such a codeblock.
+A clear never delays a readout.
 
 Registers
 ---------
@@ -397,7 +411,7 @@ a few ``pclk`` cycles later.
      - ``STATUS``
      - RO
      - 0
-     - Bits 3:0 are 1 while lane 0 to 3 holds a codeblock or a command on its way to the lane. Bit 4 is 1 while the spine holds a descriptor that has not yet reached its lane (in the skid register, the queue or the setup unit), or a rejected descriptor whose status word has not been queued.
+     - Bits 3:0 are 1 while lane 0 to 3 holds a codeblock or a command on its way to the lane. Bit 4 is 1 while the spine holds a descriptor that has not yet reached its lane (in the skid register, the queue or the setup unit), a codeblock whose beats have not all been passed to its lane, or a rejected descriptor whose status word has not yet been offered to the status merger.
    * - 0x00C
      - ``COUNT_CLEAR``
      - WO
@@ -443,11 +457,17 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and the outputs sampled at the first three ``clk`` edges after ``rst_n`` rises are 0. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. Accesses that the APB side starts from about two ``pclk`` cycles after the falling edge until about two ``pclk`` cycles after the rising edge complete at once with ``pslverr``. A mapped access just after that waits a few ``pclk`` cycles for the crossing.
+     - 16 ``clk`` cycles and 2 ``pclk`` cycles
+     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and the outputs sampled at the first three ``clk`` edges after ``rst_n`` rises are 0. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. Accesses that the APB side starts from about two ``pclk`` cycles after the falling edge until about two ``pclk`` cycles after the rising edge complete at once with ``pslverr``. A mapped access just after that waits up to eight wait states for the crossing at the rated clocks.
    * - ``presetn``
-     - 4 ``pclk`` cycles
-     - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. Within 4 ``pclk`` cycles of ``presetn`` falling, ``pready`` and ``pslverr`` are 0, and they stay 0 until the first access after release. That access waits until the crossing is back, up to eight wait states. Core registers, counters and traffic are untouched.
+     - 4 ``pclk`` cycles and 2 ``clk`` cycles
+     - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. Within 4 ``pclk`` cycles of ``presetn`` falling, ``pready`` and ``pslverr`` are 0, and they stay 0 until the first access after release. That access first waits until the APB side has left reset, whatever its address, and then completes as an access that started at that time would. A mapped access with the core out of reset also waits for the crossing, up to eight wait states in all at the rated clocks. Core registers, counters and traffic are untouched.
+
+Each minimum holds with both clocks running. Either clock may stop, or run at
+any frequency up to its rated one, while no reset is held. A reset held while
+the other clock is stopped, or too slow to sample it within the reset's length,
+leaves the register crossing waiting for good, and no mapped access completes
+until a further reset of full length with both clocks running.
 
 Transfers accepted before a reset takes effect count as transferred. The first
 transfer after a reset may happen in the first cycle in which a ready or valid
@@ -521,8 +541,9 @@ an LLR x, is as follows.
      - 0
      - 0
 
-Fillers are never written by a combine, a new data or a restore in either
-design. The erased field of the status word and ``ERASE_COUNT`` count every
+In either design, fillers are never written by a combine, a new data or a
+restore, except that a new data with E above Ncb - F sets them to zero with the
+rest of its region. The erased field of the status word and ``ERASE_COUNT`` count every
 erased LLR in both designs, including those that the ECO design writes as
 zero. A position written as zero saturates nothing.
 

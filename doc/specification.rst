@@ -134,10 +134,20 @@ instead, so that scan tests control the reset. Datapath registers have no
 reset.
 
 From ``rst_n`` falling, the spine's registers are in reset after three edges and
-a lane's after five. The minimum length of 16 ``clk`` cycles covers that, and
-is longer than three ``pclk`` periods, so the APB side's synchronizer always
-sees the core's reset. The minimum of four ``pclk`` cycles for ``presetn`` is
-longer than the core side's two-flop synchronizer and one register needs.
+a lane's after five, which the minimum of 16 ``clk`` cycles covers. The four
+``pclk`` cycles of ``presetn`` cover the APB side's two synchronizer stages, the
+register behind them and the clearing of ``pready``.
+
+An end of the register crossing sees the other end in reset only once the other
+end's clock has sampled the reset and dropped that end's link flag. A
+synchronized reset can be one period of its own clock shorter than the pin,
+because a sample near either edge may resolve either way, and a two-flop
+synchronizer samples a level for certain only if it lasts longer than one of its
+own periods. A reset must therefore last longer than one period of its own clock
+plus one of the other clock. At any ratio of the clocks, 16 ``clk`` cycles and 2
+``pclk`` cycles of ``rst_n`` give that, and so do 4 ``pclk`` cycles and 2
+``clk`` cycles of ``presetn``. If the other clock is stopped, or too slow to
+sample the reset, the first end keeps its stale flag and never leaves reset.
 
 Lane interface
 --------------
@@ -264,15 +274,29 @@ LLRs of its part of the beat, as many as it can under two limits: the LLRs place
 in one step lie on consecutive positions (no discontinuity between them), and a
 row flushes at most one word in a step. A step in which any row flushes happens
 only when every flushing row's staged word is empty at the start of the cycle,
-so all rows move together. Most beats take one step. A beat where a row
-meets a discontinuity takes two, and rarely three. After the last beat of a
-codeblock, one more step flushes every row's partly filled gather word. The
-next codeblock's first step follows three cycles after that step (end flush,
-walk set-up and first plan). Qm = 6
+so all rows move together. Most beats take one step. A beat in which a
+discontinuity lies between two of a row's LLRs takes two or three steps, and
+one in which a row's first LLR follows a discontinuity takes one or two. Qm = 6
 needs a phase counter of 8b mod 6 to find each row's LLRs.
 
 This makes 8 rows of 16 slots of 8 bits, the 1,024 gather flops, each written
 from one of the eight LLRs of the beat.
+
+Steps need not follow in consecutive cycles, because a step waits while a row
+that flushes in it still has a word staged. The arbiter below issues one staged
+word a cycle, and at most three in six cycles to one bank, so a row's staged
+word can wait behind up to Qm - 1 other rows' words, two cycles apart when they
+share a bank, and a row flushes at most every other cycle. A discontinuity adds a flush to each row that meets it,
+which costs about one cycle on average and up to 2·Qm cycles (4 for Qm of 1 or
+2), in its own beat or in the beats after it.
+
+After the last beat of a codeblock, one more step flushes every row's partly
+filled gather word. The next codeblock's first step follows at least three
+cycles after the last beat's step (end flush, walk set-up and first plan). Its
+flushes also wait until the previous codeblock's staged words have been issued,
+up to 2·Qm of them (each row's last flush and end flush), so the next
+codeblock's beats start at most 3 + 4·Qm cycles after the last beat's step,
+with the previous codeblock's Qm.
 
 Issue order
 ~~~~~~~~~~~
@@ -369,9 +393,14 @@ Readout
 The readout reads the ceil(Ncb/16) words of the region in order. It may fetch
 any of its next 24 words whose bank the combine pipeline and other fetches leave
 free in that cycle, one a cycle, and a 24-entry reorder queue sends them in
-order on ``dec_data``. A window of 24 words covers a bank that is busy for 16
-cycles, which happens with Qm = 8 when all rows walk one bank, plus the read
-latency. The fetch of a cycle is chosen in the cycle before, from the banks that C1
+order on ``dec_data``. Fetches and sent words both move at one a cycle, so the
+window does not by itself carry the decoder past a busy bank. The first busy
+bank that a readout meets costs it the cycles until that bank is free, and the
+fetches made meanwhile put the readout as many words ahead. Later busy runs of
+up to that length, and of at most 20 cycles (the 24 entries less the four
+cycles from a fetch to ``dec_data``), then cost nothing. Eight Qm = 8 words in
+one bank keep it busy for 14 cycles in a row, and a codeblock whose positions
+all lie in one bank keeps it busy while its beats flow. The fetch of a cycle is chosen in the cycle before, from the banks that C1
 and C4 leave free in it, oldest word first. Word i of a readout always uses
 queue entry i mod 24, so each entry serves one bank, and each bank's words are
 fetched in region order. A fetch reads its bank in one cycle and registers the
