@@ -361,9 +361,9 @@ With every decoder ready and no waits for overlapping regions, the block accepts
 one LLR beat a cycle while no row meets a filler range or the buffer's end. A
 row meets one either between two of its LLRs in a beat or just before its first
 LLR of a beat, and both kinds count. Each time, the input loses about one cycle
-on average and up to 2·Qm cycles (4 for Qm of 1 or 2), in that beat or in the
+on average and up to 2 Qm cycles (4 for Qm = 1), in that beat or in the
 beats after it. Between two codeblocks of one lane the input stops for at least
-3 and at most 3 + 4·Qm cycles, with the earlier codeblock's Qm. A lane holds at
+3 and at most 3 + 4 Qm cycles, with the earlier codeblock's Qm. A lane holds at
 most four codeblocks that wait for their readout, so a lane whose readouts take
 more words (ceil(Ncb/16)) than its codeblocks take beats is paced by its
 readouts. Codeblocks of E below about 512 can make the setup unit the limit, and

@@ -286,16 +286,16 @@ Steps need not follow in consecutive cycles, because a step waits while a row
 that flushes in it still has a word staged. The arbiter below issues one staged
 word a cycle, and at most three in six cycles to one bank, so a row's staged
 word can wait behind up to Qm - 1 other rows' words, two cycles apart when they
-share a bank, and a row flushes at most every other cycle. A discontinuity adds a flush to each row that meets it,
-which costs about one cycle on average and up to 2·Qm cycles (4 for Qm of 1 or
-2), in its own beat or in the beats after it.
+share a bank, and a row flushes at most every other cycle. A discontinuity adds
+a flush to each row that meets it, which costs about one cycle on average and up
+to 2 Qm cycles (4 for Qm = 1), in its own beat or in the beats after it.
 
 After the last beat of a codeblock, one more step flushes every row's partly
 filled gather word. The next codeblock's first step follows at least three
 cycles after the last beat's step (end flush, walk set-up and first plan). Its
 flushes also wait until the previous codeblock's staged words have been issued,
-up to 2·Qm of them (each row's last flush and end flush), so the next
-codeblock's beats start at most 3 + 4·Qm cycles after the last beat's step,
+up to 2 Qm of them (each row's last flush and end flush), so the next
+codeblock's beats start at most 3 + 4 Qm cycles after the last beat's step,
 with the previous codeblock's Qm.
 
 Issue order

@@ -32,7 +32,7 @@ the staged words of its flushing rows.
    * - Qm
      - E = N', rv 0, no fillers (every pair of row length residues)
      - Any rv, E, fillers and kind (random and constructed cases)
-     - Bound of the rules, 3 + 4·Qm
+     - Bound of the rules, 3 + 4 Qm
    * - 1
      - 3
      - 3 to 4
@@ -57,7 +57,7 @@ the staged words of its flushing rows.
 The 28 cycles came from a Qm = 8 codeblock (rv 1, Zc 17, Ncb 2,200, E 1,024)
 whose eight rows flush at its last beat into one bank and whose end words fall
 in the next, followed by a Qm = 8 codeblock with E = N' = 968. The bound counts
-each row's last flush and end flush, up to 2·Qm staged words, issued at worst
+each row's last flush and end flush, up to 2 Qm staged words, issued at worst
 two cycles apart in one bank.
 
 For a filler jump or a wrap, the cost of a row meeting a discontinuity was
@@ -65,7 +65,7 @@ summed over its beat and the beats after it. It averaged 1.1 to 1.3 cycles
 when the discontinuity fell between two of a row's LLRs and 0.1 to 0.6 when it
 fell on a beat boundary. The worst were 4 cycles for Qm = 1 and 2, 8 for 4, 9
 for 6 and 14 for 8, with the rows' words in one bank. Every window of up to 64
-beats stayed within max(4, 2·Qm) cycles a discontinuity, except one window of
+beats stayed within max(4, 2 Qm) cycles a discontinuity, except one window of
 a Qm = 8 codeblock in lockstep just after a codeblock change, which was one
 cycle over, where the gap between codeblocks adds its own. The longest single
 beats took 5, 7, 14, 14 and 15 cycles for Qm = 1, 2, 4, 6 and 8, and a beat
@@ -161,6 +161,6 @@ status merger.
 Not checked
 -----------
 
-The bounds 3 + 4·Qm and 2·Qm are argued from the scatter and issue rules and
+The bounds 3 + 4 Qm and 2 Qm are argued from the scatter and issue rules and
 were not exceeded in the runs above (the one window noted excepted), but they
 are not proven. No gate-level or timed simulation was run.
