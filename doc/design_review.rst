@@ -91,7 +91,7 @@ synthesized netlist and on the final netlist.
    * - S4
      - While a lane reads out 900 words it combines Qm = 8, E = 16,384, Ncb = 16,896 with all rows in one bank, which stays busy for 14 of every 16 cycles. An eight-word window gains 9 words per 16 cycles.
      - serious
-     - The readout window and reorder queue hold 24 words, which covers 16 busy cycles plus the read latency.
+     - The readout window and reorder queue hold 24 words. Each pause at the busy bank puts the readout as many words ahead, up to 20, so its pauses add up to no more than one busy run of 14 cycles, and the 900 words take 913 or 914 cycles.
      - ``readout_bank``: its own readout rate check, at least 95.
      - Passes, readout rate above 95.
    * - S5

@@ -140,7 +140,7 @@ pins are timed with a bound of 941 ps, clock latency ignored, and no hold check.
      - Ports
    * - ``rst_n``
      - 16 ``clk`` cycles and 2 ``pclk`` cycles
-     - Every ready and valid output on ``clk`` is 0 within 6 ``clk`` cycles of the falling edge, and still 0 at the first three ``clk`` edges after the rising edge. Traffic in flight is lost, and the words that in-flight codeblocks were writing are undefined. APB accesses from about two ``pclk`` cycles after the falling edge until about two after the rising edge end at once with ``pslverr``.
+     - Every ready and valid output on ``clk`` is 0 within 6 ``clk`` cycles of the falling edge, and still 0 at the first three ``clk`` edges after the rising edge. Traffic in flight is lost, and the words that in-flight codeblocks were writing are undefined. APB accesses started from 3 ``clk`` cycles plus 2 ``pclk`` cycles after the falling edge until 2 ``clk`` cycles plus 1 ``pclk`` cycle after the rising edge end at once with ``pslverr``, and mapped accesses started from 3 ``clk`` cycles plus 2 ``pclk`` cycles after the rising edge complete normally. An access pending at the falling edge ends within 3 ``clk`` cycles plus 4 ``pclk`` cycles of it, with ``pslverr`` unless the core has answered it first.
    * - ``presetn``
      - 4 ``pclk`` cycles and 2 ``clk`` cycles
      - ``pready`` and ``pslverr`` are 0 within 4 ``pclk`` cycles of the falling edge, until the first access after release, which waits until the APB side has left reset, whatever its address, and then completes as an access started at that time would, within eight wait states at the rated clocks. The core and its traffic are untouched.

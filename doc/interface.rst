@@ -458,7 +458,7 @@ Resets
      - Effect
    * - ``rst_n``
      - 16 ``clk`` cycles and 2 ``pclk`` cycles
-     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and the outputs sampled at the first three ``clk`` edges after ``rst_n`` rises are 0. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. Accesses that the APB side starts from about two ``pclk`` cycles after the falling edge until about two ``pclk`` cycles after the rising edge complete at once with ``pslverr``. A mapped access just after that waits up to eight wait states for the crossing at the rated clocks.
+     - Within 6 ``clk`` cycles of the falling edge every ready and valid output on ``clk`` is 0, and the outputs sampled at the first three ``clk`` edges after ``rst_n`` rises are 0. Descriptors, beats, readouts and status words in flight are lost, registers and counters return to their reset values, and the words that in-flight codeblocks were writing hold undefined values. Other memory words keep their values. The APB side sees the core's reset 2 to 3 ``clk`` cycles plus 1 to 2 ``pclk`` cycles after each edge of ``rst_n``. Accesses started from 3 ``clk`` cycles plus 2 ``pclk`` cycles after the falling edge until 2 ``clk`` cycles plus 1 ``pclk`` cycle after the rising edge complete at once with ``pslverr``. Mapped accesses started from 3 ``clk`` cycles plus 2 ``pclk`` cycles after the rising edge complete normally, the first of them after up to eight wait states for the crossing at the rated clocks. Accesses started between these bounds may do either. An access pending at the falling edge, or started before the APB side sees the core's reset, ends within 3 ``clk`` cycles plus 4 ``pclk`` cycles of the falling edge, with ``pslverr`` unless the core has answered it first.
    * - ``presetn``
      - 4 ``pclk`` cycles and 2 ``clk`` cycles
      - The APB side and both ends of the register crossing return to idle. An access that was in flight may or may not have taken effect. Within 4 ``pclk`` cycles of ``presetn`` falling, ``pready`` and ``pslverr`` are 0, and they stay 0 until the first access after release. That access first waits until the APB side has left reset, whatever its address, and then completes as an access that started at that time would. A mapped access with the core out of reset also waits for the crossing, up to eight wait states in all at the rated clocks. Core registers, counters and traffic are untouched.
