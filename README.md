@@ -449,5 +449,11 @@ still open on this branch:
 - The head's lane (build 5) misses hold by 1.8 ps at SS on the path from
   `scan_in[5]`, because the fix stage picks the port budgets' reference
   register before it reads the extracted wires.
+- The top built on the head's lane misses setup by 12.3 ps at SS on 15 of
+  7,695 endpoints, from `desc_data[77]` to `desc_buffered_data[77]`, and so
+  does the frozen top of the ECO (`runs/excerpts/harq_signoff_48c3db7.txt`).
+  Its flat timing misses setup by 2.4 ps at SS and hold by 2.5 ps at TT and
+  2.6 ps at FF, and one clock-path pin sees 61.8 ps of slew at SS against
+  60 ps (`runs/excerpts/check_hierarchy_48c3db7.txt`).
 - The figures recorded in `runs/signoff.csv` are release 1.2's until the
   release run records release 1.3's.
