@@ -19,6 +19,33 @@ foreach pattern $::env(DONT_USE) {
 }
 unset_dont_use [get_lib_cells */HB*]
 
+# Wide wires on the clock trunk's long nets
+# The root net and every trunk net whose pins span 40 um or more run at three times the
+# default width and twice the default spacing on the clock's layers M4 to M7. That cuts their
+# resistance to a third, and the far ends of the trunk's 70 um segments stay under the SDC's
+# 60 ps limit on clock paths at SS. The kit's rules refuse a width on M4 to M7 that is an even
+# multiple of the minimum (M4.W.3 to M7.W.3), so the width is three times, not twice. M1 to
+# M3, which only reach the pins, keep the default rule.
+create_ndr -name clock_trunk_wide -width {M1:M3 *1 M4:M7 *3 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_trunk_* [$inst getName]] && [$inst getName] ne "clkbuf_root"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+    if {$span >= 40.0} {
+      assign_ndr -ndr clock_trunk_wide -net [$net getName]
+      puts [format "clock trunk net %s: pins span %.1f um, wide rule" [$net getName] $span]
+    }
+  }
+}
+
 # Global route
 # Signals use M2 to M7 and the clock M4 to M7. The lanes block M1 to M6 inside their outlines,
 # so wires between the north pins and the lanes' spine edges run in the spine.
