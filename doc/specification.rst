@@ -677,7 +677,14 @@ pins' arrival plus the lane's earliest and latest late arrival from its final
 report. BUFx4 steps of about 27 ps come first, and the last cell is then chosen
 among BUFx2 to BUFx6f and the HB delay cells by the spread it leaves. Should
 the lanes arrive later than the spine, the chain goes ahead of the lanes'
-trunk instead.
+trunk instead. The route stage gives the root net and every trunk net whose
+pins span 40 um or more a non-default rule on M4 to M7, the clock's layers:
+three times the default width, which cuts their wires' resistance to a third,
+and twice the default spacing. The kit's rules refuse a width there that is an
+even multiple of the minimum. M1 to M3 keep the default rule. These are the
+nets of the 70 um steps of both trunks. At the default width, the far end of
+one of them sees 61.8 ps at SS, over the 60 ps limit below
+(``runs/harq_clock_trunk_1.rst``).
 
 The SDC of each level and mode limits the slew on the clock paths of ``clk``
 and ``pclk`` to 60 ps (``set_max_transition -clock_path``). The limit covers

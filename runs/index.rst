@@ -449,6 +449,17 @@ standard-cell area without the SRAMs.
      - 0 (sign-off)
      - 7,178.5
      - ``harq_lane_route_6.rst``
+   * - 1.3 trunk
+     - ``harq``
+     - 21a7628
+     - the top's trunk nets on a wide rule, top to GDS on build 5's lane, full sign-off
+     - -3.0 (sign-off)
+     - 0.0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 2,395 (spine)
+     - ``harq_clock_trunk_1.rst``
 
 Four records read runs without making one: ``harq_mutants_1.rst`` (the
 surviving mutants of release 1.1, answered by a bench case and by proofs),

@@ -55,8 +55,11 @@ smaller. The top on build 4's lane reads 211.0 mW against its 250.0 mW goal
 529c73d; the commits after it change documents, and one of them two flow
 scripts without changing the tree at the clock tree stage). It moves the
 cluster gates up the bank channels among their parts, and its lane misses hold
-by 1.8 ps at one scan input in sign-off. The figures in the tables below are
-still release 1.1's. Open items are listed at the end of this README and in
+by 1.8 ps at one scan input in sign-off. Commit 21a7628 changes only the
+top's route stage: the root net and the clock trunk's long nets go on a
+non-default rule of three times the width (`runs/harq_clock_trunk_1.rst`).
+The top's figures under Open items come from that commit's build, on the lane
+of build 5. The figures in the tables below are still release 1.1's. Open items are listed at the end of this README and in
 `signoff/pending`.
 
 Release 1.2 is commit d7f5d23 (tagged `v1.2`). It is signed off. It keeps
@@ -449,11 +452,18 @@ still open on this branch:
 - The head's lane (build 5) misses hold by 1.8 ps at SS on the path from
   `scan_in[5]`, because the fix stage picks the port budgets' reference
   register before it reads the extracted wires.
-- The top built on the head's lane misses setup by 12.3 ps at SS on 15 of
-  7,695 endpoints, from `desc_data[77]` to `desc_buffered_data[77]`, and so
-  does the frozen top of the ECO (`runs/excerpts/harq_signoff_48c3db7.txt`).
-  Its flat timing misses setup by 2.4 ps at SS and hold by 2.5 ps at TT and
-  2.6 ps at FF, and one clock-path pin sees 61.8 ps of slew at SS against
-  60 ps (`runs/excerpts/check_hierarchy_48c3db7.txt`).
+- The top of commit 21a7628, built on the head's lane, misses setup by 3.0 ps
+  at SS on 4 of 7,695 endpoints, from `desc_data[57]` to
+  `desc_buffered_data[57]`, and so does the frozen top of the ECO
+  (`runs/excerpts/harq_signoff_21a7628.txt`,
+  `runs/excerpts/harq_eco_signoff_21a7628.txt`). Its other sign-off checks
+  pass but for `levels`, drc included. The worst clock-path slew at the top
+  is 41.3 ps at SS at `clkbuf_trunk_2_0/A`, against 60 ps, in both designs
+  (`runs/excerpts/check_clock_slew_21a7628.txt`,
+  `runs/excerpts/check_clock_slew_eco_21a7628.txt`). Its flat timing meets
+  setup by 10.9 ps at SS and hold by 1.6 ps at FF (ECO: 15.4 ps and 0.9 ps);
+  `make check-hierarchy` fails only on the lane's late arrivals, in both
+  designs (`runs/excerpts/check_hierarchy_21a7628.txt`,
+  `runs/excerpts/check_hierarchy_eco_21a7628.txt`).
 - The figures recorded in `runs/signoff.csv` are release 1.2's until the
   release run records release 1.3's.
